@@ -1,0 +1,71 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name rx_clk -period 1000 [get_ports rx_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 2.0 [all_outputs]
+
+# peer link on both edges, against the forwarded clock pin
+set link_inputs [get_ports {rx_data[*] rx_frame}]
+set_input_delay -clock rx_clk -max 350 $link_inputs
+set_input_delay -clock rx_clk -min 150 $link_inputs
+set_input_delay -clock rx_clk -clock_fall -max 350 -add_delay $link_inputs
+set_input_delay -clock rx_clk -clock_fall -min 150 -add_delay $link_inputs
+
+# core_clk north port, from the mean register arrival
+set core_clock [at_mean_arrival core_clk]
+set bank_read [get_ports {lb_rd_data[*]}]
+set_input_delay {*}$core_clock -max 450 $bank_read
+set_input_delay {*}$core_clock -min 0 $bank_read
+set core_inputs [get_ports {core_rst_n lb_wr_ptr[*] tile_grant}]
+set_input_delay {*}$core_clock -max 300 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set bank_requests [get_ports {lb_rd_en lb_rd_addr[*] mb_wr_en mb_wr_addr[*] mb_wr_data[*]}]
+set_output_delay {*}$core_clock -max 600 $bank_requests
+set_output_delay {*}$core_clock -min 0 $bank_requests
+set core_outputs [get_ports {rx_credit lb_rd_ptr[*] tile_done tile_id[*]}]
+set_output_delay {*}$core_clock -max 300 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# ring_clk west and east ports
+set ring_clock [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -max 3000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -max 3000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# the link reset is asynchronous at the pin and synchronized in the rx_clk domain
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+
+# rx_clk to core_clk: Gray pointers, reset copies and the link reset, each through cmp_sync
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# core_clk to rx_clk: read pointer and core reset copy through cmp_sync
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# ring_clk to core_clk: register request with held address and data
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# core_clk to ring_clk: acknowledge with held read data
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+foreach channel {0 1 2 3 4 5 6 7} {
+    create_clock -name rx_clk_$channel -period 1000 [get_ports rx_clk_$channel]
+}
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAMs have typical views only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 2.0 [all_outputs]
+
+# peer links on both edges, against each forwarded clock pin
+foreach channel {0 1 2 3 4 5 6 7} {
+    set link_inputs [get_ports "rx_data_${channel}\[*\] rx_frame_$channel"]
+    set_input_delay -clock rx_clk_$channel -max 350 $link_inputs
+    set_input_delay -clock rx_clk_$channel -min 150 $link_inputs
+    set_input_delay -clock rx_clk_$channel -clock_fall -max 350 -add_delay $link_inputs
+    set_input_delay -clock rx_clk_$channel -clock_fall -min 150 -add_delay $link_inputs
+}
+
+# local spans, from the mean register arrival
+set core_clock [at_mean_arrival core_clk]
+set span_inputs [get_ports {ls_valid ls_data[*]}]
+set_input_delay {*}$core_clock -max 450 $span_inputs
+set_input_delay {*}$core_clock -min 0 $span_inputs
+set_output_delay {*}$core_clock -max 450 [get_ports ls_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ls_ready]
+
+# fabric write port
+set fabric_inputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid}]
+set_input_delay {*}$core_clock -max 500 $fabric_inputs
+set_input_delay {*}$core_clock -min 0 $fabric_inputs
+set fabric_outputs [get_ports {axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready}]
+set_output_delay {*}$core_clock -max 500 $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
+
+# credits to the link transmitter, which counts them on core_clk
+set credit_outputs [get_ports {rx_credit_*}]
+set_output_delay {*}$core_clock -max 500 $credit_outputs
+set_output_delay {*}$core_clock -min 0 $credit_outputs
+
+# register ring
+set ring_clock [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# resets are asynchronous at the pins and synchronized in their own domains
+set reset_inputs [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ring_clk to core_clk: register request with held address and data
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# core_clk to ring_clk: acknowledge with held read data, and the core reset copy
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
