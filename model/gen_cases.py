@@ -1,0 +1,586 @@
+import argparse
+import pathlib
+import random
+
+from currant_model import (
+    CHANNELS,
+    Box,
+    Covered,
+    Frame,
+    PeerWords,
+    Pixel,
+    Raw,
+    Run,
+    TileEnd,
+    TileHeader,
+    box_word,
+    covered_word,
+    encode_local,
+    encode_peer,
+    local_record_words,
+    run_case,
+    run_word,
+    span_pixels,
+)
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+DEFAULT_CLEAR = (0x00000000, 0xFFFFFF)
+
+
+# pixels
+
+def random_pixel(rng, depths=()):
+    alpha = rng.choice((0, 255, rng.randrange(256), rng.randrange(256)))
+    if rng.randrange(10) == 0:
+        channels = [rng.randrange(256) for _ in range(3)]
+    else:
+        channels = [rng.randrange(alpha + 1) for _ in range(3)]
+    color = alpha << 24 | channels[2] << 16 | channels[1] << 8 | channels[0]
+    if depths and rng.randrange(5) < 2:
+        depth = rng.choice(depths)
+    else:
+        depth = rng.randrange(1 << 24)
+    return Pixel(color, depth)
+
+
+def opaque_pixel(rng):
+    return Pixel(0xFF000000 | rng.randrange(1 << 24), rng.randrange(1 << 24))
+
+
+# legal span layouts
+
+def cells_of_run(start, length):
+    return range(start, start + length)
+
+
+def cells_of_box(x0, y0, x1, y1):
+    return [16 * y + x for y in range(y0, y1 + 1) for x in range(x0, x1 + 1)]
+
+
+# a covered span reserves every pixel between its lowest and highest set bit, because the decoder emits
+# the whole span before any open box row that starts after its first pixel
+def legal_spans(rng, kinds, count, longest, widest, pixel, attempts=400):
+    taken = [False] * 256
+    spans = []
+    for _ in range(attempts):
+        if len(spans) == count:
+            break
+        kind = rng.choice(kinds)
+        if kind == "run":
+            start = rng.randrange(256)
+            length = rng.randint(1, min(longest, 256 - start))
+            cells = cells_of_run(start, length)
+            record = Run(start, length, pixel())
+        elif kind == "box":
+            x0 = rng.randrange(16)
+            y0 = rng.randrange(16)
+            x1 = min(15, x0 + rng.randrange(widest))
+            y1 = min(15, y0 + rng.randrange(widest))
+            cells = cells_of_box(x0, y0, x1, y1)
+            record = Box(x0, y0, x1, y1, pixel())
+        else:
+            row = rng.randrange(16)
+            mask = rng.randrange(1, 1 << 16)
+            if rng.randrange(4) == 0:
+                mask = 0xFFFF
+            columns = [x for x in range(16) if mask >> x & 1]
+            cells = range(16 * row + columns[0], 16 * row + columns[-1] + 1)
+            record = Covered(row, mask, tuple(pixel() for _ in columns))
+        if any(taken[cell] for cell in cells):
+            continue
+        for cell in cells:
+            taken[cell] = True
+        spans.append((min(cells), record))
+    return [record for _, record in sorted(spans, key=lambda item: item[0])]
+
+
+def full_covered_tile(pixel):
+    return [Covered(row, 0xFFFF, tuple(pixel() for _ in range(16))) for row in range(16)]
+
+
+def five_boxes(pixel):
+    return [Box(3 * i, 0, 3 * i + 2, 15, pixel()) for i in range(5)]
+
+
+def column_boxes(pixel):
+    return [Box(x, 0, x, 15, pixel()) for x in range(16)]
+
+
+# streams
+
+def tile_position(k):
+    return k % 16, k // 16
+
+
+def local_stream(tiles):
+    records = []
+    for k, spans in enumerate(tiles):
+        tile_x, tile_y = tile_position(k)
+        records += [TileHeader(tile_x, tile_y, k == 0), *spans, TileEnd()]
+    return records
+
+
+def peer_streams(tiles):
+    streams = [[] for _ in range(CHANNELS)]
+    for k, spans in enumerate(tiles):
+        tile_x, tile_y = tile_position(k)
+        streams[k % CHANNELS] += [TileHeader(tile_x, tile_y, k < CHANNELS), *spans, TileEnd()]
+    return streams
+
+
+# ignored bits
+
+def fill_local_ignored_bits(rng, words):
+    filled = []
+    remaining = 0
+    pixels = 0
+    for word in words:
+        if remaining == 0:
+            header = word & 0xFFFFFFFF
+            remaining = local_record_words(header) - 1
+            pixels = span_pixels(header)
+            word |= rng.getrandbits(8) << 20 | rng.getrandbits(32) << 32
+            if pixels:
+                word |= rng.getrandbits(8) << 120
+            else:
+                word |= rng.getrandbits(64) << 64
+            pixels -= 1
+        else:
+            remaining -= 1
+            word |= rng.getrandbits(8) << 56
+            if pixels >= 2:
+                word |= rng.getrandbits(8) << 120
+            else:
+                word |= rng.getrandbits(64) << 64
+            pixels -= 2
+        filled.append(word)
+    return filled
+
+
+def fill_peer_ignored_bits(rng, words):
+    filled = []
+    position = 0
+    for record_start, word in words:
+        if record_start:
+            position = 0
+            word |= rng.getrandbits(8) << 20
+        else:
+            position += 1
+            if position % 2 == 0:
+                word |= rng.getrandbits(8) << 24
+        filled.append((record_start, word))
+    return filled
+
+
+def make_frame(registers, local_records, peer_records):
+    fb_base, fb_pitch, frame_tiles, clear = registers
+    return Frame(
+        fb_base,
+        fb_pitch,
+        frame_tiles,
+        clear[0],
+        clear[1],
+        encode_local(local_records),
+        [encode_peer(records) for records in peer_records],
+    )
+
+
+def simple_frame(registers, local_tiles, peer_tiles):
+    return make_frame(registers, local_stream(local_tiles), peer_streams(peer_tiles))
+
+
+# cases
+
+def case_workload():
+    rng = random.Random(0x5701)
+    pixel = lambda: random_pixel(rng)
+    local = [legal_spans(rng, ("run", "box"), rng.randint(8, 28), 64, 8, pixel) for _ in range(128)]
+    peer = [legal_spans(rng, ("run",), rng.randint(4, 20), 96, 1, pixel) for _ in range(128)]
+    return [simple_frame((0x3FFFFFC000, 0x400, 128, DEFAULT_CLEAR), local, peer)]
+
+
+def case_covered_link():
+    rng = random.Random(0x5702)
+    pixel = lambda: random_pixel(rng)
+    local = []
+    for k in range(32):
+        if k % 2:
+            local.append(legal_spans(rng, ("run", "covered", "box"), rng.randint(1, 4), 24, 4, pixel))
+        else:
+            local.append([])
+    peer = [full_covered_tile(pixel) for _ in range(32)]
+    return [simple_frame((0x0040000000, 0x1000, 32, DEFAULT_CLEAR), local, peer)]
+
+
+def case_covered_local():
+    rng = random.Random(0x5703)
+    depths = (0x000400, 0x7FFFFF, 0xFFFFFE)
+    pixel = lambda: random_pixel(rng, depths)
+    local = [full_covered_tile(pixel) for _ in range(32)]
+    peer = []
+    for k in range(32):
+        if k % 4 == 3:
+            peer.append([])
+        else:
+            peer.append(legal_spans(rng, ("run",), rng.randint(1, 6), 80, 1, pixel))
+    return [simple_frame((0x0080000040, 0x440, 32, (0x20100804, 0xFFFFFF)), local, peer)]
+
+
+def random_tiles(rng, tiles, depths):
+    pixel = lambda: random_pixel(rng, depths)
+    kinds = ("run", "box", "covered")
+    result = []
+    for _ in range(tiles):
+        shape = rng.randrange(8)
+        if shape == 0:
+            result.append([])
+        elif shape == 1:
+            result.append([Run(0, 256, pixel())])
+        else:
+            result.append(legal_spans(rng, kinds, rng.randint(1, 20), 48, 6, pixel))
+    return result
+
+
+def case_random(seed, registers):
+    rng = random.Random(seed)
+    depths = tuple(rng.randrange(1 << 24) for _ in range(3)) + (0, 0xFFFFFF)
+    local = random_tiles(rng, 48, depths)
+    peer = random_tiles(rng, 48, depths)
+    return [simple_frame(registers, local, peer)]
+
+
+def case_random_1():
+    return case_random(0x5704, (0xFF00000000, 0x800, 48, DEFAULT_CLEAR))
+
+
+# every bit that the receivers ignore is set at random here
+def case_random_2():
+    frames = case_random(0x5705, (0x0001234540, 0x4C0, 48, (0xFF204060, 0x000010)))
+    rng = random.Random(0x5709)
+    for frame in frames:
+        frame.local_words = fill_local_ignored_bits(rng, frame.local_words)
+        frame.peer_words = [fill_peer_ignored_bits(rng, words) for words in frame.peer_words]
+    return frames
+
+
+def format_errors(pixel):
+    return [
+        Raw(run_word(20, 0), (pixel(),)),
+        Raw(run_word(250, 10), (pixel(),)),
+        Raw(covered_word(3, 0x0000)),
+        Raw(box_word(5, 0, 4, 2), (pixel(),)),
+        Raw(box_word(0, 9, 3, 8), (pixel(),)),
+    ]
+
+
+def box_overlaps(pixel):
+    return [
+        Box(0, 0, 3, 3, pixel()),
+        Box(2, 0, 5, 2, pixel()),
+        Box(8, 4, 9, 6, pixel()),
+        Run(88, 3, pixel()),
+    ]
+
+
+def box_overflow(pixel):
+    return column_boxes(pixel) + [Box(15, 0, 15, 0, pixel())]
+
+
+def case_malformed():
+    rng = random.Random(0x5706)
+    pixel = lambda: random_pixel(rng)
+    legal = lambda: legal_spans(rng, ("run", "box", "covered"), rng.randint(2, 8), 32, 4, pixel)
+
+    # local source
+    local = [
+        TileHeader(0, 0, True),
+        Run(0, 8, pixel()),
+        Raw(0x70001234),
+        *format_errors(pixel),
+        Run(200, 16, pixel()),
+        TileEnd(),
+        TileHeader(1, 0),
+        Run(100, 11, pixel()),
+        Run(50, 5, pixel()),
+        Run(105, 16, pixel()),
+        Run(120, 6, pixel()),
+        Covered(7, 1 << 13 | 1 << 15, (pixel(), pixel())),
+        TileEnd(),
+        TileHeader(2, 0),
+        *box_overlaps(pixel),
+        TileEnd(),
+        TileHeader(3, 0),
+        *box_overflow(pixel),
+        TileEnd(),
+        Run(16, 4, pixel()),
+        TileHeader(4, 0),
+        *legal(),
+        TileEnd(),
+        TileHeader(5, 0),
+        Run(0, 40, pixel()),
+        TileHeader(13, 0),
+        Box(2, 2, 9, 5, pixel()),
+        TileEnd(),
+    ]
+    for k in (6, 7, 8, 9, 10, 11, 12):
+        local += [TileHeader(k, 0), *legal(), TileEnd()]
+    local += [TileEnd()]
+    local += [TileHeader(14, 0), *legal(), TileEnd()]
+    local += [TileHeader(15, 0), Raw(0x00000000), *legal(), TileEnd()]
+
+    # peer source
+    peer = [[] for _ in range(CHANNELS)]
+    peer[0] = [
+        TileHeader(0, 0, True),
+        Run(0, 8, pixel()),
+        PeerWords(((1, 0xA0001234), (0, 0x00005555), (0, 0x00006666))),
+        *format_errors(pixel),
+        Run(200, 16, pixel()),
+        TileEnd(),
+        TileHeader(8, 0),
+        *legal(),
+        TileEnd(),
+    ]
+    truncated_covered = (
+        (1, covered_word(5, 0x0011)),
+        (0, pixel().color),
+        (0, 0x00000100),
+        (0, pixel().color),
+    )
+    peer[1] = [
+        TileHeader(1, 0, True),
+        Run(10, 5, pixel()),
+        PeerWords(((1, run_word(40, 4)), (0, pixel().color))),
+        Run(60, 4, pixel()),
+        Run(30, 2, pixel()),
+        Run(62, 4, pixel()),
+        PeerWords(truncated_covered),
+        Run(100, 4, pixel()),
+        Covered(6, 1 << 7 | 1 << 9, (pixel(), pixel())),
+        TileEnd(),
+        TileHeader(9, 0),
+        *legal(),
+        TileEnd(),
+    ]
+    peer[2] = [TileHeader(2, 0, True), *box_overlaps(pixel), TileEnd(), TileHeader(10, 0), *legal(), TileEnd()]
+    peer[3] = [TileHeader(3, 0, True), *box_overflow(pixel), TileEnd(), TileHeader(11, 0), *legal(), TileEnd()]
+    peer[4] = [
+        TileHeader(4, 0, True),
+        *legal(),
+        TileEnd(),
+        Run(32, 8, pixel()),
+        TileHeader(12, 0),
+        *legal(),
+        TileEnd(),
+    ]
+    peer[5] = [
+        TileHeader(5, 0, True),
+        Run(8, 24, pixel()),
+        TileHeader(13, 0),
+        Box(6, 1, 12, 4, pixel()),
+        TileEnd(),
+        TileEnd(),
+    ]
+    peer[6] = [TileHeader(6, 0, True), *legal(), TileEnd(), TileHeader(14, 1), *legal(), TileEnd()]
+    peer[7] = [
+        TileHeader(7, 0, True),
+        *legal(),
+        TileEnd(),
+        TileHeader(15, 0),
+        PeerWords(((1, 0xF0000000),)),
+        *legal(),
+        TileEnd(),
+    ]
+
+    return [make_frame((0x1000000000, 0x400, 16, DEFAULT_CLEAR), local, peer)]
+
+
+def case_review():
+    rng = random.Random(0x5707)
+    pixel = lambda: random_pixel(rng)
+    sparse = lambda: legal_spans(rng, ("run", "box", "covered"), rng.randint(1, 5), 20, 4, pixel)
+    local = [[] for _ in range(16)]
+    peer = [[] for _ in range(16)]
+
+    # offset heads
+    local[0] = [Box(4, 0, 11, 1, Pixel(0x80302010, 0x000100))]
+    peer[0] = [Run(0, 16, Pixel(0xFF0000F0, 0x000200))]
+    local[5] = [Run(0, 16, Pixel(0xFF0000F0, 0x000200))]
+    peer[5] = [Box(4, 0, 11, 1, Pixel(0x80302010, 0x000100))]
+    local[7] = [Box(4, 0, 11, 1, Pixel(0x40101010, 0x345678))]
+    peer[7] = [Run(0, 16, Pixel(0xC0604020, 0x345678))]
+
+    # side-by-side and open boxes
+    local[1] = [Box(0, 0, 7, 15, Pixel(0xFF112233, 0x001000)), Box(8, 0, 15, 15, Pixel(0x80404040, 0x001000))]
+    peer[1] = [Covered(3, 0x8181, tuple(pixel() for _ in range(4)))]
+    local[2] = [Run(40, 20, pixel())]
+    peer[2] = [Box(0, 0, 7, 15, Pixel(0xFF332211, 0x002000)), Box(8, 0, 15, 15, Pixel(0x40202020, 0x002000))]
+    local[3] = five_boxes(pixel)
+    peer[4] = five_boxes(pixel)
+    local[4] = [Covered(9, 0x0FF0, tuple(pixel() for _ in range(8)))]
+
+    for k in range(8, 16):
+        local[k] = sparse()
+        peer[k] = sparse()
+    return [simple_frame((0x0020000000, 0x400, 16, (0x80402010, 0x800000)), local, peer)]
+
+
+def case_two_frames():
+    rng = random.Random(0x5708)
+    depths = (0x100000, 0x200000)
+    frames = []
+    registers = (
+        (0x0000100000, 0x400, 16, (0x11223344, 0xFFFFFF)),
+        (0x0180000000, 0x400, 16, (0xFF000000, 0x400000)),
+    )
+    for frame_registers in registers:
+        local = random_tiles(rng, 16, depths)
+        peer = random_tiles(rng, 16, depths)
+        frames.append(simple_frame(frame_registers, local, peer))
+    return frames
+
+
+CASES = {
+    "workload": (case_workload, "sustained run-length traffic for the drain rate"),
+    "covered_link": (case_covered_link, "fully covered peer tiles at the link bound"),
+    "covered_local": (case_covered_local, "fully covered local tiles, merge above one pixel per cycle"),
+    "random_1": (case_random_1, "mixed legal traffic"),
+    "random_2": (case_random_2, "mixed legal traffic, other seed and clear pixel, ignored bits set"),
+    "malformed": (case_malformed, "every malformed outcome in both sources"),
+    "review": (case_review, "offset heads, side-by-side and open boxes, clear pixel"),
+    "two_frames": (case_two_frames, "two frames at different bases and clear pixels"),
+}
+
+
+# files
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(folder, frames):
+    folder.mkdir(parents=True, exist_ok=True)
+    results, rows = run_case(frames)
+
+    local_words = [word for frame in frames for word in frame.local_words]
+    peer_words = [[word for frame in frames for word in frame.peer_words[n]] for n in range(CHANNELS)]
+
+    meta = [len(local_words), *(len(words) for words in peer_words), len(rows), len(frames)]
+    for frame, result in zip(frames, results):
+        meta += [
+            frame.fb_base,
+            frame.fb_pitch,
+            frame.frame_tiles,
+            frame.clear_color,
+            frame.clear_depth,
+            result.peer_errors,
+            result.local_errors,
+            result.mismatches,
+        ]
+
+    write_lines(folder / "meta.hex", meta, 10)
+    write_lines(folder / "local.hex", local_words, 32)
+    for n in range(CHANNELS):
+        write_lines(folder / f"peer{n}.hex", [first << 32 | word for first, word in peer_words[n]], 9)
+    expect = []
+    for address, colors in rows:
+        line = address << 512
+        for x, color in enumerate(colors):
+            line |= color << 32 * x
+        expect.append(line)
+    write_lines(folder / "expect.hex", expect, 138)
+
+    return {
+        "tiles": sum(frame.frame_tiles for frame in frames),
+        "frames": len(frames),
+        "local": len(local_words),
+        "peer": sum(len(words) for words in peer_words),
+        "peer_max": max(len(words) for words in peer_words),
+        "rows": len(rows),
+        "peer_errors": results[-1].peer_errors,
+        "local_errors": results[-1].local_errors,
+        "mismatches": results[-1].mismatches,
+    }
+
+
+README_HEAD = """\
+Test cases
+==========
+
+Every file in this folder is generated by ``model/gen_cases.py`` from the reference model in
+``model/currant_model.py``. Do not edit them by hand. To regenerate them, run ``python3 model/gen_cases.py``
+from the repository root. The generator uses fixed seeds, so the output is bit-identical on every run, and
+``python3 -m unittest discover model`` checks that the committed files match it.
+
+Files
+-----
+
+Each case is a folder of plain hex files for ``$readmemh``, one lowercase value per line at a fixed width.
+
+================  ======  ================================================================================
+file              digits  content
+================  ======  ================================================================================
+``meta.hex``      10      word and line counts, frame count and, per frame, registers and expected counters
+``local.hex``     32      every ``ls_data`` word in send order, all frames
+``peerN.hex``     9       ``{record_start, word[31:0]}`` of every valid link word of channel N, in send order
+``expect.hex``    138     ``{address[39:0], color[511:0]}`` of every tile row written, sorted by address
+================  ======  ================================================================================
+
+Lines of ``meta.hex`` are the number of local words, the number of peer words of channels 0 to 7, the number
+of ``expect.hex`` lines and the number of frames. Eight lines follow for each frame: ``FB_BASE``,
+``FB_PITCH``, ``FRAME_TILES``, ``CLEAR_COLOR``, ``CLEAR_DEPTH``, then ``PEER_ERRORS`` and ``LOCAL_ERRORS``
+summed field by field over the eight channels (saturating at 255), and the sum of the tile id mismatch counts.
+The expected counters are cumulative from the start of the case. A row written in both frames appears once,
+with the data of the last frame.
+
+Tile k of a frame is at ``tile_x = k mod 16`` and ``tile_y = k div 16``, except where a case sends another
+tile id on purpose. The local stream sets ``frame_first`` on tile 0 only, and each peer link sets it on the
+first tile of the frame that the link carries.
+
+Cases
+-----
+
+"""
+
+
+def write_readme(path, summary):
+    header = ("case", "tiles", "local words", "peer words", "rows", "purpose")
+    table = []
+    for name, sizes in summary.items():
+        table.append((
+            name,
+            str(sizes["tiles"]),
+            str(sizes["local"]),
+            f'{sizes["peer"]} (at most {sizes["peer_max"]} a channel)',
+            str(sizes["rows"]),
+            CASES[name][1],
+        ))
+    widths = [max(len(row[i]) for row in [header] + table) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in table:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    path.write_text(README_HEAD + "\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    summary = {}
+    for name, (build, _) in CASES.items():
+        summary[name] = write_case(arguments.output / name, build())
+    write_readme(arguments.output / "README.rst", summary)
+
+    for name, sizes in summary.items():
+        print(
+            f'{name:14s} tiles {sizes["tiles"]:4d} local {sizes["local"]:5d} peer {sizes["peer"]:5d}'
+            f' rows {sizes["rows"]:5d} peer_errors {sizes["peer_errors"]:08x}'
+            f' local_errors {sizes["local_errors"]:08x} mismatches {sizes["mismatches"]}'
+        )
+
+
+if __name__ == "__main__":
+    main()
