@@ -1,0 +1,571 @@
+module output_writer (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  input  logic [39:0]       fb_base,
+  input  logic [23:0]       fb_pitch,
+
+  input  logic              drain_valid,
+  input  logic [2:0]        drain_bank,
+  input  logic [15:0]       drain_tile_id,
+  output logic              drain_pop,
+  output logic [7:0]        bank_release,
+  output logic              tile_written,
+  output logic              response_error,
+
+  output logic [7:0]        bank_read,
+  output logic [7:0][5:0]   bank_read_address,
+  input  logic [7:0][127:0] bank_read_data,
+
+  output logic [39:0]       axi_awaddr,
+  output logic [7:0]        axi_awlen,
+  output logic [2:0]        axi_awsize,
+  output logic [1:0]        axi_awburst,
+  output logic              axi_awvalid,
+  input  logic              axi_awready,
+  output logic [255:0]      axi_wdata,
+  output logic [31:0]       axi_wstrb,
+  output logic              axi_wlast,
+  output logic              axi_wvalid,
+  input  logic              axi_wready,
+  input  logic [1:0]        axi_bresp,
+  input  logic              axi_bvalid,
+  output logic              axi_bready
+);
+
+  localparam int ADDRESS_QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic [33:0] address_a;
+    logic [33:0] address_b;
+    logic        has_b;
+    logic        last_row;
+  } address_entry_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] bank;
+    logic [5:0] word;
+  } read_t;
+
+  logic [17:0]        pitch_units;
+
+  logic [1:0]         next_valid;
+  logic [1:0]         next_ready;
+  logic [1:0][2:0]    next_bank;
+  logic [1:0][33:0]   next_address;
+  logic               pull_slot;
+  logic               promote;
+  logic               next_complete;
+
+  logic               lookup_valid;
+  logic               lookup_slot;
+  logic [15:0]        lookup_tile_id;
+  logic               product_valid;
+  logic               product_slot;
+  logic [7:0]         product_tile_x;
+  logic [25:0]        product;
+
+  logic               advance;
+  logic               pair_active;
+  logic [2:0]         pair_bank_a;
+  logic [2:0]         pair_bank_b;
+  logic               pair_has_b;
+  logic [5:0]         pair_word;
+  logic [33:0]        row_address_a;
+  logic [33:0]        row_address_b;
+  logic               row_start;
+  logic               issue;
+
+  read_t              request_a;
+  logic [2:0]         request_bank_b;
+  logic               request_has_b;
+  read_t              delay_b;
+  read_t              request_b;
+  read_t              sram_a;
+  read_t              sram_b;
+  read_t              near_a;
+  read_t              near_b;
+
+  logic [7:0]         near_load;
+  logic [7:0]         near_clock;
+  logic [127:0]       near_data_0;
+  logic [127:0]       near_data_1;
+  logic [127:0]       near_data_2;
+  logic [127:0]       near_data_3;
+  logic [127:0]       near_data_4;
+  logic [127:0]       near_data_5;
+  logic [127:0]       near_data_6;
+  logic [127:0]       near_data_7;
+
+  logic [127:0]       word_a;
+  logic [127:0]       word_b;
+  logic [127:0]       low_a;
+  logic [127:0]       low_b;
+  logic [255:0]       beat_a;
+  logic [255:0]       beat_b;
+  logic               pending_a;
+  logic               pending_b;
+  logic               emit_a;
+  logic               emit_b;
+  logic               push;
+  logic               push_last;
+  logic [255:0]       push_data;
+
+  logic               skid_valid;
+  logic               skid_last;
+  logic [255:0]       skid_data;
+  logic               head_load;
+  logic               head_valid;
+  logic               head_valid_next;
+  logic               beat_taken;
+  logic [4:0]         address_lead;
+  logic [4:0]         address_lead_next;
+  logic               skid_valid_next;
+
+  address_entry_t     address_queue [ADDRESS_QUEUE_DEPTH];
+  logic [1:0]         address_write;
+  logic [1:0]         address_read;
+  logic [2:0]         address_count;
+  logic               address_space;
+  address_entry_t     address_head;
+  logic               address_second;
+  logic               address_load;
+  logic               address_pop;
+
+  logic [4:0]         outstanding;
+  logic [15:0]        last_burst;
+  logic [3:0]         present_index;
+  logic [3:0]         response_index;
+  logic               response;
+
+  assign pitch_units = fb_pitch[23:6];
+
+  // pull from the drain queue
+  assign next_complete = next_valid[0] & next_ready[0] & (~next_valid[1] | next_ready[1]);
+  assign promote = next_complete & (~pair_active | (issue & (pair_word == 6'd63)));
+  assign pull_slot = next_valid[0];
+  assign drain_pop = drain_valid & ~next_valid[1] & ~promote & ~reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= '0;
+      next_ready <= '0;
+      lookup_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      lookup_valid <= drain_pop;
+      product_valid <= lookup_valid;
+      if (promote) begin
+        next_valid <= '0;
+        next_ready <= '0;
+      end else begin
+        if (drain_pop) begin
+          next_valid[pull_slot] <= 1'b1;
+        end
+        if (product_valid) begin
+          next_ready[product_slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_pop) begin
+      next_bank[pull_slot] <= drain_bank;
+      lookup_slot <= pull_slot;
+      lookup_tile_id <= drain_tile_id;
+    end
+  end
+
+  // tile address in two stages
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      product_slot <= lookup_slot;
+      product_tile_x <= lookup_tile_id[7:0];
+      product <= lookup_tile_id[15:8] * pitch_units;
+    end
+    if (product_valid) begin
+      next_address[product_slot] <= fb_base[39:6] + 34'({product, 4'd0}) + 34'(product_tile_x);
+    end
+  end
+
+  // pair issue
+  assign row_start = pair_word[1:0] == 2'd0;
+  assign issue = advance & pair_active & (~row_start | address_space);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_active <= 1'b0;
+      pair_word <= '0;
+      request_a.valid <= 1'b0;
+    end else begin
+      if (promote) begin
+        pair_active <= 1'b1;
+        pair_word <= '0;
+      end else if (issue) begin
+        pair_word <= pair_word + 6'd1;
+        if (pair_word == 6'd63) begin
+          pair_active <= 1'b0;
+        end
+      end
+      if (advance) begin
+        request_a.valid <= issue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      pair_bank_a <= next_bank[0];
+      pair_bank_b <= next_bank[1];
+      pair_has_b <= next_valid[1];
+      row_address_a <= next_address[0];
+      row_address_b <= next_address[1];
+    end else if (issue & row_start) begin
+      row_address_a <= row_address_a + 34'(pitch_units);
+      row_address_b <= row_address_b + 34'(pitch_units);
+    end
+    if (issue) begin
+      request_a.bank <= pair_bank_a;
+      request_a.word <= pair_word;
+      request_bank_b <= pair_bank_b;
+      request_has_b <= pair_has_b;
+    end
+  end
+
+  // the second tile reads two cycles behind the first, so that its bursts fall
+  // into the gaps of the first tile's bursts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_b.valid <= 1'b0;
+      request_b.valid <= 1'b0;
+      sram_a.valid <= 1'b0;
+      sram_b.valid <= 1'b0;
+      near_a.valid <= 1'b0;
+      near_b.valid <= 1'b0;
+    end else if (advance) begin
+      delay_b.valid <= request_a.valid & request_has_b;
+      request_b.valid <= delay_b.valid;
+      sram_a.valid <= request_a.valid;
+      sram_b.valid <= request_b.valid;
+      near_a.valid <= sram_a.valid;
+      near_b.valid <= sram_b.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      delay_b.bank <= request_bank_b;
+      delay_b.word <= request_a.word;
+      request_b.bank <= delay_b.bank;
+      request_b.word <= delay_b.word;
+      sram_a.bank <= request_a.bank;
+      sram_a.word <= request_a.word;
+      sram_b.bank <= request_b.bank;
+      sram_b.word <= request_b.word;
+      near_a.bank <= sram_a.bank;
+      near_a.word <= sram_a.word;
+      near_b.bank <= sram_b.bank;
+      near_b.word <= sram_b.word;
+    end
+  end
+
+  // bank reads
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (request_a.valid & (request_a.bank == 3'(k))) begin
+        bank_read[k] = advance;
+        bank_read_address[k] = request_a.word;
+      end else begin
+        bank_read[k] = advance & request_b.valid & (request_b.bank == 3'(k));
+        bank_read_address[k] = request_b.word;
+      end
+      near_load[k] = advance & ((sram_a.valid & (sram_a.bank == 3'(k))) | (sram_b.valid & (sram_b.bank == 3'(k))));
+    end
+  end
+
+  // a bank is released once its last word is in the read register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_release <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        bank_release[k] <= near_load[k] & (((sram_a.bank == 3'(k)) & sram_a.valid & (sram_a.word == 6'd63)) | ((sram_b.bank == 3'(k)) & sram_b.valid & (sram_b.word == 6'd63)));
+      end
+    end
+  end
+
+  // read registers near the banks
+  cmp_icg u_near_icg0 (
+    .clk         (clk),
+    .enable      (near_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[0])
+  );
+
+  always_ff @(posedge near_clock[0]) begin
+    near_data_0 <= bank_read_data[0];
+  end
+
+  cmp_icg u_near_icg1 (
+    .clk         (clk),
+    .enable      (near_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[1])
+  );
+
+  always_ff @(posedge near_clock[1]) begin
+    near_data_1 <= bank_read_data[1];
+  end
+
+  cmp_icg u_near_icg2 (
+    .clk         (clk),
+    .enable      (near_load[2]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[2])
+  );
+
+  always_ff @(posedge near_clock[2]) begin
+    near_data_2 <= bank_read_data[2];
+  end
+
+  cmp_icg u_near_icg3 (
+    .clk         (clk),
+    .enable      (near_load[3]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[3])
+  );
+
+  always_ff @(posedge near_clock[3]) begin
+    near_data_3 <= bank_read_data[3];
+  end
+
+  cmp_icg u_near_icg4 (
+    .clk         (clk),
+    .enable      (near_load[4]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[4])
+  );
+
+  always_ff @(posedge near_clock[4]) begin
+    near_data_4 <= bank_read_data[4];
+  end
+
+  cmp_icg u_near_icg5 (
+    .clk         (clk),
+    .enable      (near_load[5]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[5])
+  );
+
+  always_ff @(posedge near_clock[5]) begin
+    near_data_5 <= bank_read_data[5];
+  end
+
+  cmp_icg u_near_icg6 (
+    .clk         (clk),
+    .enable      (near_load[6]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[6])
+  );
+
+  always_ff @(posedge near_clock[6]) begin
+    near_data_6 <= bank_read_data[6];
+  end
+
+  cmp_icg u_near_icg7 (
+    .clk         (clk),
+    .enable      (near_load[7]),
+    .test_enable (scan_en),
+    .gated_clk   (near_clock[7])
+  );
+
+  always_ff @(posedge near_clock[7]) begin
+    near_data_7 <= bank_read_data[7];
+  end
+
+  // beat assembly
+  always_comb begin
+    case (near_a.bank)
+      3'd0: word_a = near_data_0;
+      3'd1: word_a = near_data_1;
+      3'd2: word_a = near_data_2;
+      3'd3: word_a = near_data_3;
+      3'd4: word_a = near_data_4;
+      3'd5: word_a = near_data_5;
+      3'd6: word_a = near_data_6;
+      default: word_a = near_data_7;
+    endcase
+    case (near_b.bank)
+      3'd0: word_b = near_data_0;
+      3'd1: word_b = near_data_1;
+      3'd2: word_b = near_data_2;
+      3'd3: word_b = near_data_3;
+      3'd4: word_b = near_data_4;
+      3'd5: word_b = near_data_5;
+      3'd6: word_b = near_data_6;
+      default: word_b = near_data_7;
+    endcase
+  end
+
+  assign emit_a = near_a.valid & (near_a.word[1:0] == 2'd3);
+  assign emit_b = near_b.valid & (near_b.word[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (advance & near_a.valid & ~near_a.word[0]) begin
+      low_a <= word_a;
+    end
+    if (advance & near_a.valid & near_a.word[0]) begin
+      beat_a <= {word_a, low_a};
+    end
+    if (advance & near_b.valid & ~near_b.word[0]) begin
+      low_b <= word_b;
+    end
+    if (advance & near_b.valid & near_b.word[0]) begin
+      beat_b <= {word_b, low_b};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_a <= 1'b0;
+      pending_b <= 1'b0;
+    end else if (advance) begin
+      pending_a <= emit_a;
+      pending_b <= emit_b;
+    end
+  end
+
+  assign push = advance & (emit_a | pending_a | emit_b | pending_b);
+  assign push_last = pending_a | pending_b;
+  assign push_data = (emit_a | pending_a) ? beat_a : beat_b;
+
+  // write data with one skid entry
+  // a beat is shown only once its burst's address has been accepted, for
+  // fabric ports that take the address first
+  assign beat_taken = axi_wvalid & axi_wready;
+  assign head_load = ~head_valid | beat_taken;
+  assign head_valid_next = head_load ? (skid_valid | push) : head_valid;
+  assign skid_valid_next = head_load ? (skid_valid & push) : (skid_valid | push);
+  assign address_lead_next = address_lead + 5'(axi_awvalid & axi_awready) - 5'(beat_taken & axi_wlast);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      advance <= 1'b0;
+      address_lead <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      axi_wvalid <= head_valid_next & (address_lead_next != 5'd0);
+      skid_valid <= skid_valid_next;
+      advance <= ~skid_valid_next;
+      address_lead <= address_lead_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      axi_wdata <= skid_valid ? skid_data : push_data;
+      axi_wlast <= skid_valid ? skid_last : push_last;
+    end
+    if (push & (skid_valid | ~head_load)) begin
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
+  end
+
+  // row address queue
+  assign address_space = address_count != 3'(ADDRESS_QUEUE_DEPTH);
+  assign address_head = address_queue[address_read];
+  assign address_load = (~axi_awvalid | axi_awready) & (address_count != 3'd0) & ~outstanding[4];
+  assign address_pop = address_load & (address_second | ~address_head.has_b);
+
+  always_ff @(posedge clk) begin
+    if (issue & row_start) begin
+      address_queue[address_write] <= '{
+        address_a: row_address_a,
+        address_b: row_address_b,
+        has_b:     pair_has_b,
+        last_row:  pair_word[5:2] == 4'd15
+      };
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_write <= '0;
+      address_read <= '0;
+      address_count <= '0;
+      address_second <= 1'b0;
+    end else begin
+      if (issue & row_start) begin
+        address_write <= address_write + 2'd1;
+      end
+      if (address_pop) begin
+        address_read <= address_read + 2'd1;
+      end
+      address_count <= address_count + 3'(issue & row_start) - 3'(address_pop);
+      if (address_load) begin
+        address_second <= ~address_pop;
+      end
+    end
+  end
+
+  // write address
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_awvalid <= 1'b0;
+    end else if (address_load) begin
+      axi_awvalid <= 1'b1;
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_load) begin
+      axi_awaddr <= {address_second ? address_head.address_b : address_head.address_a, 6'd0};
+    end
+  end
+
+  assign axi_awlen = 8'd1;
+  assign axi_awsize = 3'd5;
+  assign axi_awburst = 2'b01;
+  assign axi_wstrb = '1;
+
+  // responses, in write address order
+  assign response = axi_bvalid & axi_bready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_bready <= 1'b0;
+      outstanding <= '0;
+      present_index <= '0;
+      response_index <= '0;
+      tile_written <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      outstanding <= outstanding + 5'(address_load) - 5'(response);
+      if (address_load) begin
+        present_index <= present_index + 4'd1;
+      end
+      if (response) begin
+        response_index <= response_index + 4'd1;
+      end
+      tile_written <= response & last_burst[response_index];
+      response_error <= response & (axi_bresp != 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_load) begin
+      last_burst[present_index] <= address_head.last_row;
+    end
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+module span_distributor
+  import cmp_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            ls_valid,
+  output logic            ls_ready,
+  input  logic [127:0]    ls_data,
+
+  input  logic [7:0]      lb_rd_en,
+  input  logic [7:0][8:0] lb_rd_ptr,
+  output logic [7:0][8:0] lb_wr_ptr,
+
+  output logic [7:0]      bank_write,
+  output logic [7:0]      bank_write_address,
+  output logic [127:0]    bank_write_data
+);
+
+  logic            head_valid;
+  logic [127:0]    head_data;
+  logic            skid_valid;
+  logic [127:0]    skid_data;
+  logic            accept;
+  logic            take;
+  logic            head_load;
+
+  logic [3:0]      pixel_words;
+  logic [2:0]      channel;
+  logic [2:0]      next_channel;
+  logic [7:0][8:0] fill_ptr;
+
+  logic            header_word;
+  logic [3:0]      record_type;
+  logic            tile_header;
+  logic [4:0]      mask_count;
+  logic [2:0]      target;
+  logic [8:0]      target_fill;
+  logic [8:0]      target_read;
+  logic            target_full;
+  logic            write_blocked;
+
+  assign accept = ls_valid & ls_ready;
+  assign head_load = ~head_valid | take;
+
+  // input skid buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ls_ready <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= skid_valid | accept;
+        skid_valid <= 1'b0;
+        ls_ready <= 1'b1;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+        ls_ready <= 1'b0;
+      end else begin
+        ls_ready <= ~skid_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= skid_valid ? skid_data : ls_data;
+    end
+    if (accept & ~head_load) begin
+      skid_data <= ls_data;
+    end
+  end
+
+  // record parsing
+  assign header_word = pixel_words == 4'd0;
+  assign record_type = head_data[31:28];
+  assign tile_header = header_word & (record_type == REC_TILE_HEADER);
+
+  always_comb begin
+    mask_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      mask_count = mask_count + 5'(head_data[i]);
+    end
+  end
+
+  always_comb begin
+    if (tile_header & head_data[16]) begin
+      target = 3'd0;
+    end else if (tile_header) begin
+      target = next_channel;
+    end else begin
+      target = channel;
+    end
+  end
+
+  // bank full and port check
+  assign target_fill = fill_ptr[target];
+  assign target_read = lb_rd_ptr[target];
+  assign target_full = (target_fill[7:0] == target_read[7:0]) & (target_fill[8] != target_read[8]);
+  assign write_blocked = |(bank_write & lb_rd_en);
+  assign take = head_valid & ~target_full & ~write_blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pixel_words <= '0;
+      channel <= '0;
+      next_channel <= '0;
+    end else if (take) begin
+      channel <= target;
+      if (tile_header) begin
+        next_channel <= target + 3'd1;
+      end
+      if (header_word & (record_type == REC_COVERED)) begin
+        pixel_words <= 4'(mask_count >> 1);
+      end else if (!header_word) begin
+        pixel_words <= pixel_words - 4'd1;
+      end
+    end
+  end
+
+  // bank write and pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_write <= '0;
+      fill_ptr <= '0;
+    end else if (take) begin
+      bank_write <= 8'(1) << target;
+      fill_ptr[target] <= target_fill + 9'd1;
+    end else if (!write_blocked) begin
+      bank_write <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      bank_write_address <= target_fill[7:0];
+      bank_write_data <= head_data;
+    end
+  end
+
+  // a pointer moves only once its word is in the bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lb_wr_ptr <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (bank_write[k] & ~lb_rd_en[k]) begin
+          lb_wr_ptr[k] <= lb_wr_ptr[k] + 9'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+module tile_scheduler (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             frame_start,
+  input  logic [15:0]      frame_tiles,
+  output logic             busy,
+  output logic             done,
+  output logic [15:0]      tiles_written,
+
+  output logic [7:0]       tile_grant,
+  input  logic [7:0]       tile_done,
+  input  logic [7:0][15:0] tile_id,
+
+  output logic             drain_valid,
+  output logic [2:0]       drain_bank,
+  output logic [15:0]      drain_tile_id,
+  input  logic             drain_pop,
+  input  logic [7:0]       bank_release,
+  input  logic             tile_written
+);
+
+  typedef enum logic [1:0] {
+    FREE,
+    MERGING,
+    FULL,
+    DRAINING
+  } bank_state_t;
+
+  bank_state_t [7:0]       bank_state;
+  logic [7:0][15:0]        tile_index;
+  logic [7:0]              done_seen;
+  logic [7:0]              grant_next;
+  logic [7:0]              completed;
+
+  logic [7:0][2:0]         queue;
+  logic [3:0]              queue_count;
+  logic [7:0][2:0]         queue_next;
+  logic [3:0]              queue_count_next;
+  logic                    pop;
+
+  // frame control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      tiles_written <= '0;
+    end else if (!busy) begin
+      if (frame_start) begin
+        busy <= 1'b1;
+        done <= 1'b0;
+        tiles_written <= '0;
+      end
+    end else if (tiles_written == frame_tiles) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+    end else if (tile_written) begin
+      tiles_written <= tiles_written + 16'd1;
+    end
+  end
+
+  // grants
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      grant_next[c] = busy & (bank_state[c] == FREE) & (tile_index[c] < frame_tiles);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_grant <= '0;
+      done_seen <= '0;
+    end else begin
+      tile_grant <= grant_next;
+      done_seen <= tile_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_index <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (!busy & frame_start) begin
+          tile_index[c] <= 16'(c);
+        end else if (grant_next[c]) begin
+          tile_index[c] <= tile_index[c] + 16'd8;
+        end
+      end
+    end
+  end
+
+  // bank states
+  assign pop = drain_pop & drain_valid;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      completed[k] = done_seen[k] & (bank_state[k] == MERGING);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_state <= {8{FREE}};
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (grant_next[k]) begin
+          bank_state[k] <= MERGING;
+        end else if (completed[k]) begin
+          bank_state[k] <= FULL;
+        end else if (pop & (drain_bank == 3'(k))) begin
+          bank_state[k] <= DRAINING;
+        end else if (bank_release[k] & (bank_state[k] == DRAINING)) begin
+          bank_state[k] <= FREE;
+        end
+      end
+    end
+  end
+
+  // drain queue in completion order
+  always_comb begin
+    queue_next = queue;
+    queue_count_next = queue_count;
+    if (pop) begin
+      for (int i = 0; i < 7; i++) begin
+        queue_next[i] = queue[i+1];
+      end
+      queue_count_next = queue_count - 4'd1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (completed[k]) begin
+        queue_next[queue_count_next[2:0]] = 3'(k);
+        queue_count_next = queue_count_next + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue <= '0;
+      queue_count <= '0;
+    end else begin
+      queue <= queue_next;
+      queue_count <= queue_count_next;
+    end
+  end
+
+  assign drain_valid = queue_count != 4'd0;
+  assign drain_bank = queue[0];
+  assign drain_tile_id = tile_id[queue[0]];
+
+endmodule
