@@ -37,9 +37,13 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set bank_requests [get_ports {lb_rd_en lb_rd_addr[*] mb_wr_en mb_wr_addr[*] mb_wr_data[*]}]
 set_output_delay {*}$core_clock -max 600 $bank_requests
 set_output_delay {*}$core_clock -min 0 $bank_requests
-set core_outputs [get_ports {rx_credit lb_rd_ptr[*] tile_done tile_id[*]}]
+set core_outputs [get_ports {lb_rd_ptr[*] tile_done tile_id[*]}]
 set_output_delay {*}$core_clock -max 300 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# credit pulses leave straight through the south edge to the top's pin
+set_output_delay {*}$core_clock -max 550 [get_ports rx_credit]
+set_output_delay {*}$core_clock -min 0 [get_ports rx_credit]
 
 # ring_clk west and east ports
 set ring_clock [at_mean_arrival ring_clk]
@@ -54,11 +58,11 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
-# rx_clk to core_clk: Gray pointers, reset copies and the link reset, each through cmp_sync
+# rx_clk to core_clk: the Gray write pointer and the rx reset copy, each through cmp_sync
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
-# core_clk to rx_clk: read pointer and core reset copy through cmp_sync
+# core_clk to rx_clk: the link reset copy through cmp_sync
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 

@@ -4,8 +4,9 @@ Merge width trial
 The partition was synthesized once for each accepted merge width, with the
 flow's own synthesis step (``make channel-synth``: Yosys with the slang front
 end, ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, empty adder map,
-``SYNTH_ARGS = -noabc``) on the RTL as it stood after commit ``5230333``, with
-only ``MERGE_WIDTH`` changed in ``cmp_pkg``. Cells exclude nothing (the
+``SYNTH_ARGS = -noabc``) on the RTL as committed in ``a021e20``, with only ``MERGE_WIDTH``
+changed in ``cmp_pkg``. The decoders were still being edited while the
+sweep ran, so the figures can differ from that commit by a few hundred cells. Cells exclude nothing (the
 partition has no macro). Flip-flops are counted before scan replacement.
 
 ==== ====== ============ ========== ============== ======
