@@ -221,7 +221,9 @@ class Decoding(unittest.TestCase):
     def test_covered_groups(self):
         records = [Covered(2, 0b0111111100001101, tuple([self.pixel] * 10))]
         entries, _ = local_entries(records)
-        self.assertEqual(entries, [(32, 32), (34, 35), (40, 43), (44, 46)])
+        width = model.MERGE_WIDTH
+        expected = [(32, 32), (34, 35)] + [(start, min(start + width - 1, 46)) for start in range(40, 47, width)]
+        self.assertEqual(entries, expected)
 
     def test_header_inside_tile_and_stray_records(self):
         decoder = model.LocalDecoder()
