@@ -11,9 +11,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# functional mode
+# test and scan enables are held low in functional operation
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The timer does not carry test_mode through the and-or cell of a clock mux, so without this core_clk would also
+# clock the rx and ring registers. The arc from the core_clk input is cut while test_mode is 0.
+set_disable_timing -from A1 -to Y [get_cells {u_rx_clock_mux/u_mux u_ring_clock_mux/u_mux}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

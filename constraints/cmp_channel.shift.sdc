@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# scan shift: every domain on the core_clk pin through its clock mux
+# scan shift holds test_mode and scan_en high, so every domain runs on the core_clk pin
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

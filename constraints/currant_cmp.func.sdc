@@ -17,9 +17,13 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
-# functional mode
+# test and scan enables are held low in functional operation
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The timer does not carry test_mode through the and-or cell of a clock mux, so without this core_clk would also
+# clock the rx and ring registers. The arc from the core_clk input is cut while test_mode is 0.
+set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux/u_mux]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

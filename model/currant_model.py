@@ -431,6 +431,7 @@ class PeerDecoder:
                     self.finish()
                 return
             self.counters.format += 1
+            self.cut_short()
         elif self.state == "drop":
             if not record_start:
                 return
@@ -453,6 +454,20 @@ class PeerDecoder:
             self.finish()
         else:
             self.state = "payload"
+
+    # covered pixels already complete have left for the expander, so a cut-short covered record keeps them
+    def cut_short(self):
+        complete = len(self.payload) // 2
+        if self.header >> 28 != REC_COVERED or complete == 0:
+            return
+        mask = self.header & 0xFFFF
+        kept = 0
+        for x in range(16):
+            if mask >> x & 1 and bin(kept).count("1") < complete:
+                kept |= 1 << x
+        self.header = self.header & ~0xFFFF | kept
+        self.payload = self.payload[:2 * complete]
+        self.finish()
 
     def finish(self):
         words = self.payload

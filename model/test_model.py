@@ -161,6 +161,14 @@ class Decoding(unittest.TestCase):
         self.assertEqual(tiles, [[(0, 3)]])
         self.assertEqual(counters, model.Counters(format=1))
 
+    def test_peer_covered_cut_short_keeps_complete_pixels(self):
+        words = model.encode_peer([TileHeader(0, 0, True)])
+        words += [(1, model.covered_word(1, 0b1110)), (0, 0x11), (0, 0x22), (0, 0x33), (0, 0x44), (0, 0x55)]
+        words += model.encode_peer([Run(40, 4, self.pixel), TileEnd()])
+        tiles, counters = peer_entries(words)
+        self.assertEqual(tiles, [[(17, 18), (40, 43)]])
+        self.assertEqual(counters, model.Counters(format=1))
+
     def test_peer_record_cut_short(self):
         words = model.encode_peer([TileHeader(0, 0, True)])
         words += [(1, model.run_word(0, 4)), (0, 0x33)]
