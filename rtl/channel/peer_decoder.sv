@@ -66,6 +66,7 @@ module peer_decoder
   logic                     pixel_word;
   logic                     header_item;
   logic                     pixel_continues;
+  logic                     joins;
   logic                     append;
   logic                     new_item;
   logic                     item_space;
@@ -133,8 +134,9 @@ module peer_decoder
   // part in this cycle. The part then leaves early, so a covered pixel is not held back for later
   // pixels of its group.
   assign item_space = ~item_valid | item_take;
-  assign append = pixel_word & pixel_continues & item_valid & ~item_take;
-  assign new_item = header_item | stray | cut | span_word | (pixel_word & ~append);
+  assign joins = pixel_word & pixel_continues & item_valid & ~item_take;
+  assign append = word_valid & joins;
+  assign new_item = header_item | stray | cut | span_word | (pixel_word & ~joins);
   assign load = word_valid & new_item & item_space;
   assign word_ready = ~cut & (~new_item | item_space);
   assign step = word_valid & word_ready;

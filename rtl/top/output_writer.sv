@@ -50,6 +50,7 @@ module output_writer (
   } read_t;
 
   logic [17:0]        pitch_units;
+  logic [33:0]        base_units;
 
   logic [1:0]         next_valid;
   logic [1:0]         next_ready;
@@ -65,7 +66,10 @@ module output_writer (
   logic               product_valid;
   logic               product_slot;
   logic [7:0]         product_tile_x;
-  logic [25:0]        product;
+  logic [3:0][19:0]   product_part;
+  logic               offset_valid;
+  logic               offset_slot;
+  logic [29:0]        offset;
 
   logic               advance;
   logic               pair_active;
@@ -140,7 +144,11 @@ module output_writer (
   logic [3:0]         response_index;
   logic               response;
 
-  assign pitch_units = fb_pitch[23:6];
+  // base and pitch change only between frames
+  always_ff @(posedge clk) begin
+    pitch_units <= fb_pitch[23:6];
+    base_units <= fb_base[39:6];
+  end
 
   // pull from the drain queue
   assign next_complete = next_valid[0] & next_ready[0] & (~next_valid[1] | next_ready[1]);
@@ -154,9 +162,11 @@ module output_writer (
       next_ready <= '0;
       lookup_valid <= 1'b0;
       product_valid <= 1'b0;
+      offset_valid <= 1'b0;
     end else begin
       lookup_valid <= drain_pop;
       product_valid <= lookup_valid;
+      offset_valid <= product_valid;
       if (promote) begin
         next_valid <= '0;
         next_ready <= '0;
@@ -164,8 +174,8 @@ module output_writer (
         if (drain_pop) begin
           next_valid[pull_slot] <= 1'b1;
         end
-        if (product_valid) begin
-          next_ready[product_slot] <= 1'b1;
+        if (offset_valid) begin
+          next_ready[offset_slot] <= 1'b1;
         end
       end
     end
@@ -179,15 +189,21 @@ module output_writer (
     end
   end
 
-  // tile address in two stages
+  // tile address in three stages
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       product_slot <= lookup_slot;
       product_tile_x <= lookup_tile_id[7:0];
-      product <= lookup_tile_id[15:8] * pitch_units;
+      for (int i = 0; i < 4; i++) begin
+        product_part[i] <= lookup_tile_id[8+2*i +: 2] * pitch_units;
+      end
     end
     if (product_valid) begin
-      next_address[product_slot] <= fb_base[39:6] + 34'({product, 4'd0}) + 34'(product_tile_x);
+      offset_slot <= product_slot;
+      offset <= {product_part[3], 10'd0} + {2'd0, product_part[2], 8'd0} + {4'd0, product_part[1], 6'd0} + {6'd0, product_part[0], 4'd0} + 30'(product_tile_x);
+    end
+    if (offset_valid) begin
+      next_address[offset_slot] <= base_units + 34'(offset);
     end
   end
 

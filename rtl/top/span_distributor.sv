@@ -31,12 +31,15 @@ module span_distributor
   logic [7:0][8:0] fill_ptr;
 
   logic            header_word;
+  logic [7:0]      first_pending;
+  logic [3:0]      pixel_words_next;
   logic [3:0]      record_type;
   logic            tile_header;
   logic [4:0]      mask_count;
   logic [2:0]      target;
   logic [8:0]      target_fill;
-  logic [8:0]      target_read;
+  logic [7:0]      bank_full;
+  logic [7:0][8:0] read_ptr;
   logic            target_full;
   logic            write_blocked;
 
@@ -73,7 +76,6 @@ module span_distributor
   end
 
   // record parsing
-  assign header_word = pixel_words == 4'd0;
   assign record_type = head_data[31:28];
   assign tile_header = header_word & (record_type == REC_TILE_HEADER);
 
@@ -95,26 +97,58 @@ module span_distributor
   end
 
   // bank full and port check
+  // the read pointers are registered first, so a bank can look full one cycle
+  // longer than it is, which is safe
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_ptr <= '0;
+    end else begin
+      read_ptr <= lb_rd_ptr;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_full[k] = (fill_ptr[k][7:0] == read_ptr[k][7:0]) & (fill_ptr[k][8] != read_ptr[k][8]);
+    end
+  end
+
+  always_comb begin
+    if (tile_header & head_data[16]) begin
+      target_full = bank_full[0];
+    end else if (tile_header) begin
+      target_full = bank_full[next_channel];
+    end else begin
+      target_full = bank_full[channel];
+    end
+  end
+
   assign target_fill = fill_ptr[target];
-  assign target_read = lb_rd_ptr[target];
-  assign target_full = (target_fill[7:0] == target_read[7:0]) & (target_fill[8] != target_read[8]);
   assign write_blocked = |(bank_write & lb_rd_en);
   assign take = head_valid & ~target_full & ~write_blocked;
+
+  always_comb begin
+    if (header_word & (record_type == REC_COVERED)) begin
+      pixel_words_next = 4'(mask_count >> 1);
+    end else if (!header_word) begin
+      pixel_words_next = pixel_words - 4'd1;
+    end else begin
+      pixel_words_next = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pixel_words <= '0;
+      header_word <= 1'b1;
       channel <= '0;
       next_channel <= '0;
     end else if (take) begin
+      pixel_words <= pixel_words_next;
+      header_word <= pixel_words_next == 4'd0;
       channel <= target;
       if (tile_header) begin
         next_channel <= target + 3'd1;
-      end
-      if (header_word & (record_type == REC_COVERED)) begin
-        pixel_words <= 4'(mask_count >> 1);
-      end else if (!header_word) begin
-        pixel_words <= pixel_words - 4'd1;
       end
     end
   end
@@ -124,11 +158,30 @@ module span_distributor
     if (reset) begin
       bank_write <= '0;
       fill_ptr <= '0;
-    end else if (take) begin
-      bank_write <= 8'(1) << target;
-      fill_ptr[target] <= target_fill + 9'd1;
-    end else if (!write_blocked) begin
-      bank_write <= '0;
+    end else begin
+      if (take) begin
+        bank_write <= 8'(1) << target;
+      end else if (!write_blocked) begin
+        bank_write <= '0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (take & (target == 3'(k))) begin
+          fill_ptr[k] <= fill_ptr[k] + 9'd1;
+        end
+      end
+    end
+  end
+
+  // frame-first marks
+  // the raster back end marks only tile 0 of a frame, so each other channel's first tile
+  // is marked here, because its aligner needs the mark to rejoin the peer after a reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_pending <= '0;
+    end else if (take & tile_header & head_data[16]) begin
+      first_pending <= 8'hfe;
+    end else if (take & tile_header) begin
+      first_pending[next_channel] <= 1'b0;
     end
   end
 
@@ -136,6 +189,9 @@ module span_distributor
     if (take) begin
       bank_write_address <= target_fill[7:0];
       bank_write_data <= head_data;
+      if (tile_header) begin
+        bank_write_data[16] <= head_data[16] | first_pending[next_channel];
+      end
     end
   end
 

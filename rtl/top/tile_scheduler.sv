@@ -36,6 +36,8 @@ module tile_scheduler (
   logic [7:0][2:0]         queue;
   logic [3:0]              queue_count;
   logic [7:0][2:0]         queue_next;
+  logic [7:0][2:0]         queue_placed;
+  logic [3:0]              queue_count_placed;
   logic [3:0]              queue_count_next;
   logic                    pop;
 
@@ -118,20 +120,27 @@ module tile_scheduler (
   end
 
   // drain queue in completion order
+  // entries are placed first and shifted after, so that the pop from the
+  // writer only drives the last mux level
   always_comb begin
-    queue_next = queue;
-    queue_count_next = queue_count;
-    if (pop) begin
-      for (int i = 0; i < 7; i++) begin
-        queue_next[i] = queue[i+1];
-      end
-      queue_count_next = queue_count - 4'd1;
-    end
+    queue_placed = queue;
+    queue_count_placed = queue_count;
     for (int k = 0; k < 8; k++) begin
       if (completed[k]) begin
-        queue_next[queue_count_next[2:0]] = 3'(k);
-        queue_count_next = queue_count_next + 4'd1;
+        queue_placed[queue_count_placed[2:0]] = 3'(k);
+        queue_count_placed = queue_count_placed + 4'd1;
       end
+    end
+  end
+
+  always_comb begin
+    queue_next = queue_placed;
+    queue_count_next = queue_count_placed;
+    if (pop) begin
+      for (int i = 0; i < 7; i++) begin
+        queue_next[i] = queue_placed[i+1];
+      end
+      queue_count_next = queue_count_placed - 4'd1;
     end
   end
 
