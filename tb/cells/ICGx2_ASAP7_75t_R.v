@@ -5,11 +5,11 @@ module ICGx2_ASAP7_75t_R (
   output GCLK
 );
 
-  reg enable_latch;
+  logic enable_latch;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 

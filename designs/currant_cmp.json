@@ -1,0 +1,185 @@
+{
+  "top": "currant_cmp",
+  "files": [
+    "rtl/common/cmp_pkg.sv",
+    "rtl/common/cmp_icg.sv",
+    "rtl/common/cmp_clk_mux.sv",
+    "rtl/common/cmp_sync.sv",
+    "rtl/common/ring_node.sv",
+    "rtl/channel/aligner.sv",
+    "rtl/channel/bank_packer.sv",
+    "rtl/channel/chan_regs.sv",
+    "rtl/channel/cmp_channel.sv",
+    "rtl/channel/local_decoder.sv",
+    "rtl/channel/local_reader.sv",
+    "rtl/channel/merge_array.sv",
+    "rtl/channel/merge_lane.sv",
+    "rtl/channel/peer_decoder.sv",
+    "rtl/channel/run_queue.sv",
+    "rtl/channel/rx_capture.sv",
+    "rtl/channel/rx_fifo.sv",
+    "rtl/channel/span_expander.sv",
+    "rtl/top/cmp_local_bank.sv",
+    "rtl/top/cmp_merged_bank.sv",
+    "rtl/top/currant_cmp.sv",
+    "rtl/top/output_writer.sv",
+    "rtl/top/span_distributor.sv",
+    "rtl/top/tile_scheduler.sv",
+    "rtl/top/top_regs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "currant_cmp_tb",
+    "files": [
+      "tb/axi_slave.sv",
+      "tb/link_driver.sv",
+      "tb/ring_host.sv",
+      "tb/span_source.sv",
+      "tb/currant_cmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=covered_link",
+      "+test=covered_local",
+      "+test=random +case=random_1 +seed=1",
+      "+test=random +case=random_2 +seed=2",
+      "+test=resets +seed=3",
+      "+test=credits",
+      "+test=registers",
+      "+test=malformed",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/currant_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "cmp_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/currant_cmp/config.mk",
+    "sdc": [
+      "constraints/currant_cmp.func.sdc",
+      "constraints/currant_cmp.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_px_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1334 @@
+module currant_cmp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CHANNELS = 8;
+  localparam real RING_PERIOD = 10.0;
+  localparam real CORE_RESET_NS = 50.0;
+  localparam real RING_RESET_NS = 50.0;
+  localparam int RX_RESET_CYCLES = 16;
+
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] FB_BASE_LO = 8'h0c;
+  localparam logic [7:0] FB_BASE_HI = 8'h10;
+  localparam logic [7:0] FB_PITCH = 8'h14;
+  localparam logic [7:0] FRAME_TILES = 8'h18;
+  localparam logic [7:0] TILES_WRITTEN = 8'h1c;
+  localparam logic [7:0] AXI_ERRORS = 8'h20;
+  localparam logic [7:0] CLEAR_COLOR = 8'h40;
+  localparam logic [7:0] CLEAR_DEPTH = 8'h44;
+  localparam logic [7:0] PEER_ERRORS = 8'h48;
+  localparam logic [7:0] LOCAL_ERRORS = 8'h4c;
+  localparam logic [7:0] LINK_STATUS = 8'h50;
+  localparam logic [7:0] TILES_MERGED = 8'h54;
+
+  // clocks and resets
+  real         core_period = 1.0;
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [7:0]  rx_rst_n = '0;
+  longint      cycle;
+
+  // dut ports
+  logic         ls_valid;
+  logic         ls_ready;
+  logic [127:0] ls_data;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [7:0]   rx_clk;
+  logic [15:0]  rx_data [CHANNELS];
+  logic [7:0]   rx_frame;
+  logic [7:0]   rx_credit;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [7:0]   scan_out;
+
+  // bench controls
+  string        test_name;
+  string        case_name;
+  int           seed;
+  logic [511:0] case_dir;
+  int           load_serial;
+  logic         sources_enabled;
+  int           restart_frame;
+  int           local_limit;
+  int           local_idle;
+  logic         junk_in_reset;
+  int           link_tile_limit [CHANNELS];
+  int           link_idle [CHANNELS];
+  int           credit_delay [CHANNELS];
+  int           link_words [CHANNELS];
+  int           period_ps [CHANNELS];
+  int           phase_ps [CHANNELS];
+  int           restart_wait;
+  int           stall_percent;
+  int           response_delay;
+  int           error_every;
+  int           early_w_percent;
+  int           link_sent [CHANNELS];
+  int           link_pulses [CHANNELS];
+  int           link_pixels [CHANNELS];
+  longint       link_first_ps [CHANNELS];
+  longint       link_last_ps [CHANNELS];
+  int           link_errors [CHANNELS];
+  logic [7:0]   link_reset;
+  int           local_accepted;
+  int           local_errors;
+  int           axi_bursts;
+  int           axi_errors;
+  int           ring_errors;
+  int           errors;
+
+  // case data
+  logic [39:0]  meta [int];
+  logic [551:0] expect_lines [int];
+  logic [511:0] expect_row [logic [39:0]];
+  int           row_tile [logic [39:0]];
+  int           frames;
+  int           tiles_done;
+
+  assign link_reset = ~rx_rst_n | {8{~core_rst_n}};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(RING_PERIOD * 0.37);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+  end
+
+  // agents
+  span_source u_local (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .restart_frame (restart_frame),
+    .enable        (sources_enabled),
+    .send_limit    (local_limit),
+    .idle_percent  (local_idle),
+    .junk_in_reset (junk_in_reset),
+    .ls_valid      (ls_valid),
+    .ls_data       (ls_data),
+    .ls_ready      (ls_ready),
+    .accepted      (local_accepted),
+    .errors        (local_errors)
+  );
+
+  axi_slave u_fabric (
+    .core_clk        (core_clk),
+    .aresetn         (core_rst_n),
+    .stall_percent   (stall_percent),
+    .response_delay  (response_delay),
+    .error_every     (error_every),
+    .early_w_percent (early_w_percent),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .bursts          (axi_bursts),
+    .errors          (axi_errors)
+  );
+
+  ring_host u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .errors         (ring_errors)
+  );
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_link
+    link_driver #(.CHANNEL(c)) u_link (
+      .core_clk      (core_clk),
+      .period_ps     (period_ps[c]),
+      .phase_ps      (phase_ps[c]),
+      .case_dir      (case_dir),
+      .word_count    (link_words[c]),
+      .load_serial   (load_serial),
+      .link_reset    (link_reset[c]),
+      .restart_frame (restart_frame),
+      .enable        (sources_enabled),
+      .tile_limit    (link_tile_limit[c]),
+      .idle_percent  (link_idle[c]),
+      .credit_delay  (credit_delay[c]),
+      .restart_wait  (restart_wait),
+      .junk_in_reset (junk_in_reset),
+      .rx_clk        (rx_clk[c]),
+      .rx_data       (rx_data[c]),
+      .rx_frame      (rx_frame[c]),
+      .rx_credit     (rx_credit[c]),
+      .sent          (link_sent[c]),
+      .credit_pulses (link_pulses[c]),
+      .pixels        (link_pixels[c]),
+      .first_send_ps (link_first_ps[c]),
+      .last_send_ps  (link_last_ps[c]),
+      .errors        (link_errors[c])
+    );
+  end
+
+  currant_cmp dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ls_valid       (ls_valid),
+    .ls_ready       (ls_ready),
+    .ls_data        (ls_data),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .rx_clk_0       (rx_clk[0]),
+    .rx_data_0      (rx_data[0]),
+    .rx_frame_0     (rx_frame[0]),
+    .rx_rst_n_0     (rx_rst_n[0]),
+    .rx_credit_0    (rx_credit[0]),
+    .rx_clk_1       (rx_clk[1]),
+    .rx_data_1      (rx_data[1]),
+    .rx_frame_1     (rx_frame[1]),
+    .rx_rst_n_1     (rx_rst_n[1]),
+    .rx_credit_1    (rx_credit[1]),
+    .rx_clk_2       (rx_clk[2]),
+    .rx_data_2      (rx_data[2]),
+    .rx_frame_2     (rx_frame[2]),
+    .rx_rst_n_2     (rx_rst_n[2]),
+    .rx_credit_2    (rx_credit[2]),
+    .rx_clk_3       (rx_clk[3]),
+    .rx_data_3      (rx_data[3]),
+    .rx_frame_3     (rx_frame[3]),
+    .rx_rst_n_3     (rx_rst_n[3]),
+    .rx_credit_3    (rx_credit[3]),
+    .rx_clk_4       (rx_clk[4]),
+    .rx_data_4      (rx_data[4]),
+    .rx_frame_4     (rx_frame[4]),
+    .rx_rst_n_4     (rx_rst_n[4]),
+    .rx_credit_4    (rx_credit[4]),
+    .rx_clk_5       (rx_clk[5]),
+    .rx_data_5      (rx_data[5]),
+    .rx_frame_5     (rx_frame[5]),
+    .rx_rst_n_5     (rx_rst_n[5]),
+    .rx_credit_5    (rx_credit[5]),
+    .rx_clk_6       (rx_clk[6]),
+    .rx_data_6      (rx_data[6]),
+    .rx_frame_6     (rx_frame[6]),
+    .rx_rst_n_6     (rx_rst_n[6]),
+    .rx_credit_6    (rx_credit[6]),
+    .rx_clk_7       (rx_clk[7]),
+    .rx_data_7      (rx_data[7]),
+    .rx_frame_7     (rx_frame[7]),
+    .rx_rst_n_7     (rx_rst_n[7]),
+    .rx_credit_7    (rx_credit[7]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  function automatic void report(string text);
+    errors++;
+    $display("ERROR %0t: %s", $time, text);
+  endfunction
+
+  function automatic int total_errors();
+    int n;
+    n = errors + local_errors + axi_errors + ring_errors;
+    for (int c = 0; c < CHANNELS; c++) begin
+      n += link_errors[c];
+    end
+    return n;
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total_errors());
+    end
+    $finish;
+  endtask
+
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(posedge ring_clk);
+    #(1.0);
+  endtask
+
+  task automatic rx_cycles(int c, int n);
+    repeat (n) @(posedge rx_clk[c]);
+  endtask
+
+  // register access over the ring
+  task automatic ring_access(input bit write, input bit broadcast, input int hop, input logic [7:0] address,
+                             input logic [31:0] data, output logic [31:0] read_data, output bit error_bit,
+                             output bit returned);
+    logic [7:0]  command;
+    logic [7:0]  back;
+    command = {write, broadcast, 2'b00, 4'(hop)};
+    u_ring.transact(command, address, data, back, read_data, returned);
+    error_bit = back[4];
+    if (returned && !back[5] && hop <= 8) begin
+      report($sformatf("packet %h to hop %0d address %h returned without done", command, hop, address));
+    end
+  endtask
+
+  task automatic write_register(input int hop, input logic [7:0] address, input logic [31:0] data,
+                                input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit          error_bit;
+    bit          returned;
+    ring_access(1'b1, 1'b0, hop, address, data, unused, error_bit, returned);
+    if (returned && error_bit != expect_error) begin
+      report($sformatf("write %h to hop %0d address %h: error bit %0d, expected %0d", data, hop, address,
+                       error_bit, expect_error));
+    end
+  endtask
+
+  task automatic read_register(input int hop, input logic [7:0] address, output logic [31:0] data,
+                               input bit expect_error = 1'b0);
+    bit error_bit;
+    bit returned;
+    ring_access(1'b0, 1'b0, hop, address, '0, data, error_bit, returned);
+    if (returned && error_bit != expect_error) begin
+      report($sformatf("read of hop %0d address %h: error bit %0d, expected %0d", hop, address, error_bit,
+                       expect_error));
+    end
+  endtask
+
+  task automatic broadcast_write(input logic [7:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit          error_bit;
+    bit          returned;
+    ring_access(1'b1, 1'b1, 0, address, data, unused, error_bit, returned);
+    if (returned && error_bit != expect_error) begin
+      report($sformatf("broadcast write %h to address %h: error bit %0d, expected %0d", data, address, error_bit,
+                       expect_error));
+    end
+  endtask
+
+  task automatic expect_register(input int hop, input logic [7:0] address, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    read_register(hop, address, data);
+    if (data !== value) begin
+      report($sformatf("%s: hop %0d address %h reads %h, expected %h", what, hop, address, data, value));
+    end
+  endtask
+
+  // resets
+  task automatic assert_resets(input bit core, input bit ring, input logic [7:0] rx);
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+    end
+    rx_rst_n = rx_rst_n & ~rx;
+  endtask
+
+  task automatic pulse_core_reset();
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_rst_n = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(int c);
+    @(posedge rx_clk[c]);
+    #(0.05);
+    rx_rst_n[c] = 1'b0;
+    rx_cycles(c, RX_RESET_CYCLES);
+    #(0.05);
+    rx_rst_n[c] = 1'b1;
+  endtask
+
+  // every domain at its minimum length, released one by one
+  task automatic reset_all();
+    sources_enabled = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    fork
+      #(CORE_RESET_NS) core_rst_n = 1'b1;
+      #(RING_RESET_NS) ring_rst_n = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int k = c;
+        fork
+          begin
+            rx_cycles(k, RX_RESET_CYCLES);
+            #(0.05);
+            rx_rst_n[k] = 1'b1;
+          end
+        join_none
+      end
+    join
+    wait (rx_rst_n == 8'hff);
+    ring_cycles(6);
+  endtask
+
+  function automatic logic [511:0] packed_text(string text);
+    logic [511:0] result;
+    result = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      result = {result[503:0], 8'(text[i])};
+    end
+    return result;
+  endfunction
+
+  // case loading
+  task automatic load_case(string name);
+    case_name = name;
+    case_dir = packed_text({"tests/cases/", name});
+    meta.delete();
+    expect_lines.delete();
+    expect_row.delete();
+    row_tile.delete();
+    $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
+    if (meta.num() < 19) begin
+      report($sformatf("case %s: meta.hex missing or short (%0d lines)", name, meta.num()));
+      finish_run();
+    end
+    frames = int'(meta[10]);
+    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_lines);
+    if (expect_lines.num() != int'(meta[9])) begin
+      report($sformatf("case %s: expect.hex holds %0d lines, meta gives %0d", name, expect_lines.num(), meta[9]));
+    end
+    foreach (expect_lines[i]) begin
+      expect_row[expect_lines[i][551:512]] = expect_lines[i][511:0];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_words[c] = int'(meta[1 + c]);
+    end
+    u_local.load(case_dir, int'(meta[0]));
+
+    // the link drivers read their case through ports, so let the ports settle first
+    #(0.01);
+    load_serial++;
+    #(0.01);
+    map_rows();
+    $display("case %s: %0d local words, %0d frames, %0d rows", name, meta[0], frames, meta[9]);
+  endtask
+
+  function automatic logic [39:0] frame_meta(int f, int field);
+    return meta[11 + 8 * f + field];
+  endfunction
+
+  function automatic logic [39:0] row_address(int f, logic [15:0] tile, int r);
+    return frame_meta(f, 0) + 40'(16 * int'(tile[15:8]) + r) * frame_meta(f, 1) + 40'(64 * int'(tile[7:0]));
+  endfunction
+
+  // tile number of each row in its frame, for checks that leave out a channel
+  function automatic void map_rows();
+    int first_tile;
+    first_tile = 0;
+    for (int f = 0; f < frames; f++) begin
+      for (int k = 0; k < int'(frame_meta(f, 2)); k++) begin
+        for (int r = 0; r < 16; r++) begin
+          row_tile[row_address(f, u_local.tile_id(first_tile + k), r)] = k;
+        end
+      end
+      first_tile += int'(frame_meta(f, 2));
+    end
+  endfunction
+
+  task automatic set_traffic(int local_idle_percent, int link_idle_percent, int max_credit_delay, int stalls,
+                             int delay, int early_w);
+    local_idle = local_idle_percent;
+    stall_percent = stalls;
+    response_delay = delay;
+    early_w_percent = early_w;
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_idle[c] = link_idle_percent;
+      credit_delay[c] = max_credit_delay < 0 ? -max_credit_delay : $urandom_range(max_credit_delay);
+    end
+  endtask
+
+  task automatic open_sources();
+    local_limit = 1 << 30;
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_tile_limit[c] = 1 << 30;
+    end
+  endtask
+
+  // frame sequence as software runs it
+  task automatic configure(int f);
+    logic [39:0] base;
+    base = frame_meta(f, 0);
+    write_register(0, FB_BASE_LO, {base[31:6], 6'd0});
+    write_register(0, FB_BASE_HI, {24'd0, base[39:32]});
+    write_register(0, FB_PITCH, frame_meta(f, 1)[31:0]);
+    write_register(0, FRAME_TILES, frame_meta(f, 2)[31:0]);
+    broadcast_write(CLEAR_COLOR, frame_meta(f, 3)[31:0]);
+    broadcast_write(CLEAR_DEPTH, frame_meta(f, 4)[31:0]);
+  endtask
+
+  task automatic start_frame();
+    u_fabric.frame_begin();
+    write_register(0, CTRL, 32'd1);
+  endtask
+
+  task automatic wait_done(input int f, input longint limit_cycles, output bit done);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < limit_cycles) begin
+      read_register(0, STATUS, status);
+      done = status[1];
+      if (done && status[0]) begin
+        report($sformatf("STATUS %h: DONE with BUSY", status));
+      end
+    end
+    if (!done) begin
+      report($sformatf("frame %0d of case %s not done after %0d cycles (%0d bursts written)", f, case_name,
+                       limit_cycles, axi_bursts));
+    end
+  endtask
+
+  task automatic wait_fabric_idle();
+    int n;
+    n = 0;
+    while (!u_fabric.idle() && n < 2000) begin
+      core_cycles(1);
+      n++;
+    end
+    if (!u_fabric.idle()) begin
+      report("AW, W or B traffic still open after the frame was done");
+    end
+  endtask
+
+  // rows of this frame against the expected rows, leaving out the channels in skip
+  task automatic check_frame_rows(int f, logic [7:0] skip);
+    int          mismatches;
+    int          checked;
+    logic [39:0] address;
+    mismatches = 0;
+    checked = 0;
+    for (int i = 0; i < u_fabric.frame_addresses.size(); i++) begin
+      address = u_fabric.frame_addresses[i];
+      if (row_tile.exists(address) && skip[row_tile[address] % CHANNELS]) begin
+        continue;
+      end
+      checked++;
+      if (!expect_row.exists(address)) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          report($sformatf("frame %0d: row %h written, but no such row is expected", f, address));
+        end
+      end else if (u_fabric.row(address) !== expect_row[address]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          report_row(address);
+        end
+      end
+    end
+    if (u_fabric.frame_addresses.size() != 16 * int'(frame_meta(f, 2))) begin
+      report($sformatf("frame %0d: %0d rows written, expected %0d", f, u_fabric.frame_addresses.size(),
+                       16 * frame_meta(f, 2)));
+    end
+    if (mismatches > 0) begin
+      report($sformatf("frame %0d of case %s: %0d of %0d rows differ", f, case_name, mismatches, checked));
+    end
+  endtask
+
+  function automatic void report_row(logic [39:0] address);
+    logic [511:0] seen;
+    logic [511:0] wanted;
+    int           shown;
+    seen = u_fabric.row(address);
+    wanted = expect_row[address];
+    shown = 0;
+    for (int x = 0; x < 16; x++) begin
+      if (seen[32*x +: 32] !== wanted[32*x +: 32] && shown < 3) begin
+        report($sformatf("row %h (tile %0d) pixel x %0d: %h, expected %h", address,
+                         row_tile.exists(address) ? row_tile[address] : -1, x, seen[32*x +: 32],
+                         wanted[32*x +: 32]));
+        shown++;
+      end
+    end
+  endfunction
+
+  task automatic check_memory();
+    int mismatches;
+    mismatches = 0;
+    foreach (expect_row[address]) begin
+      if (u_fabric.row(address) !== expect_row[address]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          if (!u_fabric.row_written(address)) begin
+            report($sformatf("row %h never written", address));
+          end else begin
+            report_row(address);
+          end
+        end
+      end
+    end
+    if (u_fabric.rows_stored() != expect_row.num()) begin
+      report($sformatf("%0d rows in memory, %0d expected", u_fabric.rows_stored(), expect_row.num()));
+    end
+    if (mismatches > 0) begin
+      report($sformatf("case %s: %0d of %0d rows differ from expect.hex", case_name, mismatches, expect_row.num()));
+    end else begin
+      $display("case %s: %0d rows match", case_name, expect_row.num());
+    end
+  endtask
+
+  function automatic logic [31:0] add_fields(logic [31:0] sum, logic [31:0] value);
+    logic [31:0] result;
+    for (int i = 0; i < 4; i++) begin
+      result[8*i +: 8] = int'(sum[8*i +: 8]) + int'(value[8*i +: 8]) > 255 ? 8'd255 : sum[8*i +: 8] + value[8*i +: 8];
+    end
+    return result;
+  endfunction
+
+  task automatic check_counters(input int merged_tiles);
+    logic [31:0] peer_sum;
+    logic [31:0] local_sum;
+    int          mismatch_sum;
+    int          merged_sum;
+    logic [31:0] value;
+    peer_sum = '0;
+    local_sum = '0;
+    mismatch_sum = 0;
+    merged_sum = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(1 + c, PEER_ERRORS, value);
+      peer_sum = add_fields(peer_sum, value);
+      read_register(1 + c, LOCAL_ERRORS, value);
+      local_sum = add_fields(local_sum, value);
+      read_register(1 + c, LINK_STATUS, value);
+      mismatch_sum += int'(value[7:0]);
+      read_register(1 + c, TILES_MERGED, value);
+      merged_sum += int'(value[15:0]);
+    end
+    if (peer_sum != frame_meta(frames - 1, 5)[31:0]) begin
+      report($sformatf("PEER_ERRORS summed %h, expected %h", peer_sum, frame_meta(frames - 1, 5)));
+    end
+    if (local_sum != frame_meta(frames - 1, 6)[31:0]) begin
+      report($sformatf("LOCAL_ERRORS summed %h, expected %h", local_sum, frame_meta(frames - 1, 6)));
+    end
+    if (mismatch_sum != int'(frame_meta(frames - 1, 7))) begin
+      report($sformatf("tile id mismatches %0d, expected %0d", mismatch_sum, frame_meta(frames - 1, 7)));
+    end
+    if (merged_tiles >= 0 && merged_sum != merged_tiles) begin
+      report($sformatf("TILES_MERGED summed %0d, expected %0d", merged_sum, merged_tiles));
+    end
+    $display("counters: peer %h local %h mismatches %0d merged %0d", peer_sum, local_sum, mismatch_sum,
+             merged_sum);
+  endtask
+
+  task automatic run_frame(input int f, input logic [7:0] skip, input longint limit_cycles);
+    bit          done;
+    logic [31:0] value;
+    configure(f);
+    start_frame();
+    wait_done(f, limit_cycles, done);
+    if (!done) begin
+      finish_run();
+    end
+    wait_fabric_idle();
+    read_register(0, TILES_WRITTEN, value);
+    if (value[15:0] != frame_meta(f, 2)[15:0]) begin
+      report($sformatf("TILES_WRITTEN %0d, expected %0d", value[15:0], frame_meta(f, 2)));
+    end
+    check_frame_rows(f, skip);
+    tiles_done += int'(frame_meta(f, 2));
+  endtask
+
+  // a whole case from reset, checked against its expectation
+  task automatic play_case(string name, longint limit_cycles);
+    reset_all();
+    load_case(name);
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    tiles_done = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      run_frame(f, '0, limit_cycles);
+    end
+    check_memory();
+    check_counters(tiles_done);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    real rate;
+    set_traffic(0, 0, -20, 0, 0, 100);
+    play_case("workload", 400000);
+    rate = real'(16 * u_fabric.bursts) / real'(u_fabric.last_w_cycle - u_fabric.first_aw_cycle + 1);
+    $display("drained %0d rows from cycle %0d to %0d", u_fabric.bursts, u_fabric.first_aw_cycle,
+             u_fabric.last_w_cycle);
+    $display("FIGURE drain_px_per_cycle %0.2f", rate);
+    $display("FIGURE cycles %0d", u_fabric.last_w_cycle - u_fabric.first_aw_cycle + 1);
+  endtask
+
+  task automatic test_covered_link();
+    real rate;
+    real bound;
+    real slowest;
+    real cycles;
+    set_traffic(0, 0, -20, 0, 4, 50);
+    play_case("covered_link", 400000);
+    slowest = 1.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      cycles = real'(link_last_ps[c] - link_first_ps[c]) / (core_period * 1000.0) + 1.0;
+      rate = real'(link_pixels[c]) / cycles;
+      bound = real'(link_pixels[c]) / real'(link_sent[c]) * (1000.0 * core_period / real'(period_ps[c]));
+      $display("channel %0d: %0d peer pixels in %0.0f cycles, %0.3f px/cycle (link bound %0.3f)", c,
+               link_pixels[c], cycles, rate, bound);
+      if (rate < 0.9 * bound) begin
+        report($sformatf("channel %0d peer rate %0.3f px/cycle is below 90%% of its link bound %0.3f", c, rate,
+                         bound));
+      end
+      slowest = rate < slowest ? rate : slowest;
+    end
+    $display("FIGURE peer_px_per_cycle %0.3f", slowest);
+  endtask
+
+  // tile 8 of channel 0 waits for its peer words, so its merge starts when they are released
+  task automatic test_covered_local();
+    bit          done;
+    longint      release_cycle;
+    longint      first_aw;
+    logic [39:0] address;
+    real         rate;
+    int          waited;
+    set_traffic(0, 0, -20, 0, 0, 100);
+    reset_all();
+    load_case("covered_local");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_tile_limit[c] = 1;
+    end
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+    start_frame();
+
+    waited = 0;
+    while ((u_fabric.bursts < 16 * CHANNELS || local_accepted < u_local.tile_index(16)) && waited < 40000) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (u_fabric.bursts != 16 * CHANNELS) begin
+      report($sformatf("%0d rows written before the second tiles' peer words were sent, expected %0d",
+                       u_fabric.bursts, 16 * CHANNELS));
+    end
+    core_cycles(200);
+
+    release_cycle = u_fabric.core_cycle;
+    link_tile_limit[0] = 2;
+    first_aw = -1;
+    waited = 0;
+    while (first_aw < 0 && waited < 5000) begin
+      core_cycles(1);
+      waited++;
+      for (int r = 0; r < 16; r++) begin
+        address = row_address(0, u_local.tile_id(8), r);
+        if (u_fabric.row_aw_cycle.exists(address)) begin
+          first_aw = u_fabric.row_aw_cycle[address];
+        end
+      end
+    end
+    if (first_aw < 0) begin
+      report("tile 8 was not written within 5000 cycles of its peer words");
+      rate = 0.0;
+    end else begin
+      rate = 256.0 / real'(first_aw - release_cycle);
+      $display("tile 8: peer words released at cycle %0d, first row written at %0d", release_cycle, first_aw);
+    end
+    $display("FIGURE merge_px_per_cycle %0.2f", rate);
+    if (rate <= 1.0) begin
+      report($sformatf("merge rate %0.2f pixels per cycle, must be above 1", rate));
+    end
+
+    open_sources();
+    wait_done(0, 200000, done);
+    wait_fabric_idle();
+    check_memory();
+    check_counters(int'(frame_meta(0, 2)));
+  endtask
+
+  task automatic test_random();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "random_1";
+    end
+    set_traffic(30, 25, 24, 30, 40, 50);
+    play_case(name, 400000);
+  endtask
+
+  task automatic test_malformed();
+    set_traffic(15, 15, 16, 20, 20, 50);
+    play_case("malformed", 200000);
+  endtask
+
+  task automatic test_review();
+    set_traffic(20, 20, 16, 25, 30, 50);
+    play_case("review", 200000);
+    play_case("two_frames", 200000);
+  endtask
+
+  // a full receive buffer drains as 32 pulses on consecutive cycles
+  task automatic test_credits();
+    int     held;
+    int     pulses;
+    int     sent_before;
+    longint first_pulse;
+    longint last_pulse;
+    int     quiet;
+    bit     done;
+    set_traffic(0, 0, -20, 0, 4, 50);
+    reset_all();
+    load_case("covered_link");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+
+    // words go out until the buffer holds 32 and no credit is left
+    quiet = 0;
+    while (quiet < 200) begin
+      core_cycles(1);
+      quiet = rx_credit[0] ? 0 : quiet + 1;
+    end
+    held = link_sent[0];
+    link_tile_limit[0] = 0;
+    core_cycles(50);
+    if (link_sent[0] != held) begin
+      report("link 0 sent a word after its credits ran out");
+    end
+    sent_before = link_pulses[0];
+    $display("channel 0: %0d words sent, %0d credits returned before START", held, sent_before);
+    if (held - sent_before != 32) begin
+      report($sformatf("channel 0 holds %0d unread words before START, expected a full buffer of 32",
+                       held - sent_before));
+    end
+
+    start_frame();
+    pulses = 0;
+    first_pulse = -1;
+    last_pulse = -1;
+    quiet = 0;
+    while (quiet < 2000) begin
+      @(negedge core_clk);
+      if (rx_credit[0]) begin
+        pulses++;
+        if (first_pulse < 0) begin
+          first_pulse = cycle;
+        end
+        last_pulse = cycle;
+        quiet = 0;
+      end else if (first_pulse >= 0) begin
+        quiet++;
+      end
+    end
+    $display("channel 0: %0d credit pulses after START, cycles %0d to %0d", pulses, first_pulse, last_pulse);
+    if (pulses != held - sent_before) begin
+      report($sformatf("%0d credit pulses for %0d buffered words", pulses, held - sent_before));
+    end
+    if (pulses > 0 && last_pulse - first_pulse + 1 != pulses) begin
+      report($sformatf("the %0d credit pulses spread over %0d cycles, not consecutive", pulses,
+                       last_pulse - first_pulse + 1));
+    end
+
+    open_sources();
+    wait_done(0, 400000, done);
+    wait_fabric_idle();
+    check_memory();
+    check_counters(int'(frame_meta(0, 2)));
+  endtask
+
+  // registers over the ring
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error_bit;
+    bit          returned;
+    bit          done;
+    int          expected_errors;
+
+    set_traffic(10, 10, 16, 20, 20, 50);
+    reset_all();
+
+    // reset values
+    expect_register(0, ID, 32'h0c3a0001, "ID");
+    expect_register(0, CTRL, 32'h0, "CTRL reset");
+    expect_register(0, STATUS, 32'h0, "STATUS reset");
+    expect_register(0, FB_BASE_LO, 32'h0, "FB_BASE_LO reset");
+    expect_register(0, FB_BASE_HI, 32'h0, "FB_BASE_HI reset");
+    expect_register(0, FB_PITCH, 32'h0, "FB_PITCH reset");
+    expect_register(0, FRAME_TILES, 32'h0, "FRAME_TILES reset");
+    expect_register(0, TILES_WRITTEN, 32'h0, "TILES_WRITTEN reset");
+    expect_register(0, AXI_ERRORS, 32'h0, "AXI_ERRORS reset");
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, CLEAR_COLOR, 32'h0, "CLEAR_COLOR reset");
+      expect_register(hop, CLEAR_DEPTH, 32'h00ffffff, "CLEAR_DEPTH reset");
+      expect_register(hop, PEER_ERRORS, 32'h0, "PEER_ERRORS reset");
+      expect_register(hop, LOCAL_ERRORS, 32'h0, "LOCAL_ERRORS reset");
+
+      // every channel is peer-absent after a core reset
+      expect_register(hop, LINK_STATUS, 32'h100, "LINK_STATUS reset");
+      expect_register(hop, TILES_MERGED, 32'h0, "TILES_MERGED reset");
+    end
+
+    // writable bits
+    write_register(0, FB_BASE_LO, 32'hffffffff);
+    expect_register(0, FB_BASE_LO, 32'hffffffc0, "FB_BASE_LO ones");
+    write_register(0, FB_BASE_LO, 32'h5a5a5a5a);
+    expect_register(0, FB_BASE_LO, 32'h5a5a5a40, "FB_BASE_LO pattern");
+    write_register(0, FB_BASE_HI, 32'hffffffff);
+    expect_register(0, FB_BASE_HI, 32'h000000ff, "FB_BASE_HI ones");
+    write_register(0, FB_PITCH, 32'hffffffff);
+    expect_register(0, FB_PITCH, 32'h00ffffc0, "FB_PITCH ones");
+    write_register(0, FB_PITCH, 32'h00a5a5a5);
+    expect_register(0, FB_PITCH, 32'h00a5a580, "FB_PITCH pattern");
+    write_register(0, FRAME_TILES, 32'hffffffff);
+    expect_register(0, FRAME_TILES, 32'h0000ffff, "FRAME_TILES ones");
+    write_register(0, AXI_ERRORS, 32'hffffffff);
+    expect_register(0, AXI_ERRORS, 32'h0, "AXI_ERRORS after a write");
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      write_register(hop, CLEAR_COLOR, 32'h01020304 * hop);
+      write_register(hop, CLEAR_DEPTH, 32'hff000000 | (32'h00010101 * hop));
+    end
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, CLEAR_COLOR, 32'h01020304 * hop, "CLEAR_COLOR unicast");
+      expect_register(hop, CLEAR_DEPTH, 32'h00010101 * hop, "CLEAR_DEPTH unicast");
+    end
+
+    // rejected and unmapped accesses
+    write_register(0, ID, 32'h0, 1'b1);
+    write_register(0, STATUS, 32'h3, 1'b1);
+    write_register(0, TILES_WRITTEN, 32'h1, 1'b1);
+    expect_register(0, ID, 32'h0c3a0001, "ID after a rejected write");
+    expect_register(0, STATUS, 32'h0, "STATUS after a rejected write");
+    read_register(0, 8'h24, value, 1'b1);
+    write_register(0, 8'h24, 32'h1, 1'b1);
+    read_register(0, CLEAR_COLOR, value, 1'b1);
+    read_register(0, 8'hfc, value, 1'b1);
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      write_register(hop, TILES_MERGED, 32'h1, 1'b1);
+      read_register(hop, 8'h58, value, 1'b1);
+      write_register(hop, 8'h58, 32'h1, 1'b1);
+      read_register(hop, ID, value, 1'b1);
+      write_register(hop, PEER_ERRORS, 32'h0);
+      write_register(hop, LOCAL_ERRORS, 32'h0);
+      write_register(hop, LINK_STATUS, 32'h0);
+    end
+    expect_register(8, TILES_MERGED, 32'h0, "TILES_MERGED after a rejected write");
+
+    // a packet past the last node comes back untouched
+    ring_access(1'b0, 1'b0, 9, ID, 32'h0, value, error_bit, returned);
+    if (!returned) begin
+      report("packet to hop 9 did not return");
+    end
+
+    // broadcasts
+    ring_access(1'b0, 1'b1, 0, CLEAR_COLOR, 32'h0, value, error_bit, returned);
+    if (!returned || !error_bit) begin
+      report($sformatf("broadcast read: returned %0d error bit %0d, expected an error", returned, error_bit));
+    end
+    broadcast_write(PEER_ERRORS, 32'h0, 1'b1);
+    broadcast_write(FB_PITCH, 32'h40, 1'b1);
+    expect_register(0, FB_PITCH, 32'h00a5a580, "FB_PITCH after a broadcast");
+
+    // the review case's clear pixel reaches every channel by broadcast
+    load_case("review");
+    u_fabric.clear_memory();
+    broadcast_write(CLEAR_COLOR, frame_meta(0, 3)[31:0]);
+    broadcast_write(CLEAR_DEPTH, frame_meta(0, 4)[31:0]);
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, CLEAR_COLOR, frame_meta(0, 3)[31:0], "CLEAR_COLOR broadcast");
+      expect_register(hop, CLEAR_DEPTH, {8'h00, frame_meta(0, 4)[23:0]}, "CLEAR_DEPTH broadcast");
+    end
+
+    // CTRL with START clear, and an empty frame
+    write_register(0, CTRL, 32'hfffffffe);
+    expect_register(0, STATUS, 32'h0, "STATUS after CTRL without START");
+    write_register(0, FRAME_TILES, 32'h0);
+    start_frame();
+    expect_register(0, STATUS, 32'h2, "STATUS after an empty frame");
+    if (axi_bursts != 0) begin
+      report($sformatf("an empty frame wrote %0d rows", axi_bursts));
+    end
+
+    // writes while busy, with the span source held back
+    configure(0);
+    restart_frame = 0;
+    open_sources();
+    start_frame();
+    read_register(0, STATUS, value);
+    if (value[1:0] != 2'b01) begin
+      report($sformatf("STATUS %h after START, expected BUSY without DONE", value));
+    end
+    write_register(0, FB_BASE_LO, 32'h40, 1'b1);
+    write_register(0, FB_BASE_HI, 32'h7, 1'b1);
+    write_register(0, FB_PITCH, 32'h80, 1'b1);
+    write_register(0, FRAME_TILES, 32'h3, 1'b1);
+    write_register(0, CTRL, 32'h1, 1'b1);
+    expect_register(0, FB_BASE_LO, {frame_meta(0, 0)[31:6], 6'd0}, "FB_BASE_LO after a write while busy");
+    expect_register(0, FB_BASE_HI, {24'd0, frame_meta(0, 0)[39:32]}, "FB_BASE_HI after a write while busy");
+    expect_register(0, FB_PITCH, frame_meta(0, 1)[31:0], "FB_PITCH after a write while busy");
+    expect_register(0, FRAME_TILES, frame_meta(0, 2)[31:0], "FRAME_TILES after a write while busy");
+
+    // every fifth response is an error, and the frame still completes
+    error_every = 5;
+    sources_enabled = 1'b1;
+    wait_done(0, 200000, done);
+    wait_fabric_idle();
+    check_frame_rows(0, '0);
+    check_memory();
+    expected_errors = 16 * int'(frame_meta(0, 2)) / 5;
+    expect_register(0, AXI_ERRORS, 32'(expected_errors), "AXI_ERRORS after error responses");
+    expect_register(0, TILES_WRITTEN, frame_meta(0, 2)[31:0], "TILES_WRITTEN");
+    write_register(0, AXI_ERRORS, 32'h0);
+    expect_register(0, AXI_ERRORS, 32'h0, "AXI_ERRORS after clearing");
+    error_every = 0;
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, TILES_MERGED, 32'(int'(frame_meta(0, 2)) / CHANNELS + (hop - 1 < int'(frame_meta(0, 2)) % CHANNELS)),
+                      "TILES_MERGED after the frame");
+    end
+    check_counters(int'(frame_meta(0, 2)));
+  endtask
+
+  // waits for a word of link c to leave, then for k more rx cycles
+  task automatic after_link_word(int c, int k);
+    int sent_before;
+    int waited;
+    sent_before = link_sent[c];
+    waited = 0;
+    while (link_sent[c] == sent_before && waited < 2000) begin
+      rx_cycles(c, 1);
+      waited++;
+    end
+    rx_cycles(c, k);
+  endtask
+
+  task automatic restart_after_core_reset();
+    ring_cycles(6);
+    core_cycles(4);
+  endtask
+
+  // core reset k core cycles after the last byte of a write to the top node
+  task automatic core_reset_in_handshake(int k, logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+    bit          error_bit;
+    bit          returned;
+    fork
+      ring_access(1'b1, 1'b0, 0, address, data, value, error_bit, returned);
+      begin
+        @(negedge ring_in_valid);
+        core_cycles(k);
+        pulse_core_reset();
+      end
+    join
+    if (!returned) begin
+      report($sformatf("write to %h with a core reset %0d cycles after its last byte did not return", address, k));
+    end
+    restart_after_core_reset();
+
+    // registers reset, so a write that shows now was repeated after the reset
+    read_register(0, address == CTRL ? STATUS : address, value);
+    if (value != 0) begin
+      report($sformatf("core reset %0d cycles into the write of %h to %h (returned error %0d): reads %h after the reset",
+                       k, data, address, error_bit, value));
+    end
+  endtask
+
+  // ring reset k ring cycles after the last byte of a write, then a write in the first cycle after
+  task automatic ring_reset_in_handshake(int k, logic [31:0] previous, logic [31:0] data, logic [31:0] next);
+    logic [31:0] value;
+    logic [31:0] high_before;
+    logic [31:0] high_data;
+    bit          error_bit;
+    bit          returned;
+    bit          next_returned;
+    read_register(0, FB_BASE_HI, high_before);
+    high_data = {24'd0, next[7:0]};
+    fork
+      ring_access(1'b1, 1'b0, 0, FB_PITCH, data, value, error_bit, returned);
+      begin
+        @(negedge ring_in_valid);
+        ring_cycles(k);
+        pulse_ring_reset();
+      end
+    join
+    @(posedge ring_rst_n);
+    ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
+    ring_cycles(2);
+
+    read_register(0, FB_PITCH, value);
+    if (returned && value != data || value != data && value != previous) begin
+      report($sformatf("ring reset %0d cycles into a write of %h (returned %0d): FB_PITCH %h, sent_before %h", k, data,
+                       returned, value, previous));
+    end
+    read_register(0, FB_BASE_HI, value);
+    if (next_returned && value != high_data || value != high_data && value != high_before) begin
+      report($sformatf("write of %h in the first ring cycle after reset (returned %0d): FB_BASE_HI %h, sent_before %h",
+                       high_data, next_returned, value, high_before));
+    end
+    expect_register(0, FRAME_TILES, 32'h0, "FRAME_TILES after ring resets");
+  endtask
+
+  task automatic test_resets();
+    bit          done;
+    int          target;
+    logic [31:0] value;
+    logic [31:0] pitch;
+
+    junk_in_reset = 1'b1;
+    set_traffic(10, 10, 16, 20, 16, 50);
+    reset_all();
+    load_case("two_frames");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+
+    // rx reset of channel 3 in each cycle of a buffer transfer; the link restarts at the next frame
+    $display("rx reset of channel 3, swept over a buffer transfer");
+    configure(0);
+    start_frame();
+    restart_frame = 1;
+    for (int k = 0; k < 8; k++) begin
+      after_link_word(3, k);
+      pulse_rx_reset(3);
+    end
+
+    // with the buffer full and its reader stalled
+    target = link_sent[3];
+    core_cycles(300);
+    if (link_sent[3] != target) begin
+      core_cycles(300);
+    end
+    pulse_rx_reset(3);
+    wait_done(0, 200000, done);
+    wait_fabric_idle();
+    check_frame_rows(0, 8'h08);
+    run_frame(1, '0, 200000);
+
+    // core reset with the fabric, at each step of a burst
+    $display("core reset across AXI bursts");
+    restart_frame = 0;
+    for (int step = 0; step < 8; step++) begin
+      configure(0);
+      start_frame();
+      case (step % 4)
+        0: wait (u_fabric.aw_count > 2 + step);
+        1: wait (u_fabric.w0_count > 2 + step);
+        2: wait (u_fabric.w1_count > 2 + step);
+        default: wait (u_fabric.b_count > 2 + step);
+      endcase
+      core_cycles(step / 4);
+      pulse_core_reset();
+      restart_after_core_reset();
+    end
+
+    // core reset in each cycle of a ring handshake
+    $display("core reset swept over a ring handshake");
+    for (int k = 0; k < 40; k += 2) begin
+      core_reset_in_handshake(k, FB_PITCH, 32'h00001040 + 32'(k) * 64);
+      core_reset_in_handshake(k + 1, CTRL, 32'h1);
+    end
+
+    // ring reset in each cycle of a ring handshake, and a packet in the first cycle after
+    $display("ring reset swept over a ring handshake");
+    pitch = 32'h0;
+    for (int k = 0; k < 10; k++) begin
+      read_register(0, FB_PITCH, pitch);
+      ring_reset_in_handshake(k, pitch, 32'h00002000 + 32'(k) * 64, 32'(k + 1));
+    end
+
+    // a whole packet inside a ring reset is not taken
+    read_register(0, FB_PITCH, pitch);
+    fork
+      begin
+        ring_rst_n = 1'b0;
+        #(2.0 * RING_RESET_NS + 60.0);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        ring_cycles(7);
+        write_register(0, FB_PITCH, 32'h00ffff00);
+      end
+    join
+    ring_cycles(6);
+    expect_register(0, FB_PITCH, pitch, "FB_PITCH after a packet sent in ring reset");
+
+    // every domain together in mid-traffic, then core with ring
+    $display("resets together in mid-traffic");
+    configure(0);
+    start_frame();
+    wait (u_fabric.aw_count > 20);
+    fork
+      pulse_core_reset();
+      pulse_ring_reset();
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        fork
+          pulse_rx_reset(channel);
+        join_none
+      end
+    join
+    wait (rx_rst_n == 8'hff);
+    restart_after_core_reset();
+    configure(0);
+    start_frame();
+    wait (u_fabric.w1_count > 10);
+    fork
+      pulse_core_reset();
+      pulse_ring_reset();
+    join
+    restart_after_core_reset();
+
+    // clean frames afterwards, with a ring reset while the first is polled
+    $display("frames after the resets");
+    u_fabric.clear_memory();
+    tiles_done = 0;
+    configure(0);
+    start_frame();
+    core_cycles(500);
+    pulse_ring_reset();
+    ring_cycles(6);
+    wait_done(0, 200000, done);
+    wait_fabric_idle();
+    check_frame_rows(0, '0);
+    restart_frame = 1;
+    run_frame(1, '0, 200000);
+    check_memory();
+    read_register(0, TILES_WRITTEN, value);
+  endtask
+
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+      limit_ns = 3000000;
+    end
+    #(real'(limit_ns));
+    $display("ERROR watchdog: run still going after %0d ns", limit_ns);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    int offset;
+    int slow_offset;
+    int fast_offset;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("link_restart_wait=%d", restart_wait)) begin
+      restart_wait = 0;
+    end
+    void'($urandom(seed));
+    sources_enabled = 1'b0;
+    junk_in_reset = 1'b0;
+    error_every = 0;
+    local_limit = 0;
+    load_serial = 0;
+    restart_frame = 0;
+    set_traffic(0, 0, 0, 0, 0, 100);
+    open_sources();
+
+    // rx clocks in two groups, one fast and one slow by 0.4%, with phases on a quarter-period grid;
+    // every distinct edge time costs a full evaluation of the gated clocks, so the grid keeps runs short
+    slow_offset = 1;
+    fast_offset = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      offset = c < CHANNELS / 2 ? -fast_offset : slow_offset;
+      period_ps[c] = int'(core_period * 1000.0) + 4 * offset * int'(core_period);
+      phase_ps[c] = (c % 4) * period_ps[c] / 4 + 125;
+    end
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "workload": test_workload();
+      "covered_link": test_covered_link();
+      "covered_local": test_covered_local();
+      "random": test_random();
+      "resets": test_resets();
+      "credits": test_credits();
+      "registers": test_registers();
+      "malformed": test_malformed();
+      "review": test_review();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,234 @@
+module link_driver #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         core_clk,
+  input  int           period_ps,
+  input  int           phase_ps,
+  input  logic [511:0] case_dir,
+  input  int           word_count,
+  input  int           load_serial,
+  input  logic         link_reset,
+  input  int           restart_frame,
+  input  logic         enable,
+  input  int           tile_limit,
+  input  int           idle_percent,
+  input  int           credit_delay,
+  input  int           restart_wait,
+  input  logic         junk_in_reset,
+  output logic         rx_clk,
+  output logic [15:0]  rx_data,
+  output logic         rx_frame,
+  input  logic         rx_credit,
+  output int           sent,
+  output int           credit_pulses,
+  output int           pixels,
+  output longint       first_send_ps,
+  output longint       last_send_ps,
+  output int           errors
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CREDITS = 32;
+
+  logic [32:0] words [int];
+  real         period;
+  int          index;
+  int          tile_stop;
+  int          consumed;
+  int          returned;
+  int          sent_since_restore;
+  int          pulses_since_restore;
+  longint      core_cycle;
+  longint      due [$];
+  int          reset_cycles;
+  int          wait_left;
+  int          rx_reset_cycles;
+
+  function automatic void report(string text);
+    errors++;
+    $display("ERROR %0t link %0d: %s", $time, CHANNEL, text);
+  endfunction
+
+  function automatic int available();
+    return CREDITS + returned - consumed;
+  endfunction
+
+  function automatic bit frame_start(int i);
+    logic [32:0] w;
+    w = words[i];
+    return w[32] && w[31:28] == 4'h1 && w[16];
+  endfunction
+
+  function automatic int popcount16(logic [15:0] mask);
+    int n;
+    n = 0;
+    for (int b = 0; b < 16; b++) begin
+      n += int'(mask[b]);
+    end
+    return n;
+  endfunction
+
+  // case loading
+  always @(load_serial) begin
+    words.delete();
+    $readmemh($sformatf("%0s/peer%0d.hex", case_dir, CHANNEL), words);
+    if (words.num() != word_count) begin
+      report($sformatf("peer%0d.hex holds %0d words, meta gives %0d", CHANNEL, words.num(), word_count));
+    end
+    index = 0;
+    tile_stop = tile_index(tile_limit);
+    pixels = 0;
+    first_send_ps = -1;
+    last_send_ps = -1;
+  end
+
+  function automatic int frame_index(int frame);
+    int n;
+    n = 0;
+    for (int i = 0; i < word_count; i++) begin
+      if (frame_start(i)) begin
+        if (n == frame) begin
+          return i;
+        end
+        n++;
+      end
+    end
+    return word_count;
+  endfunction
+
+  function automatic int tile_index(int tile);
+    int n;
+    n = 0;
+    for (int i = 0; i < word_count; i++) begin
+      if (words[i][32] && words[i][31:28] == 4'h1) begin
+        if (n == tile) begin
+          return i;
+        end
+        n++;
+      end
+    end
+    return word_count;
+  endfunction
+
+  always @(tile_limit) begin
+    tile_stop = tile_index(tile_limit);
+  end
+
+  // credit return, counted on core_clk
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (link_reset) begin
+      reset_cycles++;
+      due.delete();
+      returned = 0;
+      pulses_since_restore = 0;
+      if (rx_credit && reset_cycles > 12) begin
+        report("credit returned during link reset");
+      end
+    end else begin
+      reset_cycles = 0;
+      if (rx_credit) begin
+        credit_pulses++;
+        if (pulses_since_restore >= sent_since_restore) begin
+          report($sformatf("credit pulse %0d with only %0d words sent since the link restarted",
+                           pulses_since_restore + 1, sent_since_restore));
+        end
+        pulses_since_restore++;
+        due.push_back(core_cycle + longint'(credit_delay));
+      end
+      while (due.size() > 0 && due[0] <= core_cycle) begin
+        void'(due.pop_front());
+        returned++;
+      end
+      if (available() > CREDITS) begin
+        report($sformatf("credit count %0d above %0d", available(), CREDITS));
+      end
+    end
+  end
+
+  // forwarded clock and centre-aligned DDR lanes
+  initial begin
+    real    rise;
+    longint now_ps;
+    logic   valid;
+    logic   first;
+    logic [31:0] data;
+    bit     was_reset;
+
+    rx_clk = 1'b0;
+    rx_data = '0;
+    rx_frame = 1'b0;
+    sent = 0;
+    credit_pulses = 0;
+    pixels = 0;
+    errors = 0;
+    #(0.1);
+    period = real'(period_ps) / 1000.0;
+    rise = $realtime + real'(phase_ps) / 1000.0 + period / 4.0;
+    was_reset = 1'b1;
+    forever begin
+      valid = 1'b0;
+      first = 1'($urandom_range(1));
+      data = $urandom;
+
+      if (link_reset) begin
+        was_reset = 1'b1;
+        consumed = 0;
+        sent_since_restore = 0;
+        wait_left = restart_wait;
+        rx_reset_cycles++;
+
+        // junk only once the reset has reached the capture logic
+        if (junk_in_reset && rx_reset_cycles > 8 && $urandom_range(99) < 50) begin
+          valid = 1'b1;
+        end
+      end else begin
+        rx_reset_cycles = 0;
+        if (was_reset) begin
+          index = frame_index(restart_frame);
+          tile_stop = tile_index(tile_limit);
+          was_reset = 1'b0;
+        end
+
+        if (wait_left > 0) begin
+          wait_left--;
+        end else if (enable && index < tile_stop && index < word_count && available() > 0
+                     && $urandom_range(99) >= idle_percent) begin
+          valid = 1'b1;
+          {first, data} = words[index];
+          if (first && data[31:28] == 4'h3) begin
+            pixels += popcount16(data[15:0]);
+          end
+          now_ps = longint'(rise * 1000.0);
+          if (first_send_ps < 0) begin
+            first_send_ps = now_ps;
+          end
+          last_send_ps = now_ps;
+          index++;
+          sent++;
+          sent_since_restore++;
+          consumed++;
+        end
+      end
+
+      assert (!valid || link_reset || available() >= 0)
+        else report("word sent without a credit");
+
+      // data changes a quarter period before each edge
+      #(rise - period / 4.0 - $realtime);
+      rx_data = data[15:0];
+      rx_frame = valid;
+      #(rise - $realtime);
+      rx_clk = 1'b1;
+      #(rise + period / 4.0 - $realtime);
+      rx_data = data[31:16];
+      rx_frame = valid ? first : 1'($urandom_range(1));
+      #(rise + period / 2.0 - $realtime);
+      rx_clk = 1'b0;
+      rise += period;
+    end
+  end
+
+endmodule

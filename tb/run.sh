@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/bench}
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(workload covered_link covered_local random_1 random_2 resets credits registers malformed review)
+fi
+
+sources=(rtl/common/cmp_pkg.sv)
+while IFS= read -r file; do
+  [ "$file" = rtl/common/cmp_pkg.sv ] || sources+=("$file")
+done < <(find rtl -name '*.sv' | sort)
+sources+=(tb/cells/*.v tb/*.sv)
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module currant_cmp_tb -Mdir "$build" -o currant_cmp_tb "${sources[@]}" > "$build.log" 2>&1 \
+  || { tail -20 "$build.log"; exit 1; }
+
+status=0
+for run in "${runs[@]}"; do
+  case $run in
+    random_1) args=(+test=random +case=random_1 +seed=1) ;;
+    random_2) args=(+test=random +case=random_2 +seed=2) ;;
+    resets) args=(+test=resets +seed=3) ;;
+    *) args=(+test=$run) ;;
+  esac
+  start=$(date +%s.%N)
+  "$build/currant_cmp_tb" "${args[@]}" +period_ns=1 > "$build.$run.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v '^- ' "$build.$run.log" | tail -1)
+  grep -h '^FIGURE' "$build.$run.log" || true
+  printf '%-14s %6.1f s  %s\n' "$run" "$seconds" "$verdict"
+  [ "$verdict" = "BENCH PASS" ] || status=1
+done
+exit $status
