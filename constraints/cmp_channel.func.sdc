@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The timer does not carry test_mode through the and-or cell of a clock mux, so without this core_clk would also
 # clock the rx and ring registers. The arc from the core_clk input is cut while test_mode is 0.
-set_disable_timing -from A1 -to Y [get_cells {u_rx_clock_mux/u_mux u_ring_clock_mux/u_mux}]
+set_disable_timing -from A1 -to Y [get_cells {u_rx_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -58,7 +58,14 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# scan ports keep a budget in functional operation, where scan_en keeps them off the data path
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
 # the link reset is asynchronous at the pin and synchronized in the rx_clk domain
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 

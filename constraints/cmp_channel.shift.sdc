@@ -13,6 +13,9 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester holds the forwarded and ring clock pins low while it shifts
+set_case_analysis 0 [get_ports {rx_clk ring_clk}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 2.0 [all_outputs]

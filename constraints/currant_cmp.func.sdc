@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The timer does not carry test_mode through the and-or cell of a clock mux, so without this core_clk would also
 # clock the rx and ring registers. The arc from the core_clk input is cut while test_mode is 0.
-set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux/u_mux]
+set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
@@ -68,7 +68,18 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# scan ports keep a budget in functional operation, where scan_en keeps them off the data path
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
 # resets are asynchronous at the pins and synchronized in their own domains
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+foreach channel {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock rx_clk_$channel 0 [get_ports rx_rst_n_$channel]
+}
 set reset_inputs [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

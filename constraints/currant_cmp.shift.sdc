@@ -17,6 +17,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the tester holds the forwarded and ring clock pins low while it shifts
+set_case_analysis 0 [get_ports {ring_clk rx_clk_*}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 2.0 [all_outputs]

@@ -67,7 +67,14 @@ module bank_packer
   assign ready = !(in_valid && needs_second);
 
   // partial word
-  for (genvar k = 0; k < 4; k++) begin : slot
+  // up to a merge width of 4 the pixel of slot 3 always completes its word, so that slot stores nothing
+  localparam int STORED_SLOTS = MERGE_WIDTH > 4 ? 4 : 3;
+
+  if (STORED_SLOTS == 3) begin : slot_three_unused
+    assign buffer[3] = '0;
+  end
+
+  for (genvar k = 0; k < STORED_SLOTS; k++) begin : slot
     cmp_icg u_gate (
       .clk         (clk),
       .enable      (buffer_load[k]),

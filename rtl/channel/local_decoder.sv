@@ -21,6 +21,18 @@ module local_decoder
 
   localparam int COUNT_BITS = $clog2(MERGE_WIDTH + 1);
 
+  logic                     head_valid;
+  logic                     head_free;
+  logic                     head_load;
+  logic                     head_clock;
+  logic [127:0]             head_word;
+  logic                     skid_valid;
+  logic                     skid_load;
+  logic                     skid_clock;
+  logic [127:0]             skid_word;
+  logic                     accept;
+  logic                     consume;
+
   logic                     in_span;
   logic                     word_half;
   logic [15:0]              mask_left;
@@ -92,21 +104,68 @@ module local_decoder
   logic [MERGE_WIDTH-1:0]   lane_load;
   logic [MERGE_WIDTH-1:0]   lane_clock;
 
+  // word buffer
+  // Words are registered before parsing and word_ready comes from a flop, so the ready path does
+  // not pass through the mask decode.
+  assign word_ready = ~skid_valid;
+  assign accept = word_valid & word_ready;
+  assign head_free = ~head_valid | step;
+  assign head_load = head_free & (skid_valid | accept);
+  assign skid_load = accept & ~head_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else begin
+      head_valid <= skid_valid | accept | ~head_free;
+      skid_valid <= ~head_free & (skid_valid | accept);
+    end
+  end
+
+  cmp_icg u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= word_data;
+  end
+
+  cmp_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (skid_valid) begin
+      head_word <= skid_word;
+    end
+    else begin
+      head_word <= word_data;
+    end
+  end
+
   // header fields
-  assign word_type = word_data[31:28];
+  assign word_type = head_word[31:28];
   assign type_header = word_type == REC_TILE_HEADER;
   assign type_end = word_type == REC_TILE_END;
   assign type_covered = word_type == REC_COVERED;
   assign type_run = word_type == REC_RUN;
   assign type_box = word_type == REC_BOX;
   assign type_known = type_header | type_end | type_covered | type_run | type_box;
-  assign mask = word_data[15:0];
-  assign run_length = word_data[16:8];
-  assign run_bad = (run_length == '0) | (({1'b0, word_data[7:0]} + {1'b0, run_length}) > 10'd256);
-  assign box_bad = (word_data[3:0] > word_data[11:8]) | (word_data[7:4] > word_data[15:12]);
+  assign mask = head_word[15:0];
+  assign run_length = head_word[16:8];
+  assign run_bad = (run_length == '0) | (({1'b0, head_word[7:0]} + {1'b0, run_length}) > 10'd256);
+  assign box_bad = (head_word[3:0] > head_word[11:8]) | (head_word[7:4] > head_word[15:12]);
   assign record_bad = ~type_known | (type_covered & (mask == '0)) | (type_run & run_bad) | (type_box & box_bad);
-  assign slot_low = word_data[55:0];
-  assign slot_high = word_data[119:64];
+  assign slot_low = head_word[55:0];
+  assign slot_high = head_word[119:64];
 
   // next covered pixels
   assign pixel_mask = in_span ? mask_left : mask;
@@ -124,7 +183,7 @@ module local_decoder
     end
   end
 
-  assign chunk_row = in_span ? row : word_data[19:16];
+  assign chunk_row = in_span ? row : head_word[19:16];
   assign first_pixel = (in_span & ~word_half) ? slot_low : slot_high;
   assign has_second = in_span & ~word_half & (rest != '0);
 
@@ -145,10 +204,10 @@ module local_decoder
   // word handshake
   assign item_space = ~item_valid | item_take;
   assign new_item = header_item | chunk_item;
-  assign load = word_valid & new_item & item_space;
-  assign progress = word_valid & (~new_item | item_space);
-  assign word_ready = ~split & (~new_item | item_space);
-  assign step = word_valid & word_ready;
+  assign load = head_valid & new_item & item_space;
+  assign progress = head_valid & (~new_item | item_space);
+  assign consume = ~split & (~new_item | item_space);
+  assign step = head_valid & consume;
 
   assign mask_placed = pixel_mask & ~first_bit & ~(place_second ? second_bit : '0);
 
@@ -175,7 +234,7 @@ module local_decoder
     end
 
     if (progress & ~in_span) begin
-      row <= word_data[19:16];
+      row <= head_word[19:16];
     end
   end
 
@@ -230,7 +289,10 @@ module local_decoder
     end
   end
 
-  for (genvar j = 0; j < MERGE_WIDTH; j++) begin : partial_lane
+  // the last lane completes a group and goes straight to the item register, so it has no partial store
+  assign partial_values[MERGE_WIDTH-1] = '0;
+
+  for (genvar j = 0; j < MERGE_WIDTH - 1; j++) begin : partial_lane
     cmp_icg u_gate (
       .clk         (clk),
       .enable      (partial_load[j]),
@@ -271,18 +333,18 @@ module local_decoder
       item_group <= chunk_item;
       item_error <= header_item & record_bad;
       item_span_first <= (partial_count == '0) ? ~in_span : partial_span_first;
-      item_frame_first <= word_data[16];
+      item_frame_first <= head_word[16];
       if (chunk_item) begin
         item_start <= {chunk_row, (partial_count == '0) ? first_x : partial_x};
         item_stop <= {chunk_row, (place_second & ~first_ends) ? second_x : first_x};
       end
       else if (type_run) begin
-        item_start <= word_data[7:0];
-        item_stop <= word_data[7:0] + run_length[7:0] - 8'd1;
+        item_start <= head_word[7:0];
+        item_stop <= head_word[7:0] + run_length[7:0] - 8'd1;
       end
       else begin
-        item_start <= word_data[7:0];
-        item_stop <= word_data[15:8];
+        item_start <= head_word[7:0];
+        item_stop <= head_word[15:8];
       end
     end
   end

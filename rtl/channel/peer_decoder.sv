@@ -69,6 +69,7 @@ module peer_decoder
   logic                     joins;
   logic                     append;
   logic                     new_item;
+  logic                     may_load;
   logic                     item_space;
   logic                     load;
   logic                     step;
@@ -138,7 +139,11 @@ module peer_decoder
   assign append = word_valid & joins;
   assign new_item = header_item | stray | cut | span_word | (pixel_word & ~joins);
   assign load = word_valid & new_item & item_space;
-  assign word_ready = ~cut & (~new_item | item_space);
+
+  // word_ready takes the item space for every word that may start an item, whatever its type,
+  // to keep the header decode out of the ready path.
+  assign may_load = (state == HEADER) | (((state == SKIP) | (state == RESYNC)) & word_first) | span_word | (pixel_word & ~joins);
+  assign word_ready = ~cut & (~may_load | item_space);
   assign step = word_valid & word_ready;
 
   // parser state

@@ -36,6 +36,40 @@ module span_expander
   // at or after base in circular order, and a new box whose slot is taken overlaps that row.
   // For the same reason the table cannot overflow, and err_overflow stays low.
 
+  logic                     head_valid;
+  logic                     head_free;
+  logic                     head_load;
+  logic                     head_clock;
+  logic                     head_header;
+  logic                     head_end;
+  logic                     head_run;
+  logic                     head_group;
+  logic                     head_box;
+  logic                     head_error;
+  logic                     head_span_first;
+  logic                     head_chunk_first;
+  logic                     head_frame_first;
+  logic [7:0]               head_start;
+  logic [7:0]               head_stop;
+  pixel_t [MERGE_WIDTH-1:0] head_values;
+
+  logic                     skid_valid;
+  logic                     skid_load;
+  logic                     skid_clock;
+  logic                     skid_header;
+  logic                     skid_end;
+  logic                     skid_run;
+  logic                     skid_group;
+  logic                     skid_box;
+  logic                     skid_error;
+  logic                     skid_span_first;
+  logic                     skid_chunk_first;
+  logic                     skid_frame_first;
+  logic [7:0]               skid_start;
+  logic [7:0]               skid_stop;
+  pixel_t [MERGE_WIDTH-1:0] skid_values;
+  logic                     accept;
+
   logic                     clear;
   logic                     out_valid;
   logic                     out_free;
@@ -105,26 +139,106 @@ module span_expander
 
   assign clear = reset | flush;
 
+  // item buffer
+  // Items are registered before use and item_take comes from a flop, so the decoder's ready path
+  // does not pass through the box table. The skid entry keeps one item per cycle going.
+  assign item_take = ~skid_valid;
+  assign accept = item_valid & item_take;
+  assign head_free = ~head_valid | item_step;
+  assign head_load = head_free & (skid_valid | accept);
+  assign skid_load = accept & ~head_free;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else begin
+      head_valid <= skid_valid | accept | ~head_free;
+      skid_valid <= ~head_free & (skid_valid | accept);
+    end
+  end
+
+  cmp_icg u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_header <= item_header;
+    skid_end <= item_end;
+    skid_run <= item_run;
+    skid_group <= item_group;
+    skid_box <= item_box;
+    skid_error <= item_error;
+    skid_span_first <= item_span_first;
+    skid_chunk_first <= item_chunk_first;
+    skid_frame_first <= item_frame_first;
+    skid_start <= item_start;
+    skid_stop <= item_stop;
+    skid_values <= item_values;
+  end
+
+  cmp_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (skid_valid) begin
+      head_header <= skid_header;
+      head_end <= skid_end;
+      head_run <= skid_run;
+      head_group <= skid_group;
+      head_box <= skid_box;
+      head_error <= skid_error;
+      head_span_first <= skid_span_first;
+      head_chunk_first <= skid_chunk_first;
+      head_frame_first <= skid_frame_first;
+      head_start <= skid_start;
+      head_stop <= skid_stop;
+      head_values <= skid_values;
+    end
+    else begin
+      head_header <= item_header;
+      head_end <= item_end;
+      head_run <= item_run;
+      head_group <= item_group;
+      head_box <= item_box;
+      head_error <= item_error;
+      head_span_first <= item_span_first;
+      head_chunk_first <= item_chunk_first;
+      head_frame_first <= item_frame_first;
+      head_start <= item_start;
+      head_stop <= item_stop;
+      head_values <= item_values;
+    end
+  end
+
   // output register
   assign out_free = ~out_valid | space;
   assign push = out_valid & space;
 
   // item classes
-  assign span_item = item_run | item_group | item_box;
-  assign leader = item_run | item_box | item_chunk_first;
-  assign closing = in_tile & (item_end | item_header);
+  assign span_item = head_run | head_group | head_box;
+  assign leader = head_run | head_box | head_chunk_first;
+  assign closing = in_tile & (head_end | head_header);
 
   // drops that need no box rows first
-  assign outside_drop = ~in_tile & (span_item | item_end);
-  assign order_drop = in_tile & span_item & item_span_first & (item_start < order_floor);
-  assign follow_drop = in_tile & span_item & ~item_span_first & (span_dropped | (~item_chunk_first & chunk_dropped));
-  assign early_drop = item_error | outside_drop | order_drop | follow_drop;
+  assign outside_drop = ~in_tile & (span_item | head_end);
+  assign order_drop = in_tile & span_item & head_span_first & (head_start < order_floor);
+  assign follow_drop = in_tile & span_item & ~head_span_first & (span_dropped | (~head_chunk_first & chunk_dropped));
+  assign early_drop = head_error | outside_drop | order_drop | follow_drop;
 
   // pending rows against the item
   always_comb begin
     for (int i = 0; i < BOX_ENTRIES; i++) begin
-      row_below[i] = slot_valid[i] & ({slot_row[i], 4'(i)} < item_start);
-      row_same[i] = slot_valid[i] & ({slot_row[i], 4'(i)} == item_start);
+      row_below[i] = slot_valid[i] & ({slot_row[i], 4'(i)} < head_start);
+      row_same[i] = slot_valid[i] & ({slot_row[i], 4'(i)} == head_start);
       row_stale[i] = {1'b0, slot_row[i], 4'(i)} < next_free;
       row_done[i] = slot_row[i] == slot_last_row[i];
     end
@@ -165,22 +279,21 @@ module span_expander
   assign chosen_stale = |(chosen & row_stale);
 
   // step of this cycle
-  assign act = item_valid & out_free;
+  assign act = head_valid & out_free;
   assign row_step = act & rows_first;
   assign row_emit = row_step & ~chosen_stale;
   assign row_close = row_step & chosen_stale;
   assign item_step = act & ~rows_first;
-  assign item_take = item_step;
 
-  assign overlap_drop = ({1'b0, item_start} < next_free) | (item_box & slot_valid[item_start[3:0]]);
-  assign item_emit = item_step & ~early_drop & (item_run | item_group) & ~overlap_drop;
-  assign box_open = item_step & ~early_drop & item_box & ~overlap_drop;
+  assign overlap_drop = ({1'b0, head_start} < next_free) | (head_box & slot_valid[head_start[3:0]]);
+  assign item_emit = item_step & ~early_drop & (head_run | head_group) & ~overlap_drop;
+  assign box_open = item_step & ~early_drop & head_box & ~overlap_drop;
   assign tile_close = item_step & closing;
-  assign tile_open = item_step & item_header;
+  assign tile_open = item_step & head_header;
   assign tie_close = item_emit & |row_same;
 
   // error events
-  assign format_event = item_step & (item_error | (outside_drop & (item_end | item_span_first)) | (item_header & in_tile));
+  assign format_event = item_step & (head_error | (outside_drop & (head_end | head_span_first)) | (head_header & in_tile));
   assign order_event = item_step & order_drop;
   assign overlap_event = row_close | tie_close | (item_step & ~early_drop & span_item & leader & overlap_drop);
 
@@ -215,9 +328,9 @@ module span_expander
     else begin
       if (tile_open) begin
         in_tile <= 1'b1;
-        tile_first <= item_frame_first;
-        tile_x <= item_start;
-        tile_y <= item_stop;
+        tile_first <= head_frame_first;
+        tile_x <= head_start;
+        tile_y <= head_stop;
       end
       else if (tile_close) begin
         in_tile <= 1'b0;
@@ -227,7 +340,7 @@ module span_expander
         next_free <= '0;
       end
       else if (item_emit) begin
-        next_free <= {1'b0, item_stop} + 9'd1;
+        next_free <= {1'b0, head_stop} + 9'd1;
       end
       else if (row_emit) begin
         next_free <= {1'b0, chosen_row, chosen_last_column} + 9'd1;
@@ -236,31 +349,31 @@ module span_expander
       if (tile_open) begin
         order_floor <= '0;
       end
-      else if (item_step & in_tile & span_item & item_span_first & ~order_drop) begin
-        order_floor <= item_start;
+      else if (item_step & in_tile & span_item & head_span_first & ~order_drop) begin
+        order_floor <= head_start;
       end
 
       if (row_step) begin
         base <= chosen_index + 4'd1;
       end
       else if (item_emit) begin
-        base <= item_start[3:0] + 4'd1;
+        base <= head_start[3:0] + 4'd1;
       end
       else if (box_open) begin
-        base <= item_start[3:0];
+        base <= head_start[3:0];
       end
 
       if (tile_open) begin
         span_dropped <= 1'b0;
       end
-      else if (item_step & in_tile & span_item & item_span_first) begin
+      else if (item_step & in_tile & span_item & head_span_first) begin
         span_dropped <= order_drop;
       end
 
       if (tile_open) begin
         chunk_dropped <= 1'b0;
       end
-      else if (item_step & ~early_drop & item_group & item_chunk_first) begin
+      else if (item_step & ~early_drop & head_group & head_chunk_first) begin
         chunk_dropped <= overlap_drop;
       end
     end
@@ -269,7 +382,7 @@ module span_expander
   // box table
   always_comb begin
     for (int i = 0; i < BOX_ENTRIES; i++) begin
-      slot_open[i] = box_open & (item_start[3:0] == 4'(i));
+      slot_open[i] = box_open & (head_start[3:0] == 4'(i));
       slot_advance[i] = row_step & chosen[i];
     end
   end
@@ -287,7 +400,7 @@ module span_expander
       end
 
       if (slot_open[i]) begin
-        slot_row[i] <= item_start[7:4];
+        slot_row[i] <= head_start[7:4];
       end
       else if (slot_advance[i]) begin
         slot_row[i] <= slot_row[i] + 4'd1;
@@ -310,9 +423,9 @@ module span_expander
     pixel_t     pixel;
 
     always_ff @(posedge slot_clock[i]) begin
-      last_row <= item_stop[7:4];
-      last_column <= item_stop[3:0];
-      pixel <= item_values[0];
+      last_row <= head_stop[7:4];
+      last_column <= head_stop[3:0];
+      pixel <= head_values[0];
     end
 
     assign slot_last_row[i] = last_row;
@@ -340,7 +453,7 @@ module span_expander
   always_ff @(posedge out_clock) begin
     out_last <= tile_close;
     out_first <= tile_first;
-    out_group <= item_group & ~row_step;
+    out_group <= head_group & ~row_step;
 
     if (row_step) begin
       out_start <= {chosen_row, chosen_index};
@@ -350,15 +463,15 @@ module span_expander
     else if (tile_close) begin
       out_start <= tile_x;
       out_stop <= tile_y;
-      out_values[0] <= item_values[0];
+      out_values[0] <= head_values[0];
     end
     else begin
-      out_start <= item_start;
-      out_stop <= item_stop;
-      out_values[0] <= item_values[0];
+      out_start <= head_start;
+      out_stop <= head_stop;
+      out_values[0] <= head_values[0];
     end
 
-    out_values[MERGE_WIDTH-1:1] <= item_values[MERGE_WIDTH-1:1];
+    out_values[MERGE_WIDTH-1:1] <= head_values[MERGE_WIDTH-1:1];
   end
 
   assign entry = {out_last, out_first, out_group, out_start, out_stop, out_values};
