@@ -63,13 +63,12 @@ module output_writer (
   logic               lookup_valid;
   logic               lookup_slot;
   logic [15:0]        lookup_tile_id;
-  logic               product_valid;
-  logic               product_slot;
-  logic [7:0]         product_tile_x;
-  logic [3:0][19:0]   product_part;
-  logic               offset_valid;
-  logic               offset_slot;
-  logic [29:0]        offset;
+  logic [1:0]         next_loaded;
+  logic [1:0][7:0]    next_rows;
+  logic [1:0][29:0]   next_step;
+  logic [1:0]         next_carry_low;
+  logic [1:0]         next_carry_middle;
+  logic [1:0][29:0]   next_addend;
 
   logic               advance;
   logic               pair_active;
@@ -79,6 +78,12 @@ module output_writer (
   logic [5:0]         pair_word;
   logic [33:0]        row_address_a;
   logic [33:0]        row_address_b;
+  logic               row_step;
+  logic [17:0]        row_addend;
+  logic               row_carry_low_a;
+  logic               row_carry_low_b;
+  logic               row_carry_middle_a;
+  logic               row_carry_middle_b;
   logic               row_start;
   logic               issue;
 
@@ -121,6 +126,7 @@ module output_writer (
   logic               skid_last;
   logic [255:0]       skid_data;
   logic               head_load;
+  logic               head_clock;
   logic               head_valid;
   logic               head_valid_next;
   logic               beat_taken;
@@ -153,30 +159,37 @@ module output_writer (
   // pull from the drain queue
   assign next_complete = next_valid[0] & next_ready[0] & (~next_valid[1] | next_ready[1]);
   assign promote = next_complete & (~pair_active | (issue & (pair_word == 6'd63)));
-  assign pull_slot = next_valid[0];
-  assign drain_pop = drain_valid & ~next_valid[1] & ~promote & ~reset;
+  assign pull_slot = next_valid[0] & ~promote;
+  assign drain_pop = drain_valid & ~next_valid[1] & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       next_valid <= '0;
-      next_ready <= '0;
+      next_loaded <= '0;
       lookup_valid <= 1'b0;
-      product_valid <= 1'b0;
-      offset_valid <= 1'b0;
     end else begin
       lookup_valid <= drain_pop;
-      product_valid <= lookup_valid;
-      offset_valid <= product_valid;
       if (promote) begin
         next_valid <= '0;
-        next_ready <= '0;
+        next_loaded <= '0;
+      end
+      if (drain_pop) begin
+        next_valid[pull_slot] <= 1'b1;
+      end
+      if (lookup_valid) begin
+        next_loaded[lookup_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // a settled slot adds only zeros until the next promote, so the ready flag
+  // can follow one cycle behind and keep the row count off the promote path
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset | promote) begin
+        next_ready[s] <= 1'b0;
       end else begin
-        if (drain_pop) begin
-          next_valid[pull_slot] <= 1'b1;
-        end
-        if (offset_valid) begin
-          next_ready[offset_slot] <= 1'b1;
-        end
+        next_ready[s] <= next_loaded[s] & (next_rows[s] == 8'd0) & ~next_carry_low[s] & ~next_carry_middle[s];
       end
     end
   end
@@ -189,21 +202,33 @@ module output_writer (
     end
   end
 
-  // tile address in three stages
+  // tile address by shift and add
+  // each slot adds 16*pitch once per set bit of tile_y, lowest bit first, in
+  // three pieces of about 12 bits whose carries move up one piece per cycle;
+  // the slot is ready when no bit and no carry is left (at most 11 cycles)
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      next_addend[s] = next_step[s] & {30{next_rows[s][0]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      product_slot <= lookup_slot;
-      product_tile_x <= lookup_tile_id[7:0];
-      for (int i = 0; i < 4; i++) begin
-        product_part[i] <= lookup_tile_id[8+2*i +: 2] * pitch_units;
+    for (int s = 0; s < 2; s++) begin
+      if (lookup_valid & (lookup_slot == 1'(s))) begin
+        {next_carry_low[s], next_address[s][11:0]} <= {1'b0, base_units[11:0]} + 13'(lookup_tile_id[7:0]);
+        next_carry_middle[s] <= 1'b0;
+        next_address[s][33:12] <= base_units[33:12];
+        next_rows[s] <= lookup_tile_id[15:8];
+        next_step[s] <= {8'd0, pitch_units, 4'd0};
+      end else begin
+        {next_carry_low[s], next_address[s][11:0]} <= {1'b0, next_address[s][11:0]} + {1'b0, next_addend[s][11:0]};
+        {next_carry_middle[s], next_address[s][22:12]} <= {1'b0, next_address[s][22:12]} + {1'b0, next_addend[s][22:12]} + 12'(next_carry_low[s]);
+        next_address[s][33:23] <= next_address[s][33:23] + 11'(next_addend[s][29:23]) + 11'(next_carry_middle[s]);
+        if (next_rows[s] != 8'd0) begin
+          next_rows[s] <= next_rows[s] >> 1;
+          next_step[s] <= next_step[s] << 1;
+        end
       end
-    end
-    if (product_valid) begin
-      offset_slot <= product_slot;
-      offset <= {product_part[3], 10'd0} + {2'd0, product_part[2], 8'd0} + {4'd0, product_part[1], 6'd0} + {6'd0, product_part[0], 4'd0} + 30'(product_tile_x);
-    end
-    if (offset_valid) begin
-      next_address[offset_slot] <= base_units + 34'(offset);
     end
   end
 
@@ -237,12 +262,42 @@ module output_writer (
       pair_bank_a <= next_bank[0];
       pair_bank_b <= next_bank[1];
       pair_has_b <= next_valid[1];
+    end
+  end
+
+  // next row address
+  // the pitch is added one cycle after the row start and the carries move up
+  // one piece per cycle, so the address settles before the next row starts
+  // four words later
+  assign row_addend = row_step ? pitch_units : 18'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_step <= 1'b0;
+    end else begin
+      row_step <= issue & row_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
       row_address_a <= next_address[0];
       row_address_b <= next_address[1];
-    end else if (issue & row_start) begin
-      row_address_a <= row_address_a + 34'(pitch_units);
-      row_address_b <= row_address_b + 34'(pitch_units);
+      row_carry_low_a <= 1'b0;
+      row_carry_low_b <= 1'b0;
+      row_carry_middle_a <= 1'b0;
+      row_carry_middle_b <= 1'b0;
+    end else begin
+      {row_carry_low_a, row_address_a[11:0]} <= {1'b0, row_address_a[11:0]} + {1'b0, row_addend[11:0]};
+      {row_carry_middle_a, row_address_a[23:12]} <= {1'b0, row_address_a[23:12]} + 13'(row_addend[17:12]) + 13'(row_carry_low_a);
+      row_address_a[33:24] <= row_address_a[33:24] + 10'(row_carry_middle_a);
+      {row_carry_low_b, row_address_b[11:0]} <= {1'b0, row_address_b[11:0]} + {1'b0, row_addend[11:0]};
+      {row_carry_middle_b, row_address_b[23:12]} <= {1'b0, row_address_b[23:12]} + 13'(row_addend[17:12]) + 13'(row_carry_low_b);
+      row_address_b[33:24] <= row_address_b[33:24] + 10'(row_carry_middle_b);
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (issue) begin
       request_a.bank <= pair_bank_a;
       request_a.word <= pair_word;
@@ -483,12 +538,23 @@ module output_writer (
     end
   end
 
+  // the head register is loaded through a clock gate so that axi_wready
+  // drives one enable instead of 257 flip-flops; a push always finds the
+  // skid entry empty, so the entry takes every push
+  cmp_icg u_head_icg (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    axi_wdata <= skid_valid ? skid_data : push_data;
+    axi_wlast <= skid_valid ? skid_last : push_last;
+  end
+
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      axi_wdata <= skid_valid ? skid_data : push_data;
-      axi_wlast <= skid_valid ? skid_last : push_last;
-    end
-    if (push & (skid_valid | ~head_load)) begin
+    if (push) begin
       skid_data <= push_data;
       skid_last <= push_last;
     end

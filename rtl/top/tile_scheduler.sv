@@ -29,7 +29,7 @@ module tile_scheduler (
 
   bank_state_t [7:0]       bank_state;
   logic [7:0][15:0]        tile_index;
-  logic [7:0]              done_seen;
+  logic [15:0]             frame_tiles_held;
   logic [7:0]              grant_next;
   logic [7:0]              completed;
 
@@ -37,6 +37,9 @@ module tile_scheduler (
   logic [3:0]              queue_count;
   logic [7:0][2:0]         queue_next;
   logic [7:0][2:0]         queue_placed;
+  logic [7:0][2:0]         place_offset;
+  logic [7:0][2:0]         place_position;
+  logic [7:0]              place_blocked;
   logic [3:0]              queue_count_placed;
   logic [3:0]              queue_count_next;
   logic                    pop;
@@ -53,7 +56,7 @@ module tile_scheduler (
         done <= 1'b0;
         tiles_written <= '0;
       end
-    end else if (tiles_written == frame_tiles) begin
+    end else if (tiles_written == frame_tiles_held) begin
       busy <= 1'b0;
       done <= 1'b1;
     end else if (tile_written) begin
@@ -64,18 +67,21 @@ module tile_scheduler (
   // grants
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      grant_next[c] = busy & (bank_state[c] == FREE) & (tile_index[c] < frame_tiles);
+      grant_next[c] = busy & (bank_state[c] == FREE) & (tile_index[c] < frame_tiles_held);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_grant <= '0;
-      done_seen <= '0;
     end else begin
       tile_grant <= grant_next;
-      done_seen <= tile_done;
     end
+  end
+
+  // frame size changes only while idle
+  always_ff @(posedge clk) begin
+    frame_tiles_held <= frame_tiles;
   end
 
   always_ff @(posedge clk) begin
@@ -83,7 +89,7 @@ module tile_scheduler (
       tile_index <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (!busy & frame_start) begin
+        if (!busy) begin
           tile_index[c] <= 16'(c);
         end else if (grant_next[c]) begin
           tile_index[c] <= tile_index[c] + 16'd8;
@@ -95,9 +101,16 @@ module tile_scheduler (
   // bank states
   assign pop = drain_pop & drain_valid;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      completed[k] = done_seen[k] & (bank_state[k] == MERGING);
+  // a merging bank stays merging until its registered done is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completed <= '0;
+      place_offset <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        completed[k] <= tile_done[k] & (bank_state[k] == MERGING);
+        place_offset[k] <= 3'($countones(tile_done & ~place_blocked & 8'((1 << k) - 1)));
+      end
     end
   end
 
@@ -120,17 +133,26 @@ module tile_scheduler (
   end
 
   // drain queue in completion order
-  // entries are placed first and shifted after, so that the pop from the
-  // writer only drives the last mux level
+  // banks done in the same cycle are placed in bank order, each at the count
+  // plus the number of lower banks done with it, which is counted a cycle
+  // early; the pop from the writer then only drives the last mux level
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      place_blocked[k] = bank_state[k] != MERGING;
+      place_position[k] = queue_count[2:0] + place_offset[k];
+    end
+  end
+
   always_comb begin
     queue_placed = queue;
-    queue_count_placed = queue_count;
-    for (int k = 0; k < 8; k++) begin
-      if (completed[k]) begin
-        queue_placed[queue_count_placed[2:0]] = 3'(k);
-        queue_count_placed = queue_count_placed + 4'd1;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (completed[k] & (place_position[k] == 3'(i))) begin
+          queue_placed[i] = 3'(k);
+        end
       end
     end
+    queue_count_placed = queue_count + 4'($countones(completed));
   end
 
   always_comb begin
