@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+.PHONY: ci test model-test cases bench early check-floorplan signoff-channel signoff-top signoff
+
+include flow/flow.mk
+
+test: ci
+
+ci: model-test bench ci-flow early check-floorplan
+
+model-test:
+	$(PYTHON) -m unittest discover model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	$(SIGNOFF) run signoff/cmp_channel.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/currant_cmp.toml --only lock,design,bench
+
+early: ci-flow top-synth
+	$(SIGNOFF) run signoff/cmp_channel.toml --early build/cmp_channel/results/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/currant_cmp.toml --early build/currant_cmp/results/1_synth.v
+
+check-floorplan: ci-flow
+	$(PYTHON) scripts/check_floorplan.py --self-test
+	$(PYTHON) scripts/check_floorplan.py cmp_channel
+
+signoff-channel: channel-final
+	$(SIGNOFF) run signoff/cmp_channel.toml
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/currant_cmp.toml
+
+signoff: signoff-channel signoff-top
