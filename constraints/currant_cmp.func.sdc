@@ -80,9 +80,11 @@ set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 foreach channel {0 1 2 3 4 5 6 7} {
     set_input_delay -clock rx_clk_$channel 0 [get_ports rx_rst_n_$channel]
 }
-set reset_inputs [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
+set reset_inputs [get_ports {core_rst_n rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # ring_clk to core_clk: register request with held address and data
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

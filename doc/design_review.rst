@@ -1,0 +1,195 @@
+Currant-CMP design review
+=========================
+
+The plan was read against the requirements before design work, and each
+finding was worked through a concrete case that fails. The fixes below are in
+the specification. Serious findings are covered by a named testbench run or
+script run.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full receive buffer drained on 16 consecutive cycles made a 16 ns
+       credit level timed to ``rx_clk``. A synchronizer passes one event per
+       several cycles, so credits were lost and the channel stopped.
+     - serious
+     - ``rx_credit`` is a ``core_clk`` output with one pulse per word read,
+       counted by the die's transmitter on ``core_clk``. Only valid words are
+       stored, in 32 entries of 33 bits, and the credit count is 32.
+     - credits, covered_link
+   * - R2
+     - With 5% derates a sink at 565 ps nominal reads 593 ps late and one at
+       525 ps reads 499 ps early, which leaves almost nothing for the trunk.
+       A partition 10 ps late then reads 604 ps.
+     - serious
+     - Nominal window 521 to 567 ps, centred at 544 ps. Partition spread
+       25 ps, trunk to the partition pins within 7 ps of ``544 - Lp``, top
+       sinks within 20 ps, trunk padding before the branches. The rx tree is
+       built to 330 ps.
+     - ``scripts/check_clock_insertion.tcl``, planned for the clock-tree
+       stage, and the rx insertion script
+   * - R3
+     - Nine separate synchronizers released the core reset. One release
+       landed a cycle late in ``u_chan3``, which dropped the grant that the
+       top gave in its first cycle, and the frame never completed.
+     - serious
+     - One synchronizer per domain at the top, and the same number of
+       flip-flops to the top logic and to every partition.
+     - the structure given in the specification, section Resets, since the
+       testbench cannot see inside the design. The flat netlist check of
+       reset release is planned for the clock-tree stage
+   * - R4
+     - A core reset alone cleared the read pointer while the write pointer
+       stayed at 4, so four words were decoded twice and four extra credits
+       were returned. An rx reset alone moved a Gray pointer by two bits. A
+       core reset during a ring handshake repeated a register write.
+     - serious
+     - Both ends of every crossing reset when either domain resets, each
+       through its own synchronized copy. A core or rx reset is a link reset
+       of the channel.
+     - resets
+   * - R5
+     - A core reset after an AW and the first beat of a burst left the burst
+       open in the fabric. The next beat completed it, and every later burst
+       was one beat off.
+     - serious
+     - ``core_rst_n`` is the port's ARESETn, the fabric port is reset with
+       it and writes in flight are lost. Valid outputs are low in reset.
+     - resets
+   * - R6
+     - The packer's clock gate stayed closed through a synchronous reset, so
+       its partial-word count survived and the next tile never filled word 63.
+     - moderate
+     - Every clock gate is forced open while its domain is in reset.
+     - resets, four-state reset simulation
+   * - R7
+     - The outline of 56 x 112 um was sized from first synthesis. Scan
+       flip-flops and routing growth would have put the routed partition at
+       68 to 78%.
+     - moderate
+     - Outline from the scan-inserted area plus 15% growth, recomputed from
+       the first placed partition before the top outline is fixed (see P1).
+     - utilization check of ``scripts/check_floorplan.py``
+   * - R8
+     - A peer run 0 to 15 against a local box row 4 to 11. Taking the shorter
+       run and decrementing both merged local pixels 4 to 7 onto peer pixels
+       0 to 3.
+     - serious
+     - A pixel cursor that steps to the nearest boundary of either head, and
+       two visible entries per queue.
+     - review
+   * - R9
+     - Every segment lay inside one run of each source, so covered spans
+       merged one pixel per cycle and the extra merge lanes had no work.
+     - serious
+     - Queue entries are runs or groups of up to ``MERGE_WIDTH`` covered
+       pixels with their own values, and each lane selects by offset.
+     - covered_local
+   * - R10
+     - Boxes (0,0)-(7,15) and (8,0)-(15,15) are legal, but the second starts
+       inside the first one's index range and was reported as disorder.
+     - moderate
+     - A table of open boxes per decoder, each box in the entry of its x0,
+       that emits box rows in pixel order.
+     - review, malformed
+   * - R11
+     - The clear pixel was held only in the top registers, while the
+       partitions insert it.
+     - moderate
+     - Every channel holds the clear pixel, set by one broadcast ring write.
+     - registers
+
+The throughput goal holds only while a tile's local records fit in its
+32-cycle drain slot, so the workload run keeps local tiles to 30 records.
+
+
+Second reading
+--------------
+
+A second reading of the revised plan found six further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Five boxes, each 3 wide and 16 high, at x 0 to 14 are legal, but a
+       table of four open boxes dropped the fifth and lost its pixels.
+     - serious
+     - 16 entries. This is the true maximum, because the boxes open at one
+       time cover distinct columns of one row.
+     - review
+   * - S2
+     - Nothing separated one frame from the next, so tiles of a new frame
+       could be granted and written to the old framebuffer.
+     - serious
+     - ``CTRL.START`` begins a frame, no grant is given outside a started
+       frame, base, pitch and tile count are locked while busy, and the
+       clear pixel is broadcast before ``START``.
+     - two_frames
+   * - S3
+     - After an rx reset the peer and local tiles stayed out of step, and the
+       channel hung.
+     - serious
+     - The peer decoder and queue are flushed, and the channel is
+       peer-absent until a frame-first tile is at the head on both sides. The
+       link controller restarts the peer at a frame's first tile.
+     - resets
+   * - S4
+     - A clock gate blocked the reset that a crossing register receives as a
+       synchronized copy from the other domain.
+     - serious
+     - Clock gates are forced open on any reset of their registers,
+       synchronized copies included.
+     - resets, with the reader stalled
+   * - S5
+     - Frame done could be reported before the framebuffer was written.
+     - serious
+     - Frame done waits for every write response of the frame.
+     - workload and two_frames, which check memory at ``DONE``
+   * - S6
+     - Hold on the crossings is never checked for the scan capture cycle,
+       where every domain runs on ``core_clk``.
+     - moderate
+     - Open. A capture-mode constraint set (``test_mode`` 1, ``scan_en`` 0,
+       ``core_clk`` at 10 ns, no crossing exceptions) and delay cells on the
+       crossing paths are planned for the clock-tree stage.
+     - capture-mode timing run
+
+
+First placement
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The planned 62 x 124 um outline held the partition at ``MERGE_WIDTH``
+       4 at 92% placed utilization (run cmp_channel_place).
+     - serious
+     - ``MERGE_WIDTH`` 2 and an outline derived from that partition's
+       synthesized area, 70.632 x 139.05 um, with the top die at
+       668.25 x 295.11 um.
+     - ``scripts/check_floorplan.py``, runs cmp_channel_place and
+       currant_cmp_place

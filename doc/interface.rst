@@ -1,0 +1,333 @@
+Currant-CMP interface specification
+===================================
+
+The block has four interfaces on its top level: the peer link channels on the
+south edge, the local span port and the AXI4 write port on the north edge, and
+the register ring on the west edge. Budgets are input and output delays in the
+``func`` mode, relative to the mean clock arrival at the registers, unless a
+row says otherwise. Resets are asynchronous at their pins and are timed with
+an input delay of 0 and a ``set_max_delay`` of one period of their destination
+clock. Every output is driven from a flip-flop. In the ``shift`` mode every
+functional pin is held by the tester and timed at 2.0 ns of the 10 ns
+``core_clk`` period.
+
+
+Top ports
+---------
+
+==============  ===  =====  ========  ============================================================
+port            dir  width  clock     budget
+==============  ===  =====  ========  ============================================================
+core_clk        in   1      clock     north centre
+core_rst_n      in   1      async     asserted asynchronously, at least 50 ns
+ls_valid        in   1      core_clk  in 450 ps
+ls_data         in   128    core_clk  in 450 ps
+ls_ready        out  1      core_clk  out 450 ps
+axi_awaddr      out  40     core_clk  out 500 ps
+axi_awlen       out  8      core_clk  out 500 ps
+axi_awsize      out  3      core_clk  out 500 ps
+axi_awburst     out  2      core_clk  out 500 ps
+axi_awvalid     out  1      core_clk  out 500 ps
+axi_awready     in   1      core_clk  in 500 ps
+axi_wdata       out  256    core_clk  out 500 ps
+axi_wstrb       out  32     core_clk  out 500 ps
+axi_wlast       out  1      core_clk  out 500 ps
+axi_wvalid      out  1      core_clk  out 500 ps
+axi_wready      in   1      core_clk  in 500 ps
+axi_bresp       in   2      core_clk  in 500 ps
+axi_bvalid      in   1      core_clk  in 500 ps
+axi_bready      out  1      core_clk  out 500 ps
+rx_clk_N        in   1      clock     forwarded clock of channel N (N = 0 to 7), below ``u_chanN``
+rx_data_N       in   16     rx_clk_N  in 150 ps (min) to 350 ps (max) from the opposite edge, both edges, against the pin
+rx_frame_N      in   1      rx_clk_N  as ``rx_data_N``
+rx_rst_n_N      in   1      async     asserted asynchronously, at least 16 ``rx_clk_N`` cycles
+rx_credit_N     out  1      core_clk  out 500 ps, to the die's link transmitter
+ring_clk        in   1      clock     west pins
+ring_rst_n      in   1      async     asserted asynchronously, at least 50 ns
+ring_in_valid   in   1      ring_clk  in 4.0 ns
+ring_in_data    in   8      ring_clk  in 4.0 ns
+ring_out_valid  out  1      ring_clk  out 4.0 ns
+ring_out_data   out  8      ring_clk  out 4.0 ns
+test_mode       in   1      static    0 in ``func``, 1 in ``shift``
+scan_en         in   1      static    0 in ``func``, 1 in ``shift``
+scan_in         in   8      core_clk  in 500 ps, shift data in ``shift``
+scan_out        out  8      core_clk  out 500 ps, shift data in ``shift``
+==============  ===  =====  ========  ============================================================
+
+
+Partition ports
+---------------
+
+The partition ``cmp_channel`` has the south ports of one channel without the
+suffix, and its own north, west and east ports. Its ``core_rst_n`` and
+``ring_rst_n`` are already synchronized at the top and are timed as ordinary
+paths. The budgets of the partition ports are derived in the specification,
+section Partition port budgets.
+
+==============  ===  =====  ========  =====  ============================================================
+port            dir  width  clock     edge   meaning
+==============  ===  =====  ========  =====  ============================================================
+rx_clk          in   1      clock     south  forwarded clock, at the centre of the lanes
+rx_data         in   16     rx_clk    south  as ``rx_data_N``, both edges
+rx_frame        in   1      rx_clk    south  as ``rx_data_N``, both edges
+rx_rst_n        in   1      async     south  synchronized inside the partition
+rx_credit       out  1      core_clk  south  one pulse per word read from the receive buffer
+core_clk        in   1      clock     north  core clock
+core_rst_n      in   1      core_clk  north  synchronized at the top
+lb_rd_en        out  1      core_clk  north  registered
+lb_rd_addr      out  8      core_clk  north  registered
+lb_rd_data      in   128    core_clk  north  registered inside on the second edge after ``lb_rd_en`` is registered
+lb_wr_ptr       in   9      core_clk  north  distributor's write pointer for this bank (8-bit address and wrap bit)
+lb_rd_ptr       out  9      core_clk  north  next word to read, registered
+mb_wr_en        out  1      core_clk  north  registered
+mb_wr_addr      out  6      core_clk  north  registered
+mb_wr_data      out  224    core_clk  north  registered. Pixel i at ``[56*i +: 56]`` = ``{depth, color}``
+tile_grant      in   1      core_clk  north  one-cycle pulse, the merged bank is free for one tile
+tile_done       out  1      core_clk  north  one-cycle pulse after the write of the tile's last word is presented
+tile_id         out  16     core_clk  north  ``{tile_y, tile_x}`` of the tile just done, valid with ``tile_done`` and held until the next
+ring_clk        in   1      clock     west   ring clock
+ring_rst_n      in   1      ring_clk  west   synchronized at the top
+ring_in_valid   in   1      ring_clk  west   ring data
+ring_in_data    in   8      ring_clk  west   ring data
+ring_out_valid  out  1      ring_clk  east   registered
+ring_out_data   out  8      ring_clk  east   registered
+test_mode       in   1      static    west   selects ``core_clk`` for the rx and ring domains
+scan_en         in   1      static    west   clock gate test enable, and scan shift enable after insertion
+scan_in         in   4      core_clk  west   scan data
+scan_out        out  4      core_clk  east   scan data
+==============  ===  =====  ========  =====  ============================================================
+
+The RTL declares ``scan_in`` unused and ties ``scan_out`` to 0. The chains are
+stitched to them after placement.
+
+A local bank holds a ring buffer of 256 words. It is empty when ``lb_rd_ptr``
+equals ``lb_wr_ptr`` and full when they differ only in the wrap bit. A read
+registered on edge k reaches the SRAM on edge k + 1, and the partition
+registers ``lb_rd_data`` on edge k + 2.
+
+The partition writes its merged bank only between ``tile_grant`` and
+``tile_done``, each of words 0 to 63 exactly once, in increasing address
+order. The top adds zero in bits 63:56 of each pixel.
+
+
+Link words
+----------
+
+Each ``rx_clk`` cycle carries one 32-bit word on a channel.
+
+=================  ===============  ===============================================
+edge               ``rx_data``      ``rx_frame``
+=================  ===============  ===============================================
+rising             word bits 15:0   1: the word is valid
+following falling  word bits 31:16  1: the word is the first of a record (a header)
+=================  ===============  ===============================================
+
+Only valid words are written to the receive buffer and credited. The falling
+edge ``rx_frame`` bit of a word that is not valid is ignored.
+
+A record on the link is its header word, then:
+
+* COVERED: for each set mask bit, in increasing x, a color word and then a
+  depth word (depth in bits 23:0, bits 31:24 ignored).
+* RUN and BOX: one color word and one depth word.
+* TILE_HEADER and TILE_END: nothing.
+
+
+Records
+-------
+
+Every tile of the frame is sent by each source, empty or not, as a
+TILE_HEADER, its spans in order of first pixel without overlap, and a
+TILE_END. The header word is 32 bits and has the same coding on the link and
+in local words. Bits 31:28 give the type, and any other type value is
+malformed.
+
+===========  ====  ===================  ============================================================
+record       type  bits 27:16           bits 15:0
+===========  ====  ===================  ============================================================
+TILE_HEADER  1     16: ``frame_first``  ``{tile_y[7:0], tile_x[7:0]}``
+TILE_END     2     0                    0
+COVERED      3     19:16: row           mask, bit x for column x
+RUN          4     16: ``length[8]``    ``length[7:0]`` in 15:8, ``start`` in 7:0
+BOX          5     0                    ``y1`` in 15:12, ``x1`` in 11:8, ``y0`` in 7:4, ``x0`` in 3:0
+===========  ====  ===================  ============================================================
+
+Bits not named in the table are 0, and the receiver ignores them without an
+error. ``frame_first`` marks the first tile of a frame on each channel. The
+raster back end sets it on tile 0 of a frame, and the span distributor sets it
+on the first tile header that each channel receives in a frame and clears it
+on every other. On the link the die's link controller sets it on the first
+tile that it sends on each channel in a frame. A run covers pixels ``start`` to
+``start + length - 1`` (length 1 to 256) and must end at or before pixel 255. A
+box covers columns x0 to x1 of rows y0 to y1, with ``x0 <= x1`` and
+``y0 <= y1``.
+
+Local words
+~~~~~~~~~~~
+
+A local word of 128 bits has two 64-bit slots, slot 0 in bits 63:0 and slot 1
+in bits 127:64. A pixel in a slot has its color in bits 31:0, its depth in
+55:32 and zero in 63:56, which is ignored.
+
+A header word has the header in slot 0 bits 31:0 (slot 0 bits 63:32 are
+ignored). Slot 1 holds the span's pixel for RUN and BOX, the first covered
+pixel (lowest x) for COVERED, and is ignored for TILE_HEADER and TILE_END. A
+COVERED record with n set bits is followed by ``ceil((n - 1) / 2)`` pixel
+words that carry pixels 2 to n in increasing x, slot 0 first. An unused slot 1
+of the last word is ignored.
+
+=====================  ================================
+record                 words
+=====================  ================================
+TILE_HEADER, TILE_END  1
+RUN, BOX               1
+COVERED                ``1 + ceil((popcount - 1) / 2)``
+unknown type           1
+=====================  ================================
+
+
+Local span port
+---------------
+
+``ls_valid``, ``ls_ready`` and ``ls_data`` form a valid and ready handshake. A
+word is transferred on every cycle in which both ``ls_valid`` and ``ls_ready``
+are 1, and ``ls_data`` must hold while ``ls_valid`` waits. ``ls_ready`` is
+registered. It is 0 while the target local bank is full, while core reset is
+asserted inside the block and in the first cycle after.
+
+The raster back end sends the tiles of a frame in order, starting with a
+TILE_HEADER that has ``frame_first`` set, and exactly ``FRAME_TILES`` tiles
+per frame. Tile k of a frame goes to channel ``k mod 8``, so that channel's
+peer must send the same tile in the same place of its own stream.
+
+
+AXI4 write port
+---------------
+
+The block writes only. It has no ID signals, so every burst carries the same
+ID and the responses return in burst order. The fabric ties the AW signals
+that the port does not have to their AXI4 defaults.
+
+Each tile row of 16 pixels is one burst:
+
+=======  ============================================================
+field    value
+=======  ============================================================
+awaddr   ``fb_base + (16*tile_y + row)*fb_pitch + 64*tile_x``, 40 bits, 64-byte aligned
+awlen    1 (2 beats)
+awsize   5 (32 bytes)
+awburst  INCR
+wstrb    all ones
+beat 0   pixels x 0 to 7, pixel x at ``wdata[32*x +: 32]``
+beat 1   pixels x 8 to 15, pixel x at ``wdata[32*(x-8) +: 32]``, ``wlast`` 1
+=======  ============================================================
+
+The color of each pixel is written as merged, premultiplied RGBA8. When two
+tiles drain together their rows alternate (A row r, B row r, A row r + 1 and
+so on). The W beats follow the order of their AW, and the W beats of a burst
+are presented only after its AW handshake. At most 16 bursts are
+outstanding (AW sent, response not yet received). The order of bursts across
+tiles is free.
+
+``axi_bready`` is 1 outside reset. A response other than OKAY is counted in
+``AXI_ERRORS``, and the tile and frame still complete.
+
+``core_rst_n`` is the interface's ARESETn. The fabric's port is reset with it,
+and writes in flight are lost. ``axi_awvalid`` and ``axi_wvalid`` are 0 while
+core reset is asserted inside the block and in the first cycle after, and
+``axi_bready`` is 0 in reset.
+
+
+Register ring
+-------------
+
+The ring carries 8-bit bytes with a valid bit on ``ring_clk``. It runs from
+the west pins through ``top_regs`` (hop 0), then ``u_chan0`` to ``u_chan7``
+(hops 1 to 8), and back out at the west pins. A packet is 6 bytes on 6
+consecutive valid cycles.
+
+====  ============================================================
+byte  content
+====  ============================================================
+0     command: bit 7 write, bit 6 broadcast, bit 5 done, bit 4 error, bits 3:0 hop
+1     register address
+2..5  data, least significant byte first
+====  ============================================================
+
+A node stores the whole packet and then acts on it:
+
+* a packet for this node (hop 0 and done clear) is performed on the node's
+  registers through a request and acknowledge handshake into ``core_clk``. A
+  read's data replaces bytes 2 to 5, and done is set.
+* a broadcast packet is performed by every channel node, and each sets done.
+  The top node passes it on.
+* any other packet has its hop decremented.
+
+The error bit is set for an unmapped address, a rejected write, a broadcast
+read, a broadcast to a register that does not take one, and an access while
+the node's core domain is in reset. The node then sends the packet on. A
+packet cut short (valid low before its sixth byte) is dropped by the node.
+
+The host sends one packet and waits for it to return at ``ring_out`` before it
+sends the next. A node holds a packet for at most 40 ``ring_clk`` cycles, so a
+packet returns within 360 cycles. A packet that returns with done clear
+reached no node. A ring reset alone drops the packet in flight, so a register
+write takes effect once or not at all.
+
+
+Registers
+---------
+
+Registers are 32 bits and reset with ``core_rst_n`` only. Hop 0 selects the
+top registers, hops 1 to 8 the channel registers of ``u_chan0`` to
+``u_chan7``.
+
+====  ====  =============  =========  ==========  ============================================================
+addr  node  name           access     reset       bits
+====  ====  =============  =========  ==========  ============================================================
+0x00  top   ID             RO         0x0C3A0001  block identifier
+0x04  top   CTRL           WO         0           bit 0 START: starts a frame when idle. Reads 0
+0x08  top   STATUS         RO         0           bit 0 BUSY, bit 1 DONE (set at frame done, cleared by START)
+0x0C  top   FB_BASE_LO     RW         0           ``base[31:6]`` in 31:6, 5:0 read 0
+0x10  top   FB_BASE_HI     RW         0           ``base[39:32]`` in 7:0
+0x14  top   FB_PITCH       RW         0           pitch in bytes, bits 23:6, 5:0 read 0
+0x18  top   FRAME_TILES    RW         0           tiles in the frame, 15:0
+0x1C  top   TILES_WRITTEN  RO         0           tiles of the frame with all their responses, 15:0
+0x20  top   AXI_ERRORS     RW, clear  0           saturating count of non-OKAY responses, 15:0. Any write clears
+0x40  chan  CLEAR_COLOR    RW, bcast  0           clear color
+0x44  chan  CLEAR_DEPTH    RW, bcast  0xFFFFFF    clear depth, 23:0
+0x48  chan  PEER_ERRORS    RO, clear  0           8-bit saturating counts: 7:0 format, 15:8 order, 23:16 overlap. 31:24 reserved, read 0. Any write clears
+0x4C  chan  LOCAL_ERRORS   RO, clear  0           as ``PEER_ERRORS``, for local spans
+0x50  chan  LINK_STATUS    RO, clear  0x00000100  7:0 tile id mismatches (saturating), 8 ``peer_absent``. Any write clears the count
+0x54  chan  TILES_MERGED   RO         0           tiles merged since core reset, 15:0
+====  ====  =============  =========  ==========  ============================================================
+
+A write to a register marked clear is accepted without error, whatever its
+data. A write to any other read-only register returns with the error bit. Of
+the channel
+registers only ``CLEAR_COLOR`` and ``CLEAR_DEPTH`` take a broadcast write.
+Writes to ``FB_BASE_LO``, ``FB_BASE_HI``, ``FB_PITCH`` and ``FRAME_TILES``
+while the block is busy are ignored with the error bit, and so is ``START``.
+The block counts as busy from the cycle in which ``START`` is accepted. A
+``CTRL`` write with bit 0 clear has no effect.
+
+
+Concurrent requests
+-------------------
+
+====================================================  ============================================================
+requests                                              outcome
+====================================================  ============================================================
+partition read and distributor write, one local bank  the read takes the port, and the write retries in a later cycle
+partition write and writer read, one merged bank      cannot meet, because the partition owns the bank from ``tile_grant`` to ``tile_done`` and the writer from then until it reads the last word
+two ``tile_done`` in one cycle                        both banks enter the drain queue, and their order is free
+``CLEAR_*`` write during a frame                      applies to tiles that start after the write completes. Software writes it between frames
+base, pitch or tile count write while busy            rejected with the error bit, and the latched frame is unaffected
+``START`` while busy                                  rejected with the error bit
+counter clear and counted event in one cycle          the event is counted after the clear
+counter read and counted event in one cycle           the read returns the count before or after the event, and the order is free
+peer and local pixel with equal depth                 the local pixel is nearer
+bursts of different tiles                             order free. Rows of two tiles drained together alternate
+rx word and rx or link reset                          the word is not written and not credited
+ring access and core reset of the node                returned with the error bit, nothing written
+====================================================  ============================================================

@@ -1,0 +1,769 @@
+Currant-CMP specification
+=========================
+
+Currant-CMP is the sort-last tile compositor of one die of a two-die rendering
+processor. Each die owns half of the 16x16 tiles of the screen. For every tile
+that its die owns, the block takes local coded spans from the raster back end
+and peer coded spans from one channel of an eight-channel die-to-die link. It
+expands both to pixels, matches them by pixel index, keeps the nearer pixel,
+blends it over the farther one and writes the finished color tile to the die
+fabric over AXI4.
+
+The block is built in the ASAP7 PDK for 1.0 GHz and is timed at SS (0.63 V,
+100 C) with 5% OCV, with hold also checked at FF. Figures that rest on the
+typical-only SRAM views are marked as estimates. Figures marked as planned are
+replaced by the measured value from the run named with them, and the
+derivation is repeated with that value.
+
+The ports, record coding, ring packets and registers are specified in the
+interface specification. What the die must provide is given in the
+integration notes.
+
+
+Levels
+------
+
+=========  ===========  ==================  ============================================================
+level      module       instances           contains
+=========  ===========  ==================  ============================================================
+top        currant_cmp  1                   tile scheduler, span distributor, output writer, top register node, bank port muxes, 16 SRAMs, 8 partitions
+partition  cmp_channel  u_chan0 .. u_chan7  peer receive, elastic buffer, peer and local span decoders, aligner, merge array, bank packer, channel register node
+=========  ===========  ==================  ============================================================
+
+The partition is hardened once and placed eight times, all in orientation R0,
+so the lane matching done inside it holds in all eight copies. The partition and bank
+instances are written out one by one, without a generate loop, so netlist names
+carry no escapes.
+
+The sizing parameter ``MERGE_WIDTH`` is the number of pixels merged per cycle
+in a partition. Every unit must work at every value from 2 to 6. It is set to
+2, the value that brings the partition nearest the planned 24,000 cells, by the
+merge width trial (run merge_width_trial):
+
+===============  ======  ======  ======  ======  ======
+``MERGE_WIDTH``  2       3       4       5       6
+===============  ======  ======  ======  ======  ======
+partition cells  27,646  34,015  41,316  47,950  55,057
+===============  ======  ======  ======  ======  ======
+
+The top was planned at 14,000 cells and synthesized to 20,601 (run
+currant_cmp_place). Cell counts exclude fill, tap cells and the 16 SRAMs.
+
+The package ``cmp_pkg`` holds the constants and types that units have in
+common: ``MERGE_WIDTH`` (2), ``BOX_ENTRIES`` (16), ``RUN_QUEUE_DEPTH`` (4), the
+pixel type ``pixel_t``, the record type codes and the run-queue entry
+``run_entry_t``.
+
+
+Pixels and merge rule
+---------------------
+
+A pixel is 56 bits, a premultiplied RGBA8 color in bits 31:0 (R in 7:0, G in
+15:8, B in 23:16, A in 31:24) and a 24-bit depth in bits 55:32. A smaller depth
+is nearer. The index of pixel (x, y) within a tile is ``16*y + x``.
+
+For every pixel, each source either covers it with a value or does not. The
+merged pixel is:
+
+* both covered: the nearer pixel is the one with the smaller depth, and on
+  equal depth the local pixel is nearer. Each color byte k (R, G, B and A
+  alike) becomes ``c_k = min(255, near_k + round(far_k * (255 - near_A) / 255))``,
+  and the depth is the near depth.
+* one covered: that pixel, unchanged.
+* neither covered: the clear pixel of the channel (``CLEAR_COLOR``,
+  ``CLEAR_DEPTH``).
+
+The division rounds to nearest. A tie cannot occur because 255 is odd. For
+``0 <= x <= 65025`` the hardware computes ``round(x / 255)`` as
+``t = x + 128``, then ``(t + (t >> 8)) >> 8``, which is exact over that range.
+The limit at 255 only acts on colors that are not validly premultiplied (a
+byte above its alpha).
+
+
+Span decoding
+-------------
+
+Both sources send every tile of the frame, empty or not, as a tile header, its
+spans in order of first pixel without overlap, and a tile end. A span is
+covered (a row and a 16-bit mask with one value per set bit), run-length (start
+and length with one value) or bounding box (x0, y0, x1, y1 with one value). The
+record coding is given in the interface specification, section Records.
+
+Each decoder has a word parser and a span expander (``span_expander``, one
+module used by both). The parser turns records into span items: run, group of
+covered pixels, box, tile header (coordinates and ``frame_first``) and tile
+end. The expander turns them into run-queue entries in increasing pixel order:
+
+* a run becomes one run entry.
+* a covered mask becomes group entries of 1 to ``MERGE_WIDTH`` consecutive
+  covered pixels, each pixel with its own value. The peer decoder may hand over
+  smaller groups than the split of each run of set bits into groups of
+  ``MERGE_WIDTH``, and the merged pixels do not depend on the split.
+* a box is expanded row by row, one run entry for columns x0 to x1 of each row
+  y0 to y1, every row carrying the box's value.
+
+Because a box's later rows interleave with spans that follow it, each expander
+keeps a table of open boxes with ``BOX_ENTRIES`` = 16 entries, each box in the
+entry of its x0. Before each run-queue entry with first pixel s is emitted,
+every pending box row that starts below s is emitted, in pixel order. The rule
+applies to every group of a covered span, so a box row that lies in a hole of
+a covered mask is emitted between that span's groups. At the tile end every
+pending box row is emitted, then the ``last`` entry. The pending rows of a
+tile lie within 16 consecutive pixels and never share an x0, so 16 entries
+always suffice, and a new box whose x0 entry is busy has a pending row at its
+own first pixel and is an overlap.
+
+Run-queue entry (``run_entry_t``, most significant field first):
+
+======  ====================  ============================================================
+field   width                 meaning
+======  ====================  ============================================================
+last    1                     tile end marker, with ``{stop, start}`` holding ``{tile_y, tile_x}``
+first   1                     the entry belongs to the first tile of a frame
+group   1                     1 for a group (``values[i]`` is pixel ``start + i``), 0 for a run of ``values[0]``
+start   8                     first pixel index
+stop    8                     last pixel index, inclusive
+values  56 x ``MERGE_WIDTH``  pixel values
+======  ====================  ============================================================
+
+A group entry holds 1 to ``MERGE_WIDTH`` consecutive covered pixels
+(``stop - start + 1`` of them). A run entry gives one value to every pixel from
+start to stop. The entries of one tile are in increasing pixel order, never
+overlap, and end with exactly one ``last`` entry.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+Every case below pulses one error counter of the decoder concerned
+(``PEER_ERRORS`` or ``LOCAL_ERRORS`` in the interface specification, section
+Registers). The rest of the tile is decoded normally.
+
+=================================================================  ========  ============================================================
+case                                                               counter   outcome
+=================================================================  ========  ============================================================
+unknown record type                                                format    peer: words dropped up to the next record-start word. Local: that one word dropped
+record-start flag on a word where a pixel word was due (peer)      format    COVERED: the pixels whose depth word has arrived are kept and the rest dropped. RUN and BOX: dropped whole. The new word starts a record
+COVERED with mask 0                                                format    span dropped, its words consumed
+RUN with length 0 or ending past pixel 255                         format    span dropped, its words consumed
+BOX with x0 > x1 or y0 > y1                                        format    span dropped, its words consumed
+span or tile end before any tile header                            format    dropped
+tile header inside a tile                                          format    pending box rows and a ``last`` entry close the open tile, then the new tile starts
+span whose first pixel is below the previous span's first pixel    order     span dropped whole
+run, group or box row starting at or below the last pixel emitted  overlap   that run or group dropped whole. A box is closed, so this row and its later rows are dropped
+new box whose x0 entry is busy                                     overlap   box dropped whole
+=================================================================  ========  ============================================================
+
+A record cut short counts one format error. A span that starts between the
+first and the last set pixel of an earlier covered span is an overlap, because
+its pixels would come after pixels already emitted. Header bits that the
+coding gives as zero are ignored and raise no error.
+
+
+Partition units
+---------------
+
+In data-flow order, the partition contains:
+
+=============  ======  ============================================================
+unit           clock   function
+=============  ======  ============================================================
+rx_capture     rx_clk  captures the 17 lanes on both edges in a placed row at the south pins and assembles words
+rx_fifo        both    elastic buffer of 32 entries of 33 bits (word and record start), 6-bit Gray pointers
+peer_decoder   core    link records to run-queue entries
+local_reader   core    reads the local bank as a ring buffer and prefetches for the 2-cycle read
+local_decoder  core    local records to run-queue entries
+run_queue      core    two of them, peer and local, ``RUN_QUEUE_DEPTH`` = 4 entries each
+aligner        core    pixel cursor over the two queue heads, one segment of up to ``MERGE_WIDTH`` pixels per cycle
+merge_array    core    ``MERGE_WIDTH`` lanes of depth test and blend, fixed latency of 3 cycles
+bank_packer    core    packs pixels into 4-pixel words and writes the merged bank
+chan_regs      both    ring node (ring_clk) and channel registers (core_clk), error counters, clear pixel
+=============  ======  ============================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals are on ``core_clk`` unless the unit says otherwise.
+
+=============  ============================================================
+unit           interface
+=============  ============================================================
+rx_capture     rx_clk domain. To the write side of the buffer, one cycle per valid word: ``word_valid``, ``word_data[31:0]``, ``word_first``
+rx_fifo        read side ``out_valid``, ``out_data[31:0]``, ``out_first``, ``out_ready`` (pop). ``rx_credit`` is registered, one pulse per pop. ``link_reset`` to the core side (see Resets)
+peer_decoder   reads ``rx_fifo``, writes the peer queue (``push``, ``entry``, ``space`` = room for one more). Error pulses ``err_format``, ``err_order``, ``err_overlap``, and ``err_overflow``, which is tied 0
+local_reader   drives ``lb_rd_en``, ``lb_rd_addr``, ``lb_rd_ptr`` and registers ``lb_rd_data``. Out ``word_valid``, ``word_data[127:0]``, in ``word_ready``
+local_decoder  as the peer decoder, from 128-bit words, into the local queue
+run_queue      ``push``, ``pop`` (one per cycle), ``flush``, ``space``. Shows ``head0`` and ``head1`` with ``head0_valid`` and ``head1_valid``, so a pop is a select
+aligner        to the merge array: ``seg_valid``, ``seg_start[7:0]``, ``seg_count`` (1 to ``MERGE_WIDTH``), per lane ``peer_valid[i]``, ``peer_pixel[i]``, ``local_valid[i]``, ``local_pixel[i]``, and ``seg_tile_end`` with ``seg_tile_id[15:0]``. Inputs ``out_ready`` and ``tile_grant``. Out ``err_mismatch`` and ``peer_absent``
+merge_array    passes start, count, tile end and tile id along. Each stage is enabled by the packer's ready
+bank_packer    drives ``mb_wr_*``, pulses ``tile_done`` with ``tile_id``. ``ready`` to the merge pipeline
+chan_regs      ring ports on ``ring_clk``. Out ``clear_pixel``. Counts the decoders' error pulses and ``err_mismatch``
+=============  ============================================================
+
+The local reader sends a read when ``lb_rd_ptr`` differs from ``lb_wr_ptr`` and
+the local decoder has room, with a prefetch buffer sized for the 2-cycle read
+latency. ``lb_rd_ptr`` advances when the read is sent. After a flush the peer
+decoder drops words up to a tile header with ``frame_first`` set and restarts
+there.
+
+Aligner
+~~~~~~~
+
+The aligner's advance decision closes in one cycle, because the next cycle's
+queue heads depend on it. Its state is the cursor ``c`` (0 to 256),
+``may_merge`` and ``peer_absent``. ``may_merge`` is set by ``tile_grant`` and
+cleared when the aligner emits ``seg_tile_end``.
+
+A head counts as ended if its entry is a ``last`` entry, or, for the peer head
+only, while ``peer_absent`` is set. The aligner acts only while ``may_merge``
+is set, local ``head0`` is valid, and the peer is absent or peer ``head0`` is
+valid. In every such cycle:
+
+1. For each head h that has not ended, the boundary ``b_h`` is ``h.start`` if
+   ``h.start > c``, else ``h.stop + 1``.
+2. The segment ends at ``n = min(c + MERGE_WIDTH, b_peer, b_local, 256)`` and
+   holds pixels ``c`` to ``n - 1``, lane i taking pixel ``c + i``.
+3. A source covers lane i if its head has not ended and
+   ``h.start <= c + i <= h.stop``. Its value is ``h.values[c + i - h.start]``
+   for a group and ``h.values[0]`` for a run.
+4. A head with ``h.stop + 1 == n`` pops, and ``c`` becomes ``n``.
+
+When ``c`` is 256 and both heads have ended, the aligner emits
+``seg_tile_end`` with the tile id of the local ``last`` entry and pops both
+``last`` entries, the peer's only while the peer is present. With the peer
+present it compares the two tile ids and pulses ``err_mismatch`` when they
+differ. Then ``c`` returns to 0 and ``may_merge`` is cleared.
+
+``peer_absent`` is set by ``link_reset``, which flushes the peer queue at the
+same time, and after a core reset. It is cleared only at a tile boundary
+(``c`` = 0, with or without ``may_merge``). When local ``head0`` is valid with
+``first`` = 1 there, the aligner waits until peer ``head0`` is valid. Its
+``first`` is then 1, because after a flush the peer decoder pushes only from a
+frame-first tile on, so ``peer_absent`` clears and the two tiles are paired. A
+frame-first local tile is never merged without the peer. A head with
+``stop < c`` cannot occur, because the decoders guarantee order, and an
+assertion checks it.
+
+Merge array and bank packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge array applies the merge rule in ``MERGE_WIDTH`` lanes with a fixed
+latency of 3 cycles. The packer places pixel p in slot ``p % 4`` of word
+``p / 4`` and writes a word as soon as its four pixels are present. Words 0 to
+63 of a tile are each written exactly once, in increasing address order, and
+only between ``tile_grant`` and ``tile_done``. ``tile_done`` is pulsed after
+the write of word 63 has been presented. The ready output of the packer is 1 except while
+``MERGE_WIDTH`` above 4 needs a second write cycle, so the aligner's
+``out_ready`` is constant 1 at ``MERGE_WIDTH`` 2.
+
+A merged-bank word holds pixels ``4w`` to ``4w + 3``, pixel i in bits
+``64*i +: 64`` with color in 31:0, depth in 55:32 and zero in 63:56. One
+64x256 bank holds exactly one tile. The partition writes the 224 color and
+depth bits, and the top adds the zero bits.
+
+
+Top units
+---------
+
+================  ============================================================
+unit              function
+================  ============================================================
+span_distributor  takes ``ls_*`` words, finds tile ends from record lengths, writes tile k of the frame into local bank ``k mod 8``
+tile_scheduler    bank state per channel (free, merging, full, draining), grants, drain queue, frame count and status
+output_writer     drains full merged banks to AXI4, two at once
+top_regs          ring node at hop 0 and the top registers
+bank port muxes   one per bank, in ``currant_cmp``
+cmp_local_bank    wrapper of ``fakeram_256x128``, instances ``u_lbank0`` .. ``u_lbank7``
+cmp_merged_bank   wrapper of ``fakeram7_64x256``, instances ``u_mbank0`` .. ``u_mbank7``
+================  ============================================================
+
+The distributor registers ``ls_ready`` and has a skid buffer. It writes each
+local bank as a ring buffer at its write pointer (``lb_wr_ptr``, 8-bit address
+and wrap bit). Its target channel returns to 0 at a tile header with
+``frame_first`` and after a core reset. The raster back end marks only tile 0
+of a frame, so the distributor sets ``frame_first`` on the first tile header
+that each channel receives in a frame (tiles 0 to 7 in banks 0 to 7) and
+clears it on every other tile header. It stalls while the target bank is full
+(write pointer minus read pointer equals 256) and retries a write in a cycle
+when the partition's read takes the bank port.
+
+The scheduler starts a frame on ``CTRL.START`` when idle and latches
+``FB_BASE``, ``FB_PITCH`` and ``FRAME_TILES`` then. Channel c is granted tiles
+c, c + 8, c + 16 and so on below ``FRAME_TILES``, one grant at a time, each
+when its merged bank is free. ``tile_done`` makes the bank full and enters it
+in the drain queue in completion order with its tile id. The bank is free again
+after the writer reads its last word.
+
+The writer drains the first two full banks of the queue together, one word of
+each per cycle, or one bank when only one is full. The read data of each
+merged bank is registered once near the bank, 128 color bits per bank, before
+the writer's selection. Each tile row of 16 pixels is one 2-beat burst, and the
+rows of the two tiles alternate. The address of row r of tile (tx, ty) is
+``fb_base + (16*ty + r)*fb_pitch + 64*tx``. Burst coding is given in the
+interface specification, section AXI4 write port.
+
+Frames
+~~~~~~
+
+Frames follow these rules:
+
+* no ``tile_grant`` is given outside a started frame.
+* base, pitch and tile count are latched at ``START`` from registers that
+  reject writes while the block is busy.
+* the clear pixel is set by a broadcast ring write that returns before
+  ``START``, so every channel holds it when the frame starts.
+* the frame is done, ``STATUS.DONE`` set and ``BUSY`` cleared, when every tile
+  of the frame has the write responses of all its 16 bursts. An error
+  response is counted and the frame still completes.
+
+A frame with ``FRAME_TILES`` = 0 is done at once, without grants.
+
+
+Throughput
+----------
+
+A partition merges up to ``MERGE_WIDTH`` pixels per cycle into its merged
+bank, a peak of 2 pixels per cycle. The writer drains 8 pixels per cycle (one
+256-bit beat), and it bounds the block when both sources are run-length coded.
+A partition merges such a tile in 128 cycles and its bank drains in 64, so the
+eight partitions offer 8 x 256 pixels every 192 cycles, about 10.7 pixels per
+cycle against the writer's 8.
+
+The sustained workload must reach 7.6 drained pixels per cycle (95% of the
+bound). At that rate a tile leaves every 32 cycles and the local port takes one
+word per cycle, so local tiles in the workload carry at most 30 records, header
+and end included. Raw covered spans from the peer are link-bound at one pixel
+every two cycles per channel, since each covered pixel takes a color word and a
+depth word.
+
+
+Latency and credits
+-------------------
+
+From a word's last capture edge to its first pixel at the aligner input, with
+the aligner ready, the latency must be at most 12 core cycles, because the
+peer's credit count is sized to it.
+
+====================  =========================
+step                  cycles
+====================  =========================
+word assembly         1 (rx_clk)
+buffer write          1 (rx_clk)
+pointer synchronizer  2, plus up to 1 for phase
+read and register     1
+decode                3
+run queue             1
+total                 10 (2 of margin)
+====================  =========================
+
+Decode includes the span expander's input register. A link word that leaves
+the receive buffer at cycle t has its run-queue entry at the queue head at
+cycle t + 4.
+
+The credit count equals the buffer depth of 32 words, so the link runs at full
+rate while the credit round trip takes at most 32 cycles. A credit leaves the
+block at most 7 cycles after its word is captured: word assembly, buffer write,
+the synchronizer with phase (3), the read, and the registered ``rx_credit``
+pulse. That leaves 25 cycles to the link transmitter of the die, the link and the
+peer.
+
+
+Clocks and modes
+----------------
+
+============================  ============  ================  ==============================================
+clock                         period        source            domain
+============================  ============  ================  ==============================================
+``core_clk``                  1.000 ns      die PLL, top pin  everything except the two below
+``rx_clk_0`` .. ``rx_clk_7``  1.000 ns DDR  peer die          lane capture, word assembly, buffer write side
+``ring_clk``                  10.0 ns       ring host         ring shift and forward logic
+============================  ============  ================  ==============================================
+
+All clocks are mutually asynchronous, and each rx clock is asynchronous to the
+others. Crossings use only the synchronizer wrapper ``cmp_sync``, the
+Gray-pointer elastic buffer, and a request and acknowledge handshake with held
+data. Every crossing is constrained by ``set_max_delay -ignore_clock_latency``
+of one destination period with the hold check removed. No clock groups are
+used. A reset that is asynchronous at its pin has an input delay of 0 and is
+bounded the same way by a ``set_max_delay`` of one period of its destination
+clock.
+
+=====  ==================  =======================  ==============================
+mode   constraints         clocks                   case analysis
+=====  ==================  =======================  ==============================
+func   ``NAME.func.sdc``   all of the above         ``test_mode`` 0, ``scan_en`` 0
+shift  ``NAME.shift.sdc``  ``core_clk`` at 10.0 ns  ``test_mode`` 1, ``scan_en`` 1
+=====  ==================  =======================  ==============================
+
+In shift mode every domain is driven from the ``core_clk`` pin through a clock
+mux wrapper (``cmp_clk_mux``) that ``test_mode`` selects, so scan shifts at
+100 MHz.
+
+Wrappers
+~~~~~~~~
+
+===============  ===================================  ============================================================
+wrapper          ports                                contents
+===============  ===================================  ============================================================
+cmp_icg          clk, enable, test_enable, gated_clk  ICGx2_ASAP7_75t_R with ENA on enable and SE on test_enable (``scan_en``)
+cmp_clk_mux      clk0, clk1, select, clk_out          one PDK cell, select 1 gives clk1, so constraints can name its output pin
+cmp_sync         clk, reset, data_in, data_out        ``STAGES`` (2) flip-flops of ``WIDTH`` (1) bits, synchronous reset to 0, first stage named ``stage1``
+cmp_local_bank   clk, ce, we, addr, wdata, rdata      ``fakeram_256x128``
+cmp_merged_bank  clk, ce, we, addr, wdata, rdata      ``fakeram7_64x256``
+===============  ===================================  ============================================================
+
+The SRAM simulation models write plainly, give read data at the clock edge and
+keep their output while ``ce_in`` is low. Synthesis treats both SRAMs as black
+boxes.
+
+
+Resets
+------
+
+Each domain has its own active-low reset port: ``core_rst_n``, ``ring_rst_n``
+and ``rx_rst_n`` (``rx_rst_n_0`` .. ``rx_rst_n_7`` at the top). Assertion is
+asynchronous at the port, and every flip-flop behind it uses synchronous reset,
+because the ASAP7 scan flip-flops have no reset pin.
+
+``core_rst_n`` and ``ring_rst_n`` are each synchronized once at the top by a
+2-stage ``cmp_sync`` with the raw reset as data. One register stage per
+destination (the top logic and each of ``u_chan0`` .. ``u_chan7``) follows, and
+every destination registers it once more. Every core flip-flop of the block
+therefore leaves reset on the same ``core_clk`` edge, the fourth, and the same
+holds for the ring. The partition's ``core_rst_n`` and ``ring_rst_n`` inputs
+are synchronous and timed as ordinary paths. Each ``rx_rst_n`` is synchronized
+inside its partition in the rx domain (2 stages) and registered once.
+
+A crossing is reset at both ends when either of its domains is reset, each end
+through its own synchronized copy of the other domain's reset:
+
+* the write side of the receive buffer resets on rx reset or on the
+  synchronized copy of core reset.
+* the read side resets on core reset or on the synchronized copy of rx reset.
+  This core-side signal is ``link_reset``.
+* the ring side of a register handshake resets on ring reset or on the
+  synchronized core reset, and the core side on core reset or on the
+  synchronized ring reset. Only the handshake state takes the ring reset. The
+  register contents follow core reset alone.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+==============  =============================  ============================================================
+reset           minimum at the port            clears
+==============  =============================  ============================================================
+``core_rst_n``  50 ns (5 ``ring_clk`` cycles)  4 core stages to every flip-flop, and its 2-stage copies in the ring and rx domains
+``ring_rst_n``  50 ns                          4 ring stages to every ring flip-flop, and its copy in the core domain
+``rx_rst_n``    16 ``rx_clk`` cycles           3 rx stages, the core copy (``link_reset``), and the Gray pointers carried back to empty through both pointer synchronizers
+==============  =============================  ============================================================
+
+Each length assumes that all clocks are running. A clock that is stopped during a
+reset leaves its side of the crossings in its old state, which is why the
+integration notes require the rx clocks to run through a core reset.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+=====  ============================================================
+reset  effect
+=====  ============================================================
+core   A link reset on every channel. All registers and the tile scheduler return to reset, so the frame in flight is abandoned without ``DONE``, and its AXI writes in flight are lost, because the fabric port is reset with it. Ring packets that meet a core node in reset return with the error bit. All channels start peer-absent. No credit is returned while the reset lasts. Local banks restart empty and the target channel of the distributor returns to 0.
+ring   The ring packet in flight is dropped, so a register write takes effect once or never. The core side of each handshake is reset, and register contents, traffic, credits, tiles and frames are unaffected.
+rx N   A link reset on channel N only. Its receive buffer is emptied at both ends, no credit is returned while it lasts, and the peer decoder and peer queue are flushed. The aligner of channel N goes peer-absent. The tile in flight and the rest of the frame complete on that channel with local pixels and the clear pixel, and the peer's words are dropped until its next frame-first tile. Other channels and domains are unaffected.
+=====  ============================================================
+
+Peer-absent ends at the first tile of the next frame, where the aligner waits
+for the peer (see Aligner). The die's link controller restores the 32 credits
+and restarts the peer at that tile.
+
+No port accepts a transfer while the logic behind it is in reset. ``ls_ready``
+and every AXI valid are 0 while core reset is asserted inside the block and in
+the first cycle after. ``ring_out_valid`` is 0 during ring reset. No rx word is
+written to the buffer during an rx or link reset.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is sized so that the routed partition sits at 58% cell
+utilization. The core is a 1:2 rectangle, long side north-south, of width
+``w`` and height ``2w``, with a margin of 1.08 um on each side:
+
+``w * 2w = A_scan * (1 + g) / u``
+
+where ``A_scan`` is the scan-inserted cell area, ``g`` = 15% the growth
+expected from repair, clock tree and hold buffers, and ``u`` = 58% the routed
+utilization. The width is rounded to the 0.054 um placement site and the
+height to whole rows of 0.27 um.
+
+The planned outline of 62.1 x 124.2 um was sized at ``MERGE_WIDTH`` 4 and held
+that partition at 92% placed utilization (run cmp_channel_place), so the
+outline was derived again at ``MERGE_WIDTH`` 2 from the synthesized partition
+of the same run (27,689 cells, 7,467 flip-flops):
+
+=========================================  ====================
+quantity                                   value
+=========================================  ====================
+cell area after synthesis                  4,180 um2
+scan replacement, 7,467 x 0.0729 um2       544 um2
+``A_scan``                                 4,724 um2
+with 15% growth                            5,433 um2
+core at 58%, rounded to sites and rows     68.47 x 136.89 um (9,373 um2)
+die                                        70.632 x 139.05 um
+=========================================  ====================
+
+The routed partition's utilization is checked against 58%.
+
+The lane pins are on the south edge with ``rx_clk`` at the centre and the lanes
+at an even pitch on both sides. The capture flip-flops sit in a row within a
+few microns of them, with the elastic buffer above, the decoders in the
+middle, the aligner and merge array in the upper middle, and the bank packer
+and local reader under their north pins. The merged-bank pins are on the west
+half of the north edge and the local-bank pins on the east half, each under
+its bank. The ring and scan pins are on the west edge with their twins on the
+east edge at the same height, so the ring and the chains cross each channel
+straight. Signals route M1 to M6, and the supply pins are on M6.
+
+Top
+~~~
+
+The eight partitions form a row along the south edge. The column pitch is the
+partition width plus a plain channel of at most 12 um, rounded down to
+0.432 um, 70.632 + 11.88 = 82.512 um. Each channel's south pins lie directly
+below its partition's pins.
+
+Above each partition stand its two banks. The merged bank, mirrored so that its
+pins face east, is on the west of the column, and the local bank, pins west, is
+on the east, so both pin edges face the inner channel of the column. The banks
+block M1 to M4 only, so bus wiring continues north-south over them on M5 and
+M7. The distributor, scheduler, writer and top register node form a band along
+the north edge, with the ``ls_*`` pins over the distributor, the ``axi_*`` pins
+over the writer and ``core_clk`` at the centre. Signals route to M7, and M8 and
+M9 carry power only.
+
+The die is 668.25 x 295.11 um, placed in run currant_cmp_place:
+
+=====================================================  =========================
+die dimension                                          placed
+=====================================================  =========================
+partition row, 7 x 82.512 + 70.632                     648.216 um
+banks in a column, 33.25 (64x256) + 16.72 (256x128)    49.97 um of 70.632 um
+die width, row and about 10 um each side               668.25 um
+south margin, partition, gap to banks                  2.16 + 139.05 + 7.83 um
+bank height (256x128, the taller)                      84.0 um
+north band with its margin                             62.07 um
+die height                                             295.11 um
+=====================================================  =========================
+
+The die width follows from the partition width, and the height from the
+partition height, the 256x128 bank and the north band. The north band's height
+is set by the buses it gathers from the eight columns rather than by its cell
+area.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets follow from the top floorplan. They are input and
+output delays, relative to the mean clock arrival at the registers, and they
+are the values that the partition's sign-off configuration and constraints
+use. ``rx_rst_n`` is asynchronous (see Clocks and modes).
+
+=============================================  =========  ======  ============================================================
+ports                                          direction  budget  path outside the partition
+=============================================  =========  ======  ============================================================
+``lb_rd_data``                                 in         450 ps  SRAM clock-to-output 218 ps (typical-only, 240 ps with the 10% SRAM derate, estimate), then about 210 ps of wire across the column to a register at the north pins
+``lb_rd_en``, ``lb_rd_addr``, ``mb_wr_*``      out        600 ps  550 ps of wire through the bank port mux to the SRAM pins, and 50 ps SRAM setup (estimate)
+``tile_grant``, ``lb_wr_ptr``, ``core_rst_n``  in         300 ps  top flip-flop to the pin
+``tile_done``, ``tile_id``, ``lb_rd_ptr``      out        300 ps  pin to a top flip-flop
+``rx_credit``                                  out        550 ps  the top's 500 ps at ``rx_credit_N`` plus 50 ps for the straight run to the block pin
+``ring_in_*``, ``ring_rst_n``                  in         3.0 ns  ``ring_clk`` flip-flop of the neighbour across the channel
+``ring_out_*``                                 out        3.0 ns  ``ring_clk`` flip-flop of the neighbour across the channel
+``scan_in``, ``scan_out``                      in, out    500 ps  ``func`` budget, with ``scan_en`` holding them off the data path
+=============================================  =========  ======  ============================================================
+
+The local bank's read data must be registered at the partition's north port in
+the cycle it is read, because the SRAM leaves only the wire budget above. The
+SRAM clock pins are on the register tree at the same insertion as the
+flip-flops, so no clock offset enters these budgets.
+
+
+Clock plan
+----------
+
+Core clock
+~~~~~~~~~~
+
+Every flip-flop and SRAM clock pin, partitions included, must be reached 495 to
+595 ps after the ``core_clk`` top pin, with at most 100 ps skew. Insertion is
+measured from the block pin to every flip-flop and SRAM clock pin at SS with
+the 5% derates, late for the latest sink and early for the earliest. Skew is
+measured with the same derates after common-path pessimism removal.
+
+The derates narrow the nominal window:
+
+* latest: 595 / 1.05 = 567 ps
+* earliest: 495 / 0.95 = 521 ps
+* centre: (521 + 567) / 2 = 544 ps
+
+The partition builds its own tree to a fixed latency ``Lp`` (planned about
+200 ps) with at most 25 ps spread. The top builds a placed trunk from the
+north-centre pin that reaches each partition pin at ``544 - Lp`` within 7 ps,
+with ``Lp`` taken from the routed partition, and every SRAM and top flip-flop
+at 544 ps within 20 ps. A partition sink therefore lies within
+544 +- 19.5 ps and a top sink within 544 +- 20 ps. The latest sink reads
+564 x 1.05 = 592 ps and the earliest 524 x 0.95 = 498 ps, both inside the
+window.
+
+Skew is about the nominal spread (40 ps) plus 10% of the latency below the
+common point of the two paths. The delay that brings the trunk up to its
+latency is placed before the trunk branches, so common-path pessimism removal
+takes most of the derate off the skew, and the limit holds even where the
+common part is short: 40 + 0.10 x 544 = 94 ps. The SRAM clock pins are taken
+off the macro tree and hung on the register tree, because the tool would
+otherwise balance them apart.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each partition has one ``rx_clk`` tree from the south pin through the test mux
+to a balanced spine along the capture row, with a separate branch for word
+assembly and the buffer's write side. Insertion must be at most 350 ps at SS
+with the late derate to every rx flip-flop, which is 350 / 1.05 = 333 ps
+nominal, so the tree is built to 330 ps nominal at most.
+
+At the pins, lane data is centre-aligned and valid from 150 ps before to
+150 ps after each edge, a 300 ps window. It is constrained as an input delay
+of 150 ps (min) to 350 ps (max) from the opposite edge, on both edges, against
+the pin. Each data lane's path is padded to the capture clock's latency, so
+data minus clock arrival sits at the centre of the window. Its spread over the
+17 lanes of a channel must be 50 ps or less in each of the eight placed
+instances, at both corners. Each half of the window (150 ps) then carries half
+the spread (25 ps), the OCV of the matched paths (up to 5% of each, about
+33 ps) and the setup or hold of the capture flip-flop.
+
+Ring clock
+~~~~~~~~~~
+
+``ring_clk`` has one small tree per level and is not critical at 10 ns.
+
+
+Power plan
+----------
+
+Both levels use the ASAP7 M1 and M2 rails with M5 and M6 straps. The partition
+supply pins are on M6. The top adds M7 straps with via stacks down to the
+partition pins and to the SRAM M4 pins, and an M8 and M9 mesh.
+
+Static IR drop must be at most 3% of the supply per rail (18.9 mV at 0.63 V).
+The levels add, so the limit is divided as 1.0% (6.3 mV) inside the partition
+and 2.0% (12.6 mV) at the top. The supply sources of the top are flip-chip bumps
+on M9 at a 50 um pitch for each rail, and each bump is modelled as the M9
+strap points under its pad. Power and drop are judged at SS with the
+workload's activity.
+
+===============  =====  ==========  ================
+SRAM             count  power each  total
+===============  =====  ==========  ================
+fakeram_256x128  8      4 mW        32 mW (estimate)
+fakeram7_64x256  8      5 mW        40 mW (estimate)
+===============  =====  ==========  ================
+
+The SRAM powers rest on the typical-only views and are estimates. SLVT cells
+are held to 28% of the cells at each level, and LVT is free.
+
+
+Test
+----
+
+The block is full scan with synchronous-reset flip-flops, and clock gating is
+used throughout. Every clock gate is a ``cmp_icg`` whose test enable is
+``scan_en``.
+
+=========  ============================================================
+level      chains
+=========  ============================================================
+partition  4 chains, ``scan_in[3:0]`` on the west edge, ``scan_out[3:0]`` on the east
+top        chains 0 to 3 pass through ``u_chan0`` to ``u_chan7`` in turn, chains 4 to 7 cover the top's own flip-flops
+=========  ============================================================
+
+The falling-edge capture flip-flops are kept apart from rising-edge ones, or
+joined to them with a lockup latch. No chain ends on a synchronizer's first
+stage (``stage1``). Scan flip-flops are swapped in after the floorplan and the
+chains are stitched after placement.
+
+
+Hazards
+-------
+
+The design handles the following hazards by construction:
+
+* a clock gate is forced open while any reset of the registers behind it is
+  asserted, including the synchronized copy of the other domain's reset for
+  registers of a crossing. A closed gate would otherwise keep a register out
+  of its synchronous reset.
+* ``core_rst_n`` and ``ring_rst_n`` are synchronized once and reach the top
+  and every partition through the same number of flip-flops, so all of a
+  domain leaves reset on the same edge. Separate synchronizers could release
+  one partition a cycle later than the scheduler that grants it a tile.
+* a merged bank belongs to its partition from ``tile_grant`` to ``tile_done``
+  and to the writer from then until its last word is read, so the two never
+  meet on its port.
+* both ends of every crossing reset together, so no Gray pointer jumps by more
+  than one bit and no register write is repeated.
+* the local bank port is given to the partition read, and the distributor
+  retries, so the read keeps its fixed 2-cycle latency.
+
+
+Verification
+------------
+
+An executable reference model gives the merged tiles and the AXI writes for
+any pair of span streams, and writes the test cases (``model/gen_cases.py``
+into ``tests/cases/NAME/``). A case holds the local words, the link words of
+each channel, the expected tile rows sorted by address and a meta file with
+the frame settings and the expected error counts.
+
+The self-checking top-level testbench drives eight DDR links with their own
+clock phases and frequency offsets, the local span port with gaps, an AXI slave
+with stalls and delayed responses, and the ring. It compares the memory with
+the expected rows at ``DONE``.
+
+=============  ============================================================
+run            covers
+=============  ============================================================
+workload       sustained run-length traffic, ``FIGURE drain_px_per_cycle`` at least 7.6, activity for power
+covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
+covered_local  local covered tiles, merge rate above one pixel per cycle
+random         mixed random traffic, two seeds
+resets         each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset
+credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses
+registers      every register, rejected writes while busy, a broadcast clear pixel followed by uncovered pixels in every channel
+malformed      every row of the table in Malformed input, with the expected counters
+review         offset heads (peer run 0 to 15, local box x 4 to 11 on rows 0 and 1), side-by-side boxes, five open boxes
+two_frames     two frames to different framebuffers, memory checked at each ``DONE``
+=============  ============================================================
+
+Assertions in the testbench check that the AXI protocol holds after every
+reset. The testbench cannot see inside the design, so the release of core
+reset on the same edge in every partition rests on the equal number of
+flip-flops given in Resets and is checked on the flat netlist at the clock-tree
+stage.
+
+Scripts of the project cover the targets that the sign-off command does not
+measure. They are planned for the stages named.
+
+====================================  =================  ============================================================
+script                                stage              checks
+====================================  =================  ============================================================
+four-state reset simulation (Icarus)  RTL                no control output unknown after reset
+latency probe                         RTL                capture to aligner input, at most 12 core cycles
+floorplan check                       placement          utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share (``scripts/check_floorplan.py``)
+scan shift simulation                 scan stitching     a pattern through every chain in shift mode
+core insertion and skew               clock tree         495 to 595 ps and 100 ps, as defined in Clock plan (``scripts/check_clock_insertion.tcl``)
+rx insertion and per-lane skew        clock tree, route  350 ps, and the 50 ps lane spread for all eight instances at both corners
+capture-mode timing                   clock tree         hold on the crossings in the scan capture cycle
+reset release                         clock tree         every core flip-flop of the flat netlist leaves reset on the same edge
+flat timing                           route              setup and hold across the hierarchy with the routed partitions
+====================================  =================  ============================================================
