@@ -9,6 +9,14 @@ module currant_cmp_tb;
   localparam real RING_RESET_NS = 50.0;
   localparam int RX_RESET_CYCLES = 16;
 
+  // The receive buffer takes words again on the tenth rx_clk edge after rx_rst_n or core_rst_n rises, once the
+  // running flag has crossed to core_clk and link_reset back. A word is written two edges after it leaves the
+  // link, so the link idles for seven cycles and sends on the eighth edge.
+  localparam int LINK_RESTART_CYCLES = 7;
+
+  // Ring logic leaves reset on the fourth ring_clk edge after ring_rst_n rises and takes bytes from the fifth.
+  localparam int RING_RESTART_EDGES = 4;
+
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h04;
   localparam logic [7:0] STATUS = 8'h08;
@@ -33,6 +41,7 @@ module currant_cmp_tb;
   logic        ring_rst_n = 1'b0;
   logic [7:0]  rx_rst_n = '0;
   longint      cycle;
+  int          ring_open_edges;
 
   // dut ports
   logic         ls_valid;
@@ -126,6 +135,14 @@ module currant_cmp_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+  end
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_open_edges = 0;
+    end else begin
+      ring_open_edges++;
+    end
   end
 
   // agents
@@ -314,6 +331,14 @@ module currant_cmp_tb;
 
   task automatic rx_cycles(int c, int n);
     repeat (n) @(posedge rx_clk[c]);
+  endtask
+
+  // returns between the third and fourth edge after the release, so that a packet's first byte meets the fifth
+  task automatic wait_ring_restart();
+    wait (ring_rst_n);
+    while (ring_open_edges < RING_RESTART_EDGES - 1) begin
+      ring_cycles(1);
+    end
   endtask
 
   // register access over the ring
@@ -728,12 +753,43 @@ module currant_cmp_tb;
   endtask
 
   task automatic test_covered_link();
-    real rate;
-    real bound;
-    real slowest;
-    real cycles;
+    real         rate;
+    real         bound;
+    real         slowest;
+    real         cycles;
+    bit          done;
+    logic [31:0] value;
     set_traffic(0, 0, -20, 0, 4, 50);
-    play_case("covered_link", 400000);
+    reset_all();
+    load_case("covered_link");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    tiles_done = 0;
+    open_sources();
+
+    // the links wait for START, so that the rate leaves out the ring accesses before it
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_tile_limit[c] = 0;
+    end
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+    start_frame();
+    open_sources();
+    wait_done(0, 400000, done);
+    if (!done) begin
+      finish_run();
+    end
+    wait_fabric_idle();
+    read_register(0, TILES_WRITTEN, value);
+    if (value[15:0] != frame_meta(0, 2)[15:0]) begin
+      report($sformatf("TILES_WRITTEN %0d, expected %0d", value[15:0], frame_meta(0, 2)));
+    end
+    check_frame_rows(0, '0);
+    tiles_done += int'(frame_meta(0, 2));
+    check_memory();
+    check_counters(tiles_done);
+
     slowest = 1.0;
     for (int c = 0; c < CHANNELS; c++) begin
       cycles = real'(link_last_ps[c] - link_first_ps[c]) / (core_period * 1000.0) + 1.0;
@@ -844,6 +900,7 @@ module currant_cmp_tb;
     longint first_pulse;
     longint last_pulse;
     int     quiet;
+    int     waited;
     bit     done;
     set_traffic(0, 0, -20, 0, 4, 50);
     reset_all();
@@ -874,24 +931,29 @@ module currant_cmp_tb;
                        held - sent_before));
     end
 
-    start_frame();
+    // the buffer drains while the START packet is still on its way round the ring
     pulses = 0;
     first_pulse = -1;
     last_pulse = -1;
     quiet = 0;
-    while (quiet < 2000) begin
-      @(negedge core_clk);
-      if (rx_credit[0]) begin
-        pulses++;
-        if (first_pulse < 0) begin
-          first_pulse = cycle;
+    waited = 0;
+    fork
+      start_frame();
+      while (quiet < 2000 && waited < 20000) begin
+        @(negedge core_clk);
+        waited++;
+        if (rx_credit[0]) begin
+          pulses++;
+          if (first_pulse < 0) begin
+            first_pulse = cycle;
+          end
+          last_pulse = cycle;
+          quiet = 0;
+        end else if (first_pulse >= 0) begin
+          quiet++;
         end
-        last_pulse = cycle;
-        quiet = 0;
-      end else if (first_pulse >= 0) begin
-        quiet++;
       end
-    end
+    join
     $display("channel 0: %0d credit pulses after START, cycles %0d to %0d", pulses, first_pulse, last_pulse);
     if (pulses != held - sent_before) begin
       report($sformatf("%0d credit pulses for %0d buffered words", pulses, held - sent_before));
@@ -1078,33 +1140,37 @@ module currant_cmp_tb;
     core_cycles(4);
   endtask
 
-  // core reset k core cycles after the last byte of a write to the top node
+  // core reset k core cycles after the first byte of a write to the top node, so that it ends before, in and
+  // after the handshake
   task automatic core_reset_in_handshake(int k, logic [7:0] address, logic [31:0] data);
     logic [31:0] value;
+    logic [31:0] written;
     bit          error_bit;
     bit          returned;
     fork
       ring_access(1'b1, 1'b0, 0, address, data, value, error_bit, returned);
       begin
-        @(negedge ring_in_valid);
+        @(posedge ring_in_valid);
         core_cycles(k);
         pulse_core_reset();
       end
     join
     if (!returned) begin
-      report($sformatf("write to %h with a core reset %0d cycles after its last byte did not return", address, k));
+      report($sformatf("write to %h with a core reset %0d cycles after its first byte did not return", address, k));
     end
     restart_after_core_reset();
 
-    // registers reset, so a write that shows now was repeated after the reset
+    // registers reset, so a write that shows now was taken after the reset and must have returned without error
     read_register(0, address == CTRL ? STATUS : address, value);
-    if (value != 0) begin
+    written = address == CTRL ? 32'h2 : data;
+    if (error_bit ? value != 0 : value != 0 && value != written) begin
       report($sformatf("core reset %0d cycles into the write of %h to %h (returned error %0d): reads %h after the reset",
                        k, data, address, error_bit, value));
     end
   endtask
 
-  // ring reset k ring cycles after the last byte of a write, then a write in the first cycle after
+  // ring reset reaching the node k - 1 ring cycles after the last byte of a write, then a write in the first
+  // cycle after
   task automatic ring_reset_in_handshake(int k, logic [31:0] previous, logic [31:0] data, logic [31:0] next);
     logic [31:0] value;
     logic [31:0] high_before;
@@ -1117,12 +1183,12 @@ module currant_cmp_tb;
     fork
       ring_access(1'b1, 1'b0, 0, FB_PITCH, data, value, error_bit, returned);
       begin
-        @(negedge ring_in_valid);
+        @(posedge ring_in_valid);
         ring_cycles(k);
         pulse_ring_reset();
       end
     join
-    @(posedge ring_rst_n);
+    wait_ring_restart();
     ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
     ring_cycles(2);
 
@@ -1142,6 +1208,7 @@ module currant_cmp_tb;
   task automatic test_resets();
     bit          done;
     int          target;
+    int          beats;
     logic [31:0] value;
     logic [31:0] pitch;
 
@@ -1180,14 +1247,24 @@ module currant_cmp_tb;
     // core reset with the fabric, at each step of a burst
     $display("core reset across AXI bursts");
     restart_frame = 0;
+
+    // both sources have sent the whole case, and a core reset rewinds them to frame 0
+    pulse_core_reset();
+    restart_after_core_reset();
     for (int step = 0; step < 8; step++) begin
       configure(0);
+      case (step % 4)
+        0: beats = u_fabric.aw_count;
+        1: beats = u_fabric.w0_count;
+        2: beats = u_fabric.w1_count;
+        default: beats = u_fabric.b_count;
+      endcase
       start_frame();
       case (step % 4)
-        0: wait (u_fabric.aw_count > 2 + step);
-        1: wait (u_fabric.w0_count > 2 + step);
-        2: wait (u_fabric.w1_count > 2 + step);
-        default: wait (u_fabric.b_count > 2 + step);
+        0: wait (u_fabric.aw_count > beats + 2 + step);
+        1: wait (u_fabric.w0_count > beats + 2 + step);
+        2: wait (u_fabric.w1_count > beats + 2 + step);
+        default: wait (u_fabric.b_count > beats + 2 + step);
       endcase
       core_cycles(step / 4);
       pulse_core_reset();
@@ -1196,7 +1273,7 @@ module currant_cmp_tb;
 
     // core reset in each cycle of a ring handshake
     $display("core reset swept over a ring handshake");
-    for (int k = 0; k < 40; k += 2) begin
+    for (int k = 0; k < 100; k += 2) begin
       core_reset_in_handshake(k, FB_PITCH, 32'h00001040 + 32'(k) * 64);
       core_reset_in_handshake(k + 1, CTRL, 32'h1);
     end
@@ -1204,7 +1281,7 @@ module currant_cmp_tb;
     // ring reset in each cycle of a ring handshake, and a packet in the first cycle after
     $display("ring reset swept over a ring handshake");
     pitch = 32'h0;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 13; k++) begin
       read_register(0, FB_PITCH, pitch);
       ring_reset_in_handshake(k, pitch, 32'h00002000 + 32'(k) * 64, 32'(k + 1));
     end
@@ -1228,8 +1305,10 @@ module currant_cmp_tb;
     // every domain together in mid-traffic, then core with ring
     $display("resets together in mid-traffic");
     configure(0);
+    beats = u_fabric.aw_count;
     start_frame();
-    wait (u_fabric.aw_count > 20);
+    wait (u_fabric.aw_count > beats + 20);
+    core_cycles($urandom_range(200));
     fork
       pulse_core_reset();
       pulse_ring_reset();
@@ -1243,8 +1322,10 @@ module currant_cmp_tb;
     wait (rx_rst_n == 8'hff);
     restart_after_core_reset();
     configure(0);
+    beats = u_fabric.w1_count;
     start_frame();
-    wait (u_fabric.w1_count > 10);
+    wait (u_fabric.w1_count > beats + 10);
+    core_cycles($urandom_range(200));
     fork
       pulse_core_reset();
       pulse_ring_reset();
@@ -1293,7 +1374,7 @@ module currant_cmp_tb;
       seed = 1;
     end
     if (!$value$plusargs("link_restart_wait=%d", restart_wait)) begin
-      restart_wait = 0;
+      restart_wait = LINK_RESTART_CYCLES;
     end
     void'($urandom(seed));
     sources_enabled = 1'b0;

@@ -70,18 +70,20 @@ module link_driver #(
     return n;
   endfunction
 
-  // case loading
+  // case loading, once a case is given
   always @(load_serial) begin
-    words.delete();
-    $readmemh($sformatf("%0s/peer%0d.hex", case_dir, CHANNEL), words);
-    if (words.num() != word_count) begin
-      report($sformatf("peer%0d.hex holds %0d words, meta gives %0d", CHANNEL, words.num(), word_count));
+    if (load_serial != 0) begin
+      words.delete();
+      $readmemh($sformatf("%0s/peer%0d.hex", case_dir, CHANNEL), words);
+      if (words.num() != word_count) begin
+        report($sformatf("peer%0d.hex holds %0d words, meta gives %0d", CHANNEL, words.num(), word_count));
+      end
+      index = 0;
+      tile_stop = tile_index(tile_limit);
+      pixels = 0;
+      first_send_ps = -1;
+      last_send_ps = -1;
     end
-    index = 0;
-    tile_stop = tile_index(tile_limit);
-    pixels = 0;
-    first_send_ps = -1;
-    last_send_ps = -1;
   end
 
   function automatic int frame_index(int frame);

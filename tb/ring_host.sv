@@ -94,7 +94,8 @@ module ring_host (
     ring_in_data = 8'($urandom);
 
     waited = 0;
-    while (received.size() == 0 && waited < NODES * NODE_DELAY + 20 && !(reset_during && waited > 60)) begin
+    // a ring reset drops the packet in flight, so stop waiting once it is released
+    while (received.size() == 0 && waited < NODES * NODE_DELAY + 20 && !(reset_during && ring_rst_n)) begin
       @(posedge ring_clk);
       waited++;
     end

@@ -104,6 +104,8 @@ module ring_node #(
             ring_state <= SEND;
           end else if (command_broadcast & ~command_write) begin
             ring_state <= SEND;
+          end else if (!core_running_ring) begin
+            ring_state <= SEND;
           end else if (!acknowledge_ring) begin
             request_ring <= 1'b1;
             ring_state <= ACCESS;
@@ -155,7 +157,7 @@ module ring_node #(
             if (~command_broadcast & ~command_done) begin
               packet[0][3:0] <= command_hop - 4'd1;
             end
-          end else if (command_broadcast & ~command_write) begin
+          end else if ((command_broadcast & ~command_write) | ~core_running_ring) begin
             packet[0][5] <= 1'b1;
             packet[0][4] <= 1'b1;
           end

@@ -27,7 +27,6 @@ module span_distributor
 
   logic [3:0]      pixel_words;
   logic [2:0]      channel;
-  logic [2:0]      next_channel;
   logic [7:0][8:0] fill_ptr;
 
   logic            header_word;
@@ -35,6 +34,7 @@ module span_distributor
   logic [3:0]      pixel_words_next;
   logic [3:0]      record_type;
   logic            tile_header;
+  logic            tile_end;
   logic [4:0]      mask_count;
   logic [2:0]      target;
   logic [8:0]      target_fill;
@@ -78,6 +78,7 @@ module span_distributor
   // record parsing
   assign record_type = head_data[31:28];
   assign tile_header = header_word & (record_type == REC_TILE_HEADER);
+  assign tile_end = header_word & (record_type == REC_TILE_END);
 
   always_comb begin
     mask_count = '0;
@@ -86,11 +87,10 @@ module span_distributor
     end
   end
 
+  // a tile header inside a tile stays in the channel, whose decoder closes the open tile there
   always_comb begin
     if (tile_header & head_data[16]) begin
       target = 3'd0;
-    end else if (tile_header) begin
-      target = next_channel;
     end else begin
       target = channel;
     end
@@ -113,15 +113,7 @@ module span_distributor
     end
   end
 
-  always_comb begin
-    if (tile_header & head_data[16]) begin
-      target_full = bank_full[0];
-    end else if (tile_header) begin
-      target_full = bank_full[next_channel];
-    end else begin
-      target_full = bank_full[channel];
-    end
-  end
+  assign target_full = bank_full[target];
 
   assign target_fill = fill_ptr[target];
   assign write_blocked = |(bank_write & lb_rd_en);
@@ -142,13 +134,13 @@ module span_distributor
       pixel_words <= '0;
       header_word <= 1'b1;
       channel <= '0;
-      next_channel <= '0;
     end else if (take) begin
       pixel_words <= pixel_words_next;
       header_word <= pixel_words_next == 4'd0;
-      channel <= target;
-      if (tile_header) begin
-        next_channel <= target + 3'd1;
+      if (tile_end) begin
+        channel <= target + 3'd1;
+      end else begin
+        channel <= target;
       end
     end
   end
@@ -181,7 +173,7 @@ module span_distributor
     end else if (take & tile_header & head_data[16]) begin
       first_pending <= 8'hfe;
     end else if (take & tile_header) begin
-      first_pending[next_channel] <= 1'b0;
+      first_pending[target] <= 1'b0;
     end
   end
 
@@ -190,7 +182,7 @@ module span_distributor
       bank_write_address <= target_fill[7:0];
       bank_write_data <= head_data;
       if (tile_header) begin
-        bank_write_data[16] <= head_data[16] | first_pending[next_channel];
+        bank_write_data[16] <= head_data[16] | first_pending[target];
       end
     end
   end
