@@ -193,3 +193,15 @@ First placement
        668.25 x 295.11 um.
      - ``scripts/check_floorplan.py``, runs cmp_channel_place and
        currant_cmp_place
+   * - P2
+     - With one merged bank per partition the peer decoder takes the link's
+       word rate exactly, so the receive buffer stays full and every cycle
+       from ``tile_done`` to the next ``tile_grant`` (the 64-cycle drain plus
+       about 11 cycles in the scheduler and writer) is lost link time. In the
+       covered_link case channels 2 to 7 reach 0.407 to 0.430 pixel per
+       cycle against a link bound of about 0.48, below the 90% that the
+       testbench asks.
+     - moderate
+     - Open. A second merged bank per partition, or a figure that allows for
+       the drain, is to be decided with the plan's owners of throughput.
+     - covered_link (fails, listed as open)

@@ -70,6 +70,11 @@ A channel whose forwarded clock is stopped during a core reset must have its
 ``rx_rst_n_N`` asserted until that clock has run for 16 cycles, because the
 write side of its receive buffer resets only on its own clock.
 
+The ring host sends its first byte no earlier than the 5th rising edge of
+``ring_clk`` after ``ring_rst_n`` is released, since the ring logic leaves reset
+on the 4th. A packet that reaches a node before its ring side has seen the core
+domain leave reset returns with the error bit and writes nothing.
+
 The fabric's port is reset with ``core_rst_n``, and writes in flight are lost.
 After a core reset the registers must be written again before the next
 ``START``.
@@ -92,9 +97,12 @@ After a link reset (a core reset, or ``rx_rst_n_N``) no credit is returned
 while the reset lasts, and the link controller must:
 
 * restore the peer's 32 credits for the channel.
-* wait at least 8 ``rx_clk_N`` cycles after releasing ``rx_rst_n_N`` before it
-  sends again. The release passes two synchronizer stages and one register,
-  and the link reset must return through the core domain.
+* send again no earlier than the 8th rising edge of ``rx_clk_N`` after
+  ``rx_rst_n_N`` (or ``core_rst_n``) is released. The receive buffer takes words
+  again on the 10th edge: three rx stages, a running flag, the core-side
+  synchronizer with up to one cycle of phase, the link reset register and two
+  rx synchronizer stages, and a word is written two edges after it leaves the
+  link.
 * restart the peer at the first tile of the next frame, a TILE_HEADER with
   ``frame_first`` set.
 

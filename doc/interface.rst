@@ -291,7 +291,7 @@ addr  node  name           access     reset       bits
 0x0C  top   FB_BASE_LO     RW         0           ``base[31:6]`` in 31:6, 5:0 read 0
 0x10  top   FB_BASE_HI     RW         0           ``base[39:32]`` in 7:0
 0x14  top   FB_PITCH       RW         0           pitch in bytes, bits 23:6, 5:0 read 0
-0x18  top   FRAME_TILES    RW         0           tiles in the frame, 15:0
+0x18  top   FRAME_TILES    RW         0           tiles in the frame, 15:0. A frame of 0 tiles is done at START (STATUS reads 0x2)
 0x1C  top   TILES_WRITTEN  RO         0           tiles of the frame with all their responses, 15:0
 0x20  top   AXI_ERRORS     RW, clear  0           saturating count of non-OKAY responses, 15:0. Any write clears
 0x40  chan  CLEAR_COLOR    RW, bcast  0           clear color

@@ -333,7 +333,9 @@ bound). At that rate a tile leaves every 32 cycles and the local port takes one
 word per cycle, so local tiles in the workload carry at most 30 records, header
 and end included. Raw covered spans from the peer are link-bound at one pixel
 every two cycles per channel, since each covered pixel takes a color word and a
-depth word.
+depth word. With one merged bank per partition the link stalls while the bank
+drains, so a channel of covered tiles reaches about 0.41 to 0.44 pixel per cycle
+(covered_link run of the testbench), which the design review lists as open.
 
 
 Latency and credits
