@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with the 5% derates and 30 ps of setup
+uncertainty; before the clock tree it uses ideal clocks. Hold, overflow and DRC are not measured before global
+routing. Area is the standard-cell area after the stage.
+
+=========================== ============ ========================= ========== ============ ====== ======== ===== ==========
+run                         level        stage reached             WNS (ps)   TNS (ps)     hold   overflow DRC   area (um2)
+=========================== ============ ========================= ========== ============ ====== ======== ===== ==========
+aligner_trial               aligner      synthesis, alone          +217.7     0            n/a    n/a      n/a   n/a
+merge_width_trial           cmp_channel  synthesis, widths 2 to 6  n/a        n/a          n/a    n/a      n/a   4,179 (w2)
+cmp_channel_place (w4)      cmp_channel  detailed placement        +62        0            n/a    n/a      n/a   6,707
+cmp_channel_place (w2)      cmp_channel  detailed placement        +51.5      0            n/a    n/a      n/a   4,768
+currant_cmp_place           currant_cmp  detailed placement        -233.5     -30,605      n/a    n/a      n/a   see record
+trial_netlist               cmp_channel  detailed placement        +40.1      0            n/a    n/a      n/a   5,051
+trial_netlist               currant_cmp  detailed placement        -198.4     -26,923      n/a    n/a      n/a   see record
+=========================== ============ ========================= ========== ============ ====== ======== ===== ==========
+
+The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
+``currant_cmp_place.rst``; the last row's is ``trial_netlist.rst``.
