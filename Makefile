@@ -5,6 +5,7 @@ PYTHON ?= python3
 .PHONY: ci test model-test cases bench early check-floorplan signoff-channel signoff-top signoff
 
 include flow/flow.mk
+include flow/top.mk
 
 test: ci
 

@@ -18,9 +18,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 openroad_run = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
-.PHONY: channel-synth channel-floorplan channel-place channel-views channel-check
-.PHONY: channel-floorplan-check channel-image top-synth top-floorplan top-place top-check
-.PHONY: top-floorplan-check top-image ci-flow
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final
+.PHONY: channel-views channel-views-placed channel-check
+.PHONY: channel-floorplan-check channel-image ci-flow
 
 # partition
 channel-synth:
@@ -32,10 +32,27 @@ channel-floorplan: channel-synth
 channel-place: channel-floorplan
 	$(call orfs,cmp_channel) place
 
-channel-views: channel-place
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_slow) CORNER=WC VIEW_CORNER=slow
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_typical) CORNER=TC VIEW_CORNER=typical
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_fast) CORNER=BC VIEW_CORNER=fast
+channel-cts: channel-place
+	$(call orfs,cmp_channel) cts
+
+channel-route: channel-cts
+	$(call orfs,cmp_channel) route
+
+channel-final: channel-route
+	$(call orfs,cmp_channel) finish
+
+# views, one corner a session: with several corners loaded the fast model gets the slow
+# clock-to-output
+channel_views = \
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_slow) CORNER=WC VIEW_CORNER=slow VIEW_STAGE=$(1) && \
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_typical) CORNER=TC VIEW_CORNER=typical VIEW_STAGE=$(1) && \
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_fast) CORNER=BC VIEW_CORNER=fast VIEW_STAGE=$(1)
+
+channel-views: channel-final
+	$(call channel_views,final)
+
+channel-views-placed: channel-place
+	$(call channel_views,place)
 
 channel-check: channel-place
 	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/checks.tcl,check_placed)
@@ -46,27 +63,6 @@ channel-floorplan-check:
 channel-image:
 	IMAGE_DATABASE=build/cmp_channel/results/3_place.odb IMAGE_FILE=runs/cmp_channel_place.png \
 	  IMAGE_SUPPLY=false IMAGE_PIXELS=700 xvfb-run -a openroad -no_splash $(FLOW_SCRIPTS)/lib/image.tcl
-
-# top
-top-synth: channel-views
-	$(call orfs,currant_cmp) synth
-	cp build/currant_cmp/results/1_2_yosys.v build/currant_cmp/results/1_synth.v
-
-top-floorplan: top-synth
-	$(call orfs,currant_cmp) floorplan
-
-top-place: top-floorplan
-	$(call orfs,currant_cmp) place
-
-top-check: top-place
-	$(call openroad_run,currant_cmp,$(FLOW_SCRIPTS)/lib/checks.tcl,check_placed)
-
-top-floorplan-check:
-	$(call openroad_run,currant_cmp,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,check_floorplan)
-
-top-image:
-	IMAGE_DATABASE=build/currant_cmp/results/3_place.odb IMAGE_FILE=runs/currant_cmp_place.png \
-	  IMAGE_SUPPLY=false IMAGE_PIXELS=1200 xvfb-run -a openroad -no_splash $(FLOW_SCRIPTS)/lib/image.tcl
 
 # continuous integration: the partition through placement, with its checks
 ci-flow: channel-check

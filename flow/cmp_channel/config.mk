@@ -6,18 +6,23 @@ export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/channel/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/cmp_channel.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cmp_channel.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/cmp_channel.func.sdc
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-# sized from synthesis at MERGE_WIDTH 2: 4,179 um2 of cells and 7,467 flops, plus 0.0729 um2 a
+# sized from synthesis at MERGE_WIDTH 2: 4,484 um2 of cells and 8,131 flops, plus 0.0729 um2 a
 # flop for scan and 15% growth, at 58% of the core, 1:2
-export DIE_AREA = 0 0 70.632 139.05
-export CORE_AREA = 1.08 1.08 69.552 137.97
+export DIE_AREA = 0 0 73.062 144.18
+export CORE_AREA = 1.08 1.08 71.982 143.1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/cmp_channel/floorplan.tcl
@@ -30,3 +35,19 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/cmp_channel/place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/lib/place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# small leaf clusters keep the last stage light, which narrows the spread between gated and
+# free branches
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cmp_channel/clock.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.3

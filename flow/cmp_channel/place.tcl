@@ -44,3 +44,42 @@ foreach inst [$capture getInsts] {
   place_over $inst $x $row
 }
 utl::info FLW 924 "Capture row: [llength [$capture getInsts]] flops placed over their lane pins."
+
+# scan chains
+# chain 0 takes the rx domain, falling-edge flops first, so the one hop from a falling-edge to a
+# rising-edge flop has half a shift period; chains 1 to 3 take the ring and core flops, cut
+# into three bands by location
+source $::env(FLOW_SCRIPTS)/lib/stitch.tcl
+set groups [dict create rx_fall {} rx_rise {} ring {} core {}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match SDF* $master] } {
+    continue
+  }
+  set source [clock_source $inst]
+  switch -glob -- $source {
+    u_rx_clock_mux* { set group [expr { [string match SDFL* $master] ? "rx_fall" : "rx_rise" }] }
+    u_ring_clock_mux* { set group ring }
+    core_clk { set group core }
+    default { utl::error FLW 930 "Scan flop [$inst getName] is clocked from $source." }
+  }
+  if { [string match SDFL* $master] && $group != "rx_fall" } {
+    utl::error FLW 931 "Falling-edge flop [$inst getName] outside the rx domain."
+  }
+  dict lappend groups $group $inst
+}
+
+set band 2.16
+set chains [dict create]
+dict set chains 0 [concat [serpentine [dict get $groups rx_fall] $band] [serpentine [dict get $groups rx_rise] $band]]
+set shared [concat [serpentine [dict get $groups ring] $band] [serpentine [dict get $groups core] $band]]
+set length [expr { ([llength $shared] + 2) / 3 }]
+foreach chain {1 2 3} {
+  set first [expr { ($chain - 1) * $length }]
+  dict set chains $chain [lrange $shared $first [expr { $first + $length - 1 }]]
+}
+dict for {chain insts} $chains {
+  dict set chains $chain [stitch_chain $block $chain $insts]
+}
+write_chains $::env(REPORTS_DIR)/scan_chains.rpt $chains
+utl::info FLW 932 "Scan chains: [join [lmap {chain insts} $chains { llength $insts }] {, }] flops."

@@ -1,0 +1,110 @@
+# constraints after the tree
+# the port budgets count from the mean register arrival, which exists only once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+proc lane_slack { flops } {
+  set setup 1e9
+  set hold 1e9
+  foreach flop $flops {
+    set pin [get_pins [$flop getName]/D]
+    set setup [expr { min($setup, [get_property $pin slack_max]) }]
+    set hold [expr { min($hold, [get_property $pin slack_min]) }]
+  }
+  return [list $setup $hold]
+}
+
+# lane padding
+# each lane is delayed until its setup slack at SS and hold slack at FF are equal, which puts
+# data minus clock arrival at the centre of the capture window in every lane alike
+set block [ord::get_db_block]
+set capture [$block findGroup capture_row]
+set lanes [dict create]
+foreach inst [$capture getInsts] {
+  dict lappend lanes [[[$inst findITerm D] getNet] getName] $inst
+}
+
+proc add_pads { lanes counts } {
+  upvar pad_cell pad_cell
+  dict for {net flops} $lanes {
+    lassign [[lindex $flops 0] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set pad 0} {$pad < [dict get $counts $net]} {incr pad} {
+      set loads {}
+      foreach flop $flops {
+        lappend loads [get_pins [$flop getName]/D]
+      }
+      set name lane_pad_[string map {\\ {} [ _ ] _ . _} $net]_[incr ::lane_pads]
+      insert_buffer -buffer_cell $pad_cell -load_pins $loads -buffer_name $name -location $location
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# the count comes from an estimate of one pad's delay, which each pass measures again from the
+# slack that the pads it added moved
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_step 22.0
+set ::lane_pads 0
+set offsets [dict create]
+dict for {net flops} $lanes {
+  lassign [lane_slack $flops] setup hold
+  dict set offsets $net [expr { ($setup - $hold) / 2.0 }]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set counts [dict create]
+  set added 0
+  dict for {net offset} $offsets {
+    set count [expr { max(0, int(round($offset / $pad_step))) }]
+    dict set counts $net $count
+    incr added $count
+  }
+  if { $added == 0 } {
+    break
+  }
+  add_pads $lanes $counts
+  set moved 0.0
+  dict for {net flops} $lanes {
+    lassign [lane_slack $flops] setup hold
+    set offset [expr { ($setup - $hold) / 2.0 }]
+    set moved [expr { $moved + [dict get $offsets $net] - $offset }]
+    dict set offsets $net $offset
+  }
+  set pad_step [expr { max(5.0, $moved / $added) }]
+  utl::info FLW 942 [format "Lane padding pass %d: %d pads, %.1f ps each." $pass $added $pad_step]
+}
+dict for {net flops} $lanes {
+  lassign [lane_slack $flops] setup hold
+  utl::info FLW 940 [format "Lane %s: setup slack %.1f ps, hold slack %.1f ps." $net $setup $hold]
+}
+utl::info FLW 941 "Lane padding: $::lane_pads cells."
+
+# the padding stays as placed
+foreach inst [$block getInsts] {
+  if { [string match lane_pad_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
+# tree figures before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_padded.odb
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# tree figures
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_min_period
