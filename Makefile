@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include flow/top.mk
+include scripts/checks.mk
 
 test: ci
 

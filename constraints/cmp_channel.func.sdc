@@ -58,11 +58,23 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# scan ports keep a budget in functional operation, where scan_en keeps them off the data path
-set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# scan ports keep a budget in functional operation, where scan_en keeps them off the data path.
+# Each chain ends on a lockup latch that opens in the second half of the cycle, so scan_out
+# leaves about half a period late and the neighbour's scan_in takes the larger share.
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_clock -max 700 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_clock -max 300 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+
+# chain 0 holds only the falling-edge capture flops, so its ports count from the falling edge
+# of rx_clk
+set rx_clock_fall [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_clock_fall -clock_fall -max 700 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_clock_fall -clock_fall -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_clock_fall -clock_fall -max 300 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_clock_fall -clock_fall -min 0 [get_ports {scan_out[0]}]
 
 # the link reset is asynchronous at the pin and synchronized in the rx_clk domain
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]

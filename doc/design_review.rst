@@ -205,3 +205,52 @@ First placement
      - Open. A second merged bank per partition, or a figure that allows for
        the drain, is to be decided with the plan's owners of throughput.
      - covered_link (fails, listed as open)
+
+
+First full pass
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A box record reached the aligner only when the next record or the tile
+       end arrived, because the expander opened a table entry and emitted the
+       box's first row only ahead of a later span. After a link idle a box's
+       first pixel came 29 to 73 core cycles after its capture, against the
+       12 cycles to which the peer's credits are sized.
+     - serious
+     - The expander emits a box's first row when the box arrives, after any
+       pending rows of other boxes that start below it. Later rows still wait
+       for the next span's first pixel, since a later span may start before
+       them.
+     - ``scripts/latency_probe.py``
+   * - F2
+     - At the top, each partition's chain 0 ended on a rising-edge flip-flop
+       and the next partition's began on a falling-edge one, so the capture
+       flip-flops were joined to rising-edge ones across every channel. In
+       shift mode every tree hangs off the ``core_clk`` pin with its own
+       latency, so each hop from the ``rx_clk`` or ``ring_clk`` tree into the
+       ``core_clk`` tree had a hold miss of up to the difference of the
+       latencies.
+     - moderate
+     - Chain 0 holds the falling-edge capture flip-flops alone. A lockup latch
+       follows the last flip-flop of each tree in a chain and ends every
+       chain.
+     - ``scripts/scan_shift.py``, shift-mode hold in sign-off
+   * - F3
+     - The tree builder balanced gated branches against free ones coarsely:
+       the partition's ``core_clk`` sinks spread from 239 to 305 ps at SS,
+       which leaves no trunk latency for which the latest partition sink is
+       under 595 ps and the earliest over 495 ps with the derates.
+     - serious
+     - After the tree, each clock net whose registers arrive early gets a
+       buffer in front of them, in up to three passes, which took the spread
+       to 279 .. 322 ps on the same tree. The plan's 25 ps is not reached.
+     - ``scripts/clock_insertion.tcl``

@@ -102,16 +102,19 @@ end. The expander turns them into run-queue entries in increasing pixel order:
 * a box is expanded row by row, one run entry for columns x0 to x1 of each row
   y0 to y1, every row carrying the box's value.
 
-Because a box's later rows interleave with spans that follow it, each expander
-keeps a table of open boxes with ``BOX_ENTRIES`` = 16 entries, each box in the
-entry of its x0. Before each run-queue entry with first pixel s is emitted,
-every pending box row that starts below s is emitted, in pixel order. The rule
-applies to every group of a covered span, so a box row that lies in a hole of
-a covered mask is emitted between that span's groups. At the tile end every
-pending box row is emitted, then the ``last`` entry. The pending rows of a
-tile lie within 16 consecutive pixels and never share an x0, so 16 entries
-always suffice, and a new box whose x0 entry is busy has a pending row at its
-own first pixel and is an overlap.
+A box's first row starts at the box's first pixel, which no later span of the
+tile can precede, so it is emitted as soon as the box is decoded, as a run
+would be. The later rows interleave with spans that follow the box, so each
+expander keeps a table of open boxes with ``BOX_ENTRIES`` = 16 entries. A box
+of two or more rows holds the entry of its x0 from the emission of its first
+row until its last row is emitted. Before each run-queue entry with first pixel
+s is emitted, every pending box row that starts below s is emitted, in pixel
+order. The rule applies to every group of a covered span and to the first row
+of a box, so a box row that lies in a hole of a covered mask is emitted between
+that span's groups. At the tile end every pending box row is emitted, then the
+``last`` entry. The pending rows of a tile lie within 16 consecutive pixels and
+never share an x0, so 16 entries always suffice, and a new box whose x0 entry
+is busy always overlaps a row of an earlier box.
 
 Run-queue entry (``run_entry_t``, most significant field first):
 
@@ -155,8 +158,11 @@ new box whose x0 entry is busy                                     overlap   box
 
 A record cut short counts one format error. A span that starts between the
 first and the last set pixel of an earlier covered span is an overlap, because
-its pixels would come after pixels already emitted. Header bits that the
-coding gives as zero are ignored and raise no error.
+its pixels would come after pixels already emitted. For the same reason a span
+that starts within the first row of an earlier box, at the box's first pixel
+included, is an overlap and the box is kept, because that row is emitted when
+the box is decoded. Header bits that the coding gives as zero are ignored and
+raise no error.
 
 
 Partition units
@@ -361,6 +367,15 @@ Decode includes the span expander's input register. A link word that leaves
 the receive buffer at cycle t has its run-queue entry at the queue head at
 cycle t + 4.
 
+The limit applies to covered pixels, runs and the first row of every box. A
+later row of a box is held until the expander decodes the first span of the
+tile that starts after the row's first pixel, or the tile end, because until
+then a later span could still start before it. Its latency is therefore counted from the
+last word of that span or tile end, not from the box's own words. The rows
+that a span releases in this way go out ahead of it at one entry per cycle, so
+the span's first entry is one cycle later for each of them, up to 16 when
+every entry of the table holds a row below it.
+
 The credit count equals the buffer depth of 32 words, so the link runs at full
 rate while the credit round trip takes at most 32 cycles. A credit leaves the
 block at most 7 cycles after its word is captured: word assembly, buffer write,
@@ -501,19 +516,19 @@ utilization. The width is rounded to the 0.054 um placement site and the
 height to whole rows of 0.27 um.
 
 The planned outline of 62.1 x 124.2 um was sized at ``MERGE_WIDTH`` 4 and held
-that partition at 92% placed utilization (run cmp_channel_place), so the
-outline was derived again at ``MERGE_WIDTH`` 2 from the synthesized partition
-of the same run (27,689 cells, 7,467 flip-flops):
+that partition at 92% placed utilization (run cmp_channel_place). The outline
+was derived again at ``MERGE_WIDTH`` 2 once the RTL was complete, from the
+synthesized partition of run first_pass (29,836 cells, 8,131 flip-flops):
 
 =========================================  ====================
 quantity                                   value
 =========================================  ====================
-cell area after synthesis                  4,180 um2
-scan replacement, 7,467 x 0.0729 um2       544 um2
-``A_scan``                                 4,724 um2
-with 15% growth                            5,433 um2
-core at 58%, rounded to sites and rows     68.47 x 136.89 um (9,373 um2)
-die                                        70.632 x 139.05 um
+cell area after synthesis                  4,484 um2
+scan replacement, 8,131 x 0.0729 um2       593 um2
+``A_scan``                                 5,076 um2
+with 15% growth                            5,838 um2
+core at 58%, rounded to sites and rows     70.902 x 142.02 um (10,069 um2)
+die                                        73.062 x 144.18 um
 =========================================  ====================
 
 The routed partition's utilization is checked against 58%.
@@ -582,7 +597,8 @@ ports                                          direction  budget  path outside t
 ``rx_credit``                                  out        550 ps  the top's 500 ps at ``rx_credit_N`` plus 50 ps for the straight run to the block pin
 ``ring_in_*``, ``ring_rst_n``                  in         3.0 ns  ``ring_clk`` flip-flop of the neighbour across the channel
 ``ring_out_*``                                 out        3.0 ns  ``ring_clk`` flip-flop of the neighbour across the channel
-``scan_in``, ``scan_out``                      in, out    500 ps  ``func`` budget, with ``scan_en`` holding them off the data path
+``scan_in``                                    in         700 ps  ``func`` budget, with ``scan_en`` holding it off the data path; the neighbour's chain leaves through a lockup latch open in the second half of the cycle
+``scan_out``                                   out        300 ps  ``func`` budget, the wire across the channel and the neighbour's ``scan_in`` path
 =============================================  =========  ======  ============================================================
 
 The local bank's read data must be registered at the partition's north port in
@@ -690,10 +706,32 @@ partition  4 chains, ``scan_in[3:0]`` on the west edge, ``scan_out[3:0]`` on the
 top        chains 0 to 3 pass through ``u_chan0`` to ``u_chan7`` in turn, chains 4 to 7 cover the top's own flip-flops
 =========  ============================================================
 
-The falling-edge capture flip-flops are kept apart from rising-edge ones, or
-joined to them with a lockup latch. No chain ends on a synchronizer's first
+Chain 0 of the partition holds the 17 falling-edge capture flip-flops alone,
+so at the top it stays apart from rising-edge flip-flops through all eight
+partitions. Chains 1 to 3 hold the rising-edge flip-flops of the ``core_clk``,
+``rx_clk`` and ``ring_clk`` trees in that order, so that each starts in the
+domain of its ``scan_in`` budget, cut into three parts of
+equal length and stitched by location. A lockup latch follows the last
+flip-flop of each tree in a chain and ends every chain, clocked by the
+launching flip-flop's clock and open in the half period after its edge
+(``DLLx1`` after a rising edge, ``DHLx1`` after a falling one). In shift mode
+every tree is driven from the ``core_clk`` pin but with its own latency, so
+each hop from one tree to another, and from one partition to the next, has
+half a shift period of hold margin. No chain ends on a synchronizer's first
 stage (``stage1``). Scan flip-flops are swapped in after the floorplan and the
-chains are stitched after placement.
+chains are stitched after global placement.
+
+=========  =====  =========  ==============
+chain      flops  latches    shift cycles
+=========  =====  =========  ==============
+0          17     1          17
+1          2,705  2          2,705
+2          2,705  1          2,705
+3          2,704  2          2,704
+=========  =====  =========  ==============
+
+The chain lengths are those of run first_pass. At the top, chain ``k`` of 0 to
+3 passes through ``u_chan0`` to ``u_chan7`` and is eight times as long.
 
 
 Hazards

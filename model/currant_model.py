@@ -310,10 +310,14 @@ class SpanExpander:
             return
         self.emit_rows_below(first)
         # entries are kept by x0, so an open box with the same x0 has a pending row at this first pixel
-        if any(box.x0 == x0 for box in self.boxes):
+        if any(box.x0 == x0 for box in self.boxes) or first <= self.last_emitted:
             self.counters.overlap += 1
             return
-        self.boxes.append(OpenBox(x0, x1, y0, y1, pixel))
+
+        # the first row goes out at once, since no later span can start below it
+        self.emit(first, 16 * y0 + x1, (pixel,), False)
+        if y1 > y0:
+            self.boxes.append(OpenBox(x0, x1, y0 + 1, y1, pixel))
 
     def accept(self, first):
         if self.open is None:

@@ -5,6 +5,13 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# core tree balance
+# buffers of about 30 ps at SS take the early leaves up to the late group: 239..305 ps became
+# 279..322 ps on the first tree
+source $::env(FLOW_SCRIPTS)/lib/balance.tcl
+set ::clock_balance 0
+balance_leaves [ord::get_db_block] core_clk BUFx4_ASAP7_75t_L 30.0 3
+
 proc lane_slack { flops } {
   set setup 1e9
   set hold 1e9
@@ -57,7 +64,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set counts [dict create]
   set added 0
   dict for {net offset} $offsets {
-    set count [expr { max(0, int(round($offset / $pad_step))) }]
+    set count [expr { max(0, int($offset / $pad_step + 0.3)) }]
     dict set counts $net $count
     incr added $count
   }

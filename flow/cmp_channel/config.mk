@@ -50,4 +50,3 @@ export TNS_END_PERCENT = 100
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
-export ROUTING_LAYER_ADJUSTMENT = 0.3

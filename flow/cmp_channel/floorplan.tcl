@@ -63,8 +63,12 @@ place_pin_row north M5 {lb_rd_en lb_rd_addr[*] lb_rd_ptr[*] lb_wr_ptr[*] lb_rd_d
 place_pin_row west M4 {ring_clk ring_rst_n} [expr { 0.40 * $height }] [expr { 0.42 * $height }]
 place_pin_row west M4 {ring_in_valid ring_in_data[*]} [expr { 0.45 * $height }] [expr { 0.50 * $height }]
 place_pin_row east M4 {ring_out_valid ring_out_data[*]} [expr { 0.45 * $height }] [expr { 0.50 * $height }]
-place_pin_row west M4 {scan_in[*]} [expr { 0.52 * $height }] [expr { 0.55 * $height }]
-place_pin_row east M4 {scan_out[*]} [expr { 0.52 * $height }] [expr { 0.55 * $height }]
+place_pin_row west M4 {scan_in[1] scan_in[2] scan_in[3]} [expr { 0.52 * $height }] [expr { 0.55 * $height }]
+place_pin_row east M4 {scan_out[1] scan_out[2] scan_out[3]} [expr { 0.52 * $height }] [expr { 0.55 * $height }]
+
+# chain 0 holds the capture flops alone, so its ports sit level with the capture row
+place_pin_at west M4 {scan_in[0]} 3.0
+place_pin_at east M4 {scan_out[0]} 3.0
 place_pin_row west M4 {test_mode scan_en} [expr { 0.57 * $height }] [expr { 0.59 * $height }]
 
 # capture row

@@ -46,10 +46,12 @@ foreach inst [$capture getInsts] {
 utl::info FLW 924 "Capture row: [llength [$capture getInsts]] flops placed over their lane pins."
 
 # scan chains
-# chain 0 takes the rx domain, falling-edge flops first, so the one hop from a falling-edge to a
-# rising-edge flop has half a shift period; chains 1 to 3 take the ring and core flops, cut
-# into three bands by location
+# chain 0 holds the falling-edge capture flops alone, so it stays apart from rising-edge flops
+# in every partition of the top's chain; chains 1 to 3 take the core, rx and ring flops in
+# that order, cut into three equal parts by location, so that every chain starts in the
+# core_clk domain of its scan_in budget
 source $::env(FLOW_SCRIPTS)/lib/stitch.tcl
+set ::scan_lockups 0
 set groups [dict create rx_fall {} rx_rise {} ring {} core {}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -71,8 +73,11 @@ foreach inst [$block getInsts] {
 
 set band 2.16
 set chains [dict create]
-dict set chains 0 [concat [serpentine [dict get $groups rx_fall] $band] [serpentine [dict get $groups rx_rise] $band]]
-set shared [concat [serpentine [dict get $groups ring] $band] [serpentine [dict get $groups core] $band]]
+dict set chains 0 [serpentine [dict get $groups rx_fall] $band]
+set shared {}
+foreach group {core rx_rise ring} {
+  lappend shared {*}[serpentine [dict get $groups $group] $band]
+}
 set length [expr { ([llength $shared] + 2) / 3 }]
 foreach chain {1 2 3} {
   set first [expr { ($chain - 1) * $length }]
@@ -82,4 +87,4 @@ dict for {chain insts} $chains {
   dict set chains $chain [stitch_chain $block $chain $insts]
 }
 write_chains $::env(REPORTS_DIR)/scan_chains.rpt $chains
-utl::info FLW 932 "Scan chains: [join [lmap {chain insts} $chains { llength $insts }] {, }] flops."
+utl::info FLW 932 "Scan chains: [join [lmap {chain insts} $chains { llength $insts }] {, }] flops, $::scan_lockups lockup latches."

@@ -48,6 +48,22 @@ proc write_chains { file chains } {
   close $report
 }
 
+proc lockup_latch { block launch } {
+  # open while the launching clock is low after a rising edge, high after a falling one
+  set master [expr { [string match SDFL* [[$launch getMaster] getName]] ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L" }]
+  set name scan_lockup_[incr ::scan_lockups]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$launch getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
+# a lockup latch joins flops of different clock trees and ends every chain, so each hop from
+# one tree to another, inside the block or into the next block, has half a shift period of hold
 proc stitch_chain { block chain insts } {
   # a chain never ends on a synchronizer's first stage
   set last [lindex $insts end]
@@ -56,14 +72,19 @@ proc stitch_chain { block chain insts } {
   }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach inst $insts {
+  set count [llength $insts]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $insts $index]
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
+    if { $index == $count - 1 || [clock_source $inst] != [clock_source [lindex $insts $index+1]] } {
+      set previous [lockup_latch $block $inst]
+    }
   }
 
-  # the output port leaves its tie cell for the last flop's output
+  # the output port leaves its tie cell for the last latch
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect

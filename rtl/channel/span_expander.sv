@@ -33,7 +33,7 @@ module span_expander
 
   // Open boxes are kept in the slot of their x0. Pending rows of a tile always lie within 16
   // consecutive pixels and never share an x0, so the lowest pending row is the first valid slot
-  // at or after base in circular order, and a new box whose slot is taken overlaps that row.
+  // at or after base in circular order, and a new box whose slot is taken overlaps the box in it.
   // For the same reason the table cannot overflow, and err_overflow stays low.
 
   logic                     head_valid;
@@ -127,6 +127,7 @@ module span_expander
   logic                     row_close;
   logic                     item_step;
   logic                     item_emit;
+  logic [7:0]               item_last;
   logic                     box_open;
   logic                     tile_close;
   logic                     tile_open;
@@ -285,9 +286,12 @@ module span_expander
   assign row_close = row_step & chosen_stale;
   assign item_step = act & ~rows_first;
 
+  // A box goes out as its first row at once, because no later span can start below that row.
+  // Only a box of two or more rows takes a slot, holding its second row.
   assign overlap_drop = ({1'b0, head_start} < next_free) | (head_box & slot_valid[head_start[3:0]]);
-  assign item_emit = item_step & ~early_drop & (head_run | head_group) & ~overlap_drop;
-  assign box_open = item_step & ~early_drop & head_box & ~overlap_drop;
+  assign item_emit = item_step & ~early_drop & span_item & ~overlap_drop;
+  assign item_last = {head_box ? head_start[7:4] : head_stop[7:4], head_stop[3:0]};
+  assign box_open = item_emit & head_box & (head_start[7:4] != head_stop[7:4]);
   assign tile_close = item_step & closing;
   assign tile_open = item_step & head_header;
   assign tie_close = item_emit & |row_same;
@@ -340,7 +344,7 @@ module span_expander
         next_free <= '0;
       end
       else if (item_emit) begin
-        next_free <= {1'b0, head_stop} + 9'd1;
+        next_free <= {1'b0, item_last} + 9'd1;
       end
       else if (row_emit) begin
         next_free <= {1'b0, chosen_row, chosen_last_column} + 9'd1;
@@ -358,9 +362,6 @@ module span_expander
       end
       else if (item_emit) begin
         base <= head_start[3:0] + 4'd1;
-      end
-      else if (box_open) begin
-        base <= head_start[3:0];
       end
 
       if (tile_open) begin
@@ -400,7 +401,7 @@ module span_expander
       end
 
       if (slot_open[i]) begin
-        slot_row[i] <= head_start[7:4];
+        slot_row[i] <= head_start[7:4] + 4'd1;
       end
       else if (slot_advance[i]) begin
         slot_row[i] <= slot_row[i] + 4'd1;
@@ -467,7 +468,7 @@ module span_expander
     end
     else begin
       out_start <= head_start;
-      out_stop <= head_stop;
+      out_stop <= item_last;
       out_values[0] <= head_values[0];
     end
 

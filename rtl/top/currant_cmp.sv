@@ -279,10 +279,14 @@ module currant_cmp (
       local_addr[k] = lb_rd_en[k] ? lb_rd_addr[k] : bank_write_address;
       merged_ce[k] = mb_wr_en[k] | bank_read[k];
       merged_addr[k] = mb_wr_en[k] ? mb_wr_addr[k] : bank_read_address[k];
-      for (int i = 0; i < 4; i++) begin
-        merged_wdata[k][64*i +: 64] = {8'd0, mb_wr_data[k][56*i +: 56]};
-        bank_read_data[k][32*i +: 32] = merged_rdata[k][64*i +: 32];
-      end
+    end
+  end
+
+  // merged word layout
+  for (genvar k = 0; k < 8; k++) begin : bank_data
+    for (genvar i = 0; i < 4; i++) begin : pixel
+      assign merged_wdata[k][64*i +: 64] = {8'd0, mb_wr_data[k][56*i +: 56]};
+      assign bank_read_data[k][32*i +: 32] = merged_rdata[k][64*i +: 32];
     end
   end
 

@@ -55,7 +55,7 @@ module output_writer (
   logic [1:0]         next_valid;
   logic [1:0]         next_ready;
   logic [1:0][2:0]    next_bank;
-  logic [1:0][33:0]   next_address;
+  logic [33:0]        next_address [2];
   logic               pull_slot;
   logic               promote;
   logic               next_complete;
@@ -64,11 +64,11 @@ module output_writer (
   logic               lookup_slot;
   logic [15:0]        lookup_tile_id;
   logic [1:0]         next_loaded;
-  logic [1:0][7:0]    next_rows;
-  logic [1:0][29:0]   next_step;
+  logic [7:0]         next_rows [2];
+  logic [29:0]        next_step [2];
   logic [1:0]         next_carry_low;
   logic [1:0]         next_carry_middle;
-  logic [1:0][29:0]   next_addend;
+  logic [29:0]        next_addend [2];
 
   logic               advance;
   logic               pair_active;
@@ -140,6 +140,7 @@ module output_writer (
   logic [2:0]         address_count;
   logic               address_space;
   address_entry_t     address_head;
+  address_entry_t     address_entry;
   logic               address_second;
   logic               address_load;
   logic               address_pop;
@@ -566,14 +567,16 @@ module output_writer (
   assign address_load = (~axi_awvalid | axi_awready) & (address_count != 3'd0) & ~outstanding[4];
   assign address_pop = address_load & (address_second | ~address_head.has_b);
 
+  always_comb begin
+    address_entry.address_a = row_address_a;
+    address_entry.address_b = row_address_b;
+    address_entry.has_b = pair_has_b;
+    address_entry.last_row = pair_word[5:2] == 4'd15;
+  end
+
   always_ff @(posedge clk) begin
     if (issue & row_start) begin
-      address_queue[address_write] <= '{
-        address_a: row_address_a,
-        address_b: row_address_b,
-        has_b:     pair_has_b,
-        last_row:  pair_word[5:2] == 4'd15
-      };
+      address_queue[address_write] <= address_entry;
     end
   end
 

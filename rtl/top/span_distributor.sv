@@ -107,10 +107,8 @@ module span_distributor
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      bank_full[k] = (fill_ptr[k][7:0] == read_ptr[k][7:0]) & (fill_ptr[k][8] != read_ptr[k][8]);
-    end
+  for (genvar k = 0; k < 8; k++) begin : full_flag
+    assign bank_full[k] = (fill_ptr[k][7:0] == read_ptr[k][7:0]) & (fill_ptr[k][8] != read_ptr[k][8]);
   end
 
   assign target_full = bank_full[target];
