@@ -7,6 +7,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/sta.mk
 
 test: ci
 
@@ -22,7 +23,9 @@ bench:
 	$(SIGNOFF) run signoff/cmp_channel.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/currant_cmp.toml --only lock,design,bench
 
-early: ci-flow top-synth
+# the top is synthesized on the placed partition's views, since CI does not route
+early: ci-flow channel-views-placed
+	$(MAKE) top-synth CHANNEL_VIEWS=build/cmp_channel/views_placed
 	$(SIGNOFF) run signoff/cmp_channel.toml --early build/cmp_channel/results/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/currant_cmp.toml --early build/currant_cmp/results/1_synth.v
 

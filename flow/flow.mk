@@ -44,15 +44,15 @@ channel-final: channel-route
 # views, one corner a session: with several corners loaded the fast model gets the slow
 # clock-to-output
 channel_views = \
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_slow) CORNER=WC VIEW_CORNER=slow VIEW_STAGE=$(1) && \
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_typical) CORNER=TC VIEW_CORNER=typical VIEW_STAGE=$(1) && \
-	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_fast) CORNER=BC VIEW_CORNER=fast VIEW_STAGE=$(1)
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_slow) CORNER=WC VIEW_CORNER=slow VIEW_STAGE=$(1) VIEW_DIR=$(2) && \
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_typical) CORNER=TC VIEW_CORNER=typical VIEW_STAGE=$(1) VIEW_DIR=$(2) && \
+	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/views.tcl,views_fast) CORNER=BC VIEW_CORNER=fast VIEW_STAGE=$(1) VIEW_DIR=$(2)
 
 channel-views: channel-final
-	$(call channel_views,final)
+	$(call channel_views,final,$(abspath build/cmp_channel/views))
 
 channel-views-placed: channel-place
-	$(call channel_views,place)
+	$(call channel_views,place,$(abspath build/cmp_channel/views_placed))
 
 channel-check: channel-place
 	$(call openroad_run,cmp_channel,$(FLOW_SCRIPTS)/lib/checks.tcl,check_placed)

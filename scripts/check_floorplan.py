@@ -26,8 +26,8 @@ def run_check(level, database=None):
     env = dict(os.environ)
     if database:
         env["CHECK_DATABASE"] = database
-    command = ["make", "--no-print-directory", "-C", ROOT, "-f", "flow/flow.mk",
-               f"{level}-floorplan-check"]
+    makefiles = ["-f", "flow/flow.mk"] + (["-f", "flow/top.mk"] if level == "top" else [])
+    command = ["make", "--no-print-directory", "-C", ROOT, *makefiles, f"{level}-floorplan-check"]
     result = subprocess.run(command, env=env, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 

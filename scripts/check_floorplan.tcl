@@ -58,14 +58,15 @@ proc net_source { net } {
   return ""
 }
 
-# the scan flops whose SI a net reaches, looking through buffers and inverters
+# the scan flops whose SI a net reaches, looking through buffers, inverters and lockup latches
 proc scan_loads { net } {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    set lockup [expr { [regexp {^D[HL]L} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "D" }]
     if { [[$iterm getMTerm] getName] == "SI" } {
       lappend found $inst
-    } elseif { [$iterm isInputSignal] && [is_buffer $inst] } {
+    } elseif { [$iterm isInputSignal] && ([is_buffer $inst] || $lockup) } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] } {
           lappend found {*}[scan_loads [$out getNet]]
@@ -219,7 +220,8 @@ set looped 0
 set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {^(DFF|DHL)} $master] } {
+  # the chains' lockup latches are the only latches allowed
+  if { [regexp {^(DFF|DHL|DLL)} $master] && ![string match scan_lockup_* [$inst getName]] } {
     lappend plain [$inst getName]
   }
   if { [string match SDF* $master] } {
@@ -235,7 +237,21 @@ puts "scan flops: $stitched stitched, $looped waiting for stitching"
 if { $stitched > 0 } {
   expect { $looped == 0 } "$looped scan flops left out of the chains"
   foreach bterm [$block getBTerms] {
-    if { ![string match scan_in* [$bterm getName]] } {
+    if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain] } {
+      continue
+    }
+    if { $design == "currant_cmp" && $chain < 4 } {
+      # chains 0 to 3 pass from partition to partition
+      set net [$bterm getNet]
+      for { set n 0 } { $n < 8 } { incr n } {
+        set macro_pin [[$block findInst u_chan$n] findITerm "scan_in\[$chain\]"]
+        expect { [net_source [$macro_pin getNet]] == [$bterm getName] ||
+                 ($n > 0 && [net_source [$macro_pin getNet]] == [$block findInst u_chan[expr { $n - 1 }]]) } \
+          "chain $chain does not enter u_chan$n from the chain before it"
+      }
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      expect { [net_source [$out getNet]] == [$block findInst u_chan7] } "scan_out\[$chain\] is not driven by u_chan7"
+      puts "chain from [$bterm getName]: through u_chan0 to u_chan7"
       continue
     }
     set next [scan_loads [$bterm getNet]]
@@ -250,6 +266,10 @@ if { $stitched > 0 } {
     if { $last != "" } {
       expect { ![string match *stage1* [$last getName]] } \
         "chain from [$bterm getName] ends on a synchronizer's first stage"
+      if { $design == "currant_cmp" } {
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        expect { [net_source [$out getNet]] == $last } "chain from [$bterm getName] does not end on scan_out\[$chain\]"
+      }
     }
     puts "chain from [$bterm getName]: $length flops"
   }
@@ -289,16 +309,17 @@ if { $design == "currant_cmp" } {
   set pitches {}
   for { set n 0 } { $n < 8 } { incr n } {
     set channel [$block findInst u_chan$n]
-    set merged [$block findInst u_mbank$n]
-    set local [$block findInst u_lbank$n]
-    foreach inst [list $channel $merged $local] name [list u_chan$n u_mbank$n u_lbank$n] {
+    set merged [$block findInst u_mbank$n.u_ram]
+    set local [$block findInst u_lbank$n.u_ram]
+    foreach inst [list $channel $merged $local] name [list u_chan$n u_mbank$n.u_ram u_lbank$n.u_ram] {
       expect { $inst != "NULL" } "$name is missing"
     }
     if { $channel == "NULL" || $merged == "NULL" || $local == "NULL" } {
       continue
     }
     expect { [$channel getOrient] == "R0" } "u_chan$n is [$channel getOrient], not R0"
-    expect { [[$channel getBBox] yMin] - [$core yMin] <= [ord::microns_to_dbu 1.0] } "u_chan$n is not on the south edge"
+    # the lowest row edge on the M4 track grid lies 1.08 um above the core edge
+    expect { [[$channel getBBox] yMin] - [$core yMin] <= [ord::microns_to_dbu 1.08] } "u_chan$n is not on the south edge"
     lappend pitches [um [[$channel getBBox] xMin]]
 
     # each bank's pin edge faces the column's inner channel
@@ -318,15 +339,15 @@ if { $design == "currant_cmp" } {
                [$box xMax] <= [[$channel getBBox] xMax] + [ord::microns_to_dbu 6.0] } \
         "[$bank getName] is outside the column of u_chan$n"
     }
-    expect { [[$merged getBBox] xMax] < [[$local getBBox] xMin] } "u_mbank$n is not west of u_lbank$n"
+    expect { [[$merged getBBox] xMax] < [[$local getBBox] xMin] } "u_mbank$n.u_ram is not west of u_lbank$n.u_ram"
 
     # south pins of the channel under the partition's own pins
     foreach iterm [$channel getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if { ![regexp {^rx_(data\[\d+\]|frame|clk)$} $pin] } {
+      if { ![regexp {^(rx_[a-z_]+)(\[\d+\])?$} $pin -> base bit] } {
         continue
       }
-      regsub {^(rx_[a-z]+)} $pin "\\1_$n" port
+      set port ${base}_$n$bit
       set bterm [$block findBTerm $port]
       expect { $bterm != "NULL" } "port $port is missing"
       if { $bterm != "NULL" } {

@@ -117,9 +117,16 @@ modes = ["func"]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# held functional pins change only in the second half of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [5.0, 6.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
@@ -152,3 +159,46 @@ reason = "at MERGE_WIDTH 2 a chunk that is still open after its first pixel hold
 module = "ring_node"
 text = ["end else if (!acknowledge_ring) begin"]
 reason = "the host sends a packet only after the previous one has come back round all nine nodes, at least 7 ring cycles each, while a node's acknowledge falls within 4 ring cycles of its send, so a node never decides with its acknowledge still high"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan_regs.u_ring_node.acknowledge", "u_chan_regs.u_ring_node.request_ring", "u_rx_fifo.write_gray"]
+reason = "ring request and acknowledge of the register handshake, and the Gray write pointer of the elastic buffer, each through a cmp_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1"]
+modes = ["func"]
+reason = "the link reset pin, asserted asynchronously and synchronized in the rx_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_chan_regs.u_ring_node.core_running", "u_chan_regs.u_ring_node.ring_running", "u_rx_fifo.link_reset_held", "u_rx_fifo.rx_running"]
+modes = ["func"]
+reason = "each end of a crossing takes its own synchronized copy of the other domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].entry_data"]
+to = ["u_rx_fifo.out_data", "u_rx_fifo.out_first"]
+reason = "elastic-buffer words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_regs.u_ring_node.packet"]
+to = ["u_chan_regs.u_ring_node.request_address", "u_chan_regs.u_ring_node.request_broadcast", "u_chan_regs.u_ring_node.request_data", "u_chan_regs.u_ring_node.request_write"]
+reason = "register address and data held on ring_clk until the synchronized request is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_regs.u_ring_node.response_data_held", "u_chan_regs.u_ring_node.response_error_held"]
+to = ["u_chan_regs.u_ring_node.packet"]
+reason = "read data and error held on core_clk until the synchronized acknowledge takes them into the ring packet"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+reason = "the last lockup latch of a chain to its port; the port is read only in shift mode, where every tree runs on core_clk"

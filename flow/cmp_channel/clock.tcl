@@ -88,7 +88,9 @@ dict for {net flops} $lanes {
 }
 utl::info FLW 941 "Lane padding: $::lane_pads cells."
 
-# the padding stays as placed
+# the padding stays as placed; its supply pins are tied first, since global_connect leaves
+# dont_touch cells alone
+global_connect
 foreach inst [$block getInsts] {
   if { [string match lane_pad_* [$inst getName]] } {
     $inst setDoNotTouch 1

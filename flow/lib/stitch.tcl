@@ -84,11 +84,17 @@ proc stitch_chain { block chain insts } {
     }
   }
 
-  # the output port leaves its tie cell for the last latch
+  # the output port leaves its tie cell for a buffer after the last latch
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  set output [odb::dbNet_create $block scan_out_buffer_${chain}_y]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[[lindex $insts end] getLocation]
+  $buffer setPlacementStatus PLACED
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $output
   foreach iterm [$old getITerms] {
     set tie [$iterm getInst]
     if { [regexp {^TIE} [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 } {

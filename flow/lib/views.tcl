@@ -2,7 +2,7 @@ source $::env(PLATFORM_TCL)
 
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
-set views $::env(WORK_HOME)/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 foreach lib $::env(LIB_FILES) {
