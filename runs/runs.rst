@@ -15,7 +15,10 @@ cmp_channel_place (w2)      cmp_channel  detailed placement        +51.5      0 
 currant_cmp_place           currant_cmp  detailed placement        -233.5     -30,605      n/a    n/a      n/a   see record
 trial_netlist               cmp_channel  detailed placement        +40.1      0            n/a    n/a      n/a   5,051
 trial_netlist               currant_cmp  detailed placement        -198.4     -26,923      n/a    n/a      n/a   see record
+first_pass                  cmp_channel  GDS, sign-off run         +13.4      0            -8.8   0        0     5,634
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
-``currant_cmp_place.rst``; the last row's is ``trial_netlist.rst``.
+``currant_cmp_place.rst``, then ``trial_netlist.rst`` and ``first_pass.rst``. From first_pass
+on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
+markers.

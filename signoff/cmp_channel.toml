@@ -122,11 +122,11 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# held functional pins change only in the second half of the shift period
+# held functional pins change only from 2 to 3 ns after the rising edge of the shift clock
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [5.0, 6.0]
+input_ns = [2.0, 3.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
@@ -202,3 +202,12 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["scan_out"]
 reason = "the last lockup latch of a chain to its port; the port is read only in shift mode, where every tree runs on core_clk"
+
+[[timing.offset]]
+name = ["u_rx_capture.capture_rise_*", "u_rx_capture.capture_fall_*", "scan_lockup_*"]
+reason = "the 34 lane capture flops hang on their own short branch of the rx_clk tree at the south pins, and each lane is padded to that branch's latency, so they are clocked apart from the elastic buffer's write side for pin timing; chain 0's lockup latch shares their branch"
+
+[[allow]]
+what = "unread_input"
+names = ["lb_rd_data[56]", "lb_rd_data[57]", "lb_rd_data[58]", "lb_rd_data[59]", "lb_rd_data[60]", "lb_rd_data[61]", "lb_rd_data[62]", "lb_rd_data[63]", "lb_rd_data[120]", "lb_rd_data[121]", "lb_rd_data[122]", "lb_rd_data[123]", "lb_rd_data[124]", "lb_rd_data[125]", "lb_rd_data[126]", "lb_rd_data[127]"]
+reason = "bits 63:56 of each 64-bit slot of a local word are zero and ignored (interface specification, Local words)"

@@ -7,34 +7,42 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Top placement](runs/currant_cmp_place.png)
+![Routed partition, run first_pass](runs/cmp_channel_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-The design is not signed off. This landing holds the specification, the reference model, the full RTL at size, the
-testbench, the constraints of both modes and the flow through placement of both levels. Clock trees, routing, GDS and
-the hand-off views are the next stage.
+The design is not signed off. The partition has been taken to routed GDS once and judged by `signoff run`
+(run first_pass): placement, routing, DRC, LVS, equivalence with the synthesized netlist and the RTL, and the
+timing constraints pass, and the open checks stand in `signoff/pending`. The top is not yet routed on the
+routed partition's views.
 
 ## Targets and results
 
-Figures come from the runs named, at commit `bf486fb` unless another is given. Timing after placement is at SS
-with the 5% derates and 30 ps of setup uncertainty, with ideal clocks.
+Figures come from the runs named, at the commit given in each run's record. Timing is at SS with the 5%
+derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk after placement, SS, OCV, 30 ps uncertainty | WNS no worse than -50 ps | partition +40.1 ps; top -198.4 ps on the rx lanes into the partitions | trial_netlist |
-| drained pixels per cycle, workload | at least 7.6 | 7.99 | trial_netlist (bench workload) |
-| merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | trial_netlist (bench covered_local) |
-| covered peer spans per channel | about 0.5 pixel per cycle | 0.407 to 0.430 on channels 2 to 7 (miss) | trial_netlist (bench covered_link) |
+| partition setup, func, SS | WNS >= 0 | +13.4 ps, routed | first_pass |
+| partition hold, func, FF | WNS >= 0 | -8.8 ps on two scan hops (miss) | first_pass |
+| partition DRC, LVS, routing | clean | pass (sign-off drc, lvs, routing) | first_pass |
+| top timing | WNS >= 0 | not measured on the routed partition's views | |
+| per-lane skew, one partition | at most 50 ps | 13.4 / 13.6 ps at SS, 8.8 / 9.0 ps at FF (rising / falling edge) | first_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | 250.5 ps at SS | first_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion and skew, flat | 495 to 595 ps, 100 ps | not measured (no routed top); partition Lp 260.7 ps with 41.8 ps nominal spread against the plan's 25 ps | first_pass, `scripts/clock_insertion.tcl` |
+| capture to aligner latency | at most 12 core cycles | 9 (covered, run and box words, 20,299 words, six rx phases) | `scripts/latency_probe.py` at `b1d61a1` |
+| control outputs after reset, four-state | none unknown | 0 of 91 (top), 0 of 9 (partition) | `scripts/reset_xprop.py` at `b1d61a1` |
+| scan shift through every chain | all chains | partition final netlist: 4 of 4 chains (17, 2705, 2705, 2704 flops); top not run | first_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 56.4% routed | first_pass |
+| SLVT share | at most 28% | 10.2% (partition) | first_pass |
+| drained pixels per cycle, workload | at least 7.6 | 7.99 | first_pass (bench workload) |
+| merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | first_pass (bench covered_local) |
+| covered peer spans per channel | about 0.5 pixel per cycle | 0.407 to 0.430 on channels 2 to 7 (miss) | first_pass (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
-| partition cells at first synthesis | about 24,000 planned | 29,836 at MERGE_WIDTH 2 | trial_netlist, merge_width_trial |
+| partition cells at synthesis | about 24,000 planned | 29,403 at MERGE_WIDTH 2 | first_pass |
 | top cells at first synthesis | about 14,000 planned | 19,691 with 24 macros | trial_netlist |
-| partition utilization, routed | 58% | 53.9% placed; 62.3% expected routed | trial_netlist |
-| SLVT share | at most 28% | 11.5% (partition) | trial_netlist |
-| capture to aligner latency | at most 12 core cycles | 10 by the unit budget; not yet measured by a probe | specification, section Latency and credits |
-| core_clk insertion, skew, rx insertion, lane skew | 495 to 595 ps, 100 ps, 350 ps, 50 ps | not measured (no clock tree yet) | |
-| static IR drop | 1.0% partition, 2.0% top | not measured | |
-| DRC, LVS, hold at FF | clean, met | not measured (no routing yet) | |
+| static IR drop | 1.0% partition, 2.0% top | not measured (the workload runs ring_clk faster than its limit) | first_pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | not measured while covered_link fails | first_pass |
 
 ## Using the repository
 
@@ -42,7 +50,10 @@ with the 5% derates and 30 ps of setup uncertainty, with ideal clocks.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
-| `make channel-views` | the partition's LEF abstract and one Liberty view per corner, from its placed database |
+| `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
+| `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
+| `make latency-check xprop-check scan-check` | the project's simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain |
+| `make flat-timing clock-insertion lane-skew floorplan-figures` | the project's timing and layout checks on the routed databases |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
 
@@ -70,9 +81,14 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- `covered_link` fails at both levels: with one merged bank per partition the link stalls during each drain (design review P2).
-- The top's placed timing misses on the rx lanes (-198.4 ps), because the partition's view is written before its rx clock tree and lane padding exist.
-- The RTL grew after the partition outline was derived, so the routed partition is expected at 62.3% instead of 58%.
-- `scan_en` is not buffered yet, the top has no supply bumps yet, and capture-mode hold on the crossings (design review S6) is not timed yet.
-- Not built yet: scan chains, clock trees, routing, GDS, the hand-off views at their final state, and the project's scripts for flat timing, clock insertion, lane skew, latency, scan shift and four-state reset simulation.
-- The bench takes about 160 to 200 s of wall time against the 40 s that keeps gate-level and mutant runs short; coverage and mutants are not run yet.
+- `covered_link` fails at both levels: with one merged bank per partition the link stalls during each drain (design
+  review P2). Coverage, mutants and the gate-level runs cannot pass until it does.
+- The top is not yet routed on the routed partition's views, so the top's sign-off run, flat timing, flat clock
+  insertion and the top's scan shift simulation have not run.
+- The partition's `core_clk` sinks spread 41.8 ps against the plan's 25 ps, which leaves the top almost no trunk
+  window for the insertion limit.
+- Partition hold misses by 8.8 ps on two scan hops, 34 pins break the slew limit, and the shift mode has hold misses
+  on the crossing paths; these need a repair round on the routed partition.
+- Power and IR drop cannot be judged until the workload runs `ring_clk` at its 10 ns.
+- The testbench takes about 160 to 200 s of wall time per level against the 40 s that keeps gate-level and mutant
+  runs short.
