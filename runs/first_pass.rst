@@ -101,7 +101,8 @@ clock stage's early ``global_connect``, so ``make signoff`` will rebuild the
 partition with both.
 
 After the configuration changes above, ``signoff run --only`` on the same
-database gave: crossings, structure and sdc pass; slack still fails on the two
+database gave: crossings, structure, sdc and clocks pass (clocks once chain 0's
+lockup latch joined the listed offset of the capture branch); slack still fails on the two
 func hold misses of 2.5 ps (TT) and 8.8 ps (FF) and on 36 to 38 shift-mode hold
 misses from ``u_rx_fifo.link_reset_held`` and similar crossing paths, which
 run between the ``core_clk`` and ``rx_clk`` trees from one pin in that mode.
