@@ -150,9 +150,10 @@
       "+test=workload",
       "+test=covered_link",
       "+test=covered_local",
-      "+test=random +case=random_1 +seed=1",
+      "+test=random +case=random_1 +seed=1 +link_clocks=drifting",
       "+test=random +case=random_2 +seed=2",
       "+test=resets +seed=3",
+      "+test=resets +seed=4 +rx_channel=5",
       "+test=credits",
       "+test=registers",
       "+test=malformed",

@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import pathlib
 import random
 
@@ -392,7 +393,38 @@ def case_malformed():
         TileEnd(),
     ]
 
-    return [make_frame((0x1000000000, 0x400, 16, DEFAULT_CLEAR), local, peer)]
+    # Third tiles. Each peer sends a full covered row cut short after a different number of pixels, so that one
+    # cut arrives while the decoder waits for room with a pixel in hand (the peer words of a tile queue up while
+    # the channel's merged bank drains), a word without record start after a complete record, and records cut
+    # where a color word was due. Each local tile ends with a covered span out of order whose first two pixels
+    # form one group across two words.
+    for channel in range(CHANNELS):
+        local += [
+            TileHeader(channel, 1),
+            *legal(),
+            Run(200, 8, pixel()),
+            Covered(2, 0x0003, (pixel(), pixel())),
+            TileEnd(),
+        ]
+        kept = 6 + channel
+        words = [(1, covered_word(2, 0xFFFF))]
+        for _ in range(kept):
+            words += [(0, pixel().color), (0, pixel().depth)]
+        words += [(0, pixel().color)]
+        one_pixel = ((1, covered_word(10, 0x0007)), (0, pixel().color), (0, pixel().depth))
+        peer[channel] += [
+            TileHeader(channel, 1),
+            PeerWords(tuple(words)),
+            Run(80, 6, pixel()),
+            PeerWords(((0, 0x0BAD0000 | channel),)),
+            Run(120, 3, pixel()),
+            PeerWords(((1, run_word(140, 4)),)),
+            PeerWords(one_pixel),
+            Run(200, 5, pixel()),
+            TileEnd(),
+        ]
+
+    return [make_frame((0x1000000000, 0x400, 24, DEFAULT_CLEAR), local, peer)]
 
 
 def case_review():
@@ -440,6 +472,9 @@ def case_two_frames():
     return frames
 
 
+# cases whose rows are also written as merged without the peer, for runs that reset a link in mid-frame
+ALONE = ("two_frames",)
+
 CASES = {
     "workload": (case_workload, "sustained run-length traffic for the drain rate"),
     "covered_link": (case_covered_link, "fully covered peer tiles at the link bound"),
@@ -458,7 +493,17 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(folder, frames):
+def row_lines(rows):
+    lines = []
+    for address, colors in rows:
+        line = address << 512
+        for x, color in enumerate(colors):
+            line |= color << 32 * x
+        lines.append(line)
+    return lines
+
+
+def write_case(folder, frames, alone=False):
     folder.mkdir(parents=True, exist_ok=True)
     results, rows = run_case(frames)
 
@@ -482,13 +527,12 @@ def write_case(folder, frames):
     write_lines(folder / "local.hex", local_words, 32)
     for n in range(CHANNELS):
         write_lines(folder / f"peer{n}.hex", [first << 32 | word for first, word in peer_words[n]], 9)
-    expect = []
-    for address, colors in rows:
-        line = address << 512
-        for x, color in enumerate(colors):
-            line |= color << 32 * x
-        expect.append(line)
-    write_lines(folder / "expect.hex", expect, 138)
+    write_lines(folder / "expect.hex", row_lines(rows), 138)
+
+    # every tile merged with the local pixels and the clear pixel only, as after a link reset
+    if alone:
+        silent = [dataclasses.replace(frame, peer_words=[[] for _ in range(CHANNELS)]) for frame in frames]
+        write_lines(folder / "alone.hex", row_lines(run_case(silent)[1]), 138)
 
     return {
         "tiles": sum(frame.frame_tiles for frame in frames),
@@ -524,6 +568,7 @@ file              digits  content
 ``local.hex``     32      every ``ls_data`` word in send order, all frames
 ``peerN.hex``     9       ``{record_start, word[31:0]}`` of every valid link word of channel N, in send order
 ``expect.hex``    138     ``{address[39:0], color[511:0]}`` of every tile row written, sorted by address
+``alone.hex``     138     as ``expect.hex``, with every tile merged without its peer (only some cases)
 ================  ======  ================================================================================
 
 Lines of ``meta.hex`` are the number of local words, the number of peer words of channels 0 to 7, the number
@@ -571,7 +616,7 @@ def main():
 
     summary = {}
     for name, (build, _) in CASES.items():
-        summary[name] = write_case(arguments.output / name, build())
+        summary[name] = write_case(arguments.output / name, build(), name in ALONE)
     write_readme(arguments.output / "README.rst", summary)
 
     for name, sizes in summary.items():

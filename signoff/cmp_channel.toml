@@ -211,3 +211,9 @@ reason = "the 34 lane capture flops hang on their own short branch of the rx_clk
 what = "unread_input"
 names = ["lb_rd_data[56]", "lb_rd_data[57]", "lb_rd_data[58]", "lb_rd_data[59]", "lb_rd_data[60]", "lb_rd_data[61]", "lb_rd_data[62]", "lb_rd_data[63]", "lb_rd_data[120]", "lb_rd_data[121]", "lb_rd_data[122]", "lb_rd_data[123]", "lb_rd_data[124]", "lb_rd_data[125]", "lb_rd_data[126]", "lb_rd_data[127]"]
 reason = "bits 63:56 of each 64-bit slot of a local word are zero and ignored (interface specification, Local words)"
+
+# the workload run with the ring at its signed-off period, judged over the drain window it prints
+[power]
+workload = "test=workload +ring_ns=10"
+from_ns = "drain_from_ns"
+to_ns = "drain_to_ns"

@@ -75,3 +75,24 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+# points that no input reaches at MERGE_WIDTH 2 or under the ring host's one-packet rule
+[[coverage.exclude]]
+module = "aligner"
+text = ["else if (out_ready) begin"]
+reason = "the bank packer's ready falls only for a second write cycle above MERGE_WIDTH 4, so at 2 the aligner's out_ready is constant 1"
+
+[[coverage.exclude]]
+module = "merge_array"
+text = ["else if (enable) begin", "if (enable) begin"]
+reason = "the stage enable is the bank packer's ready, which is constant 1 at MERGE_WIDTH 2"
+
+[[coverage.exclude]]
+module = "local_decoder"
+text = ["else if (place_second) begin"]
+reason = "at MERGE_WIDTH 2 a chunk that is still open after its first pixel holds that one pixel, so a second pixel placed with it always ends the chunk and the count never grows by two"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["end else if (!acknowledge_ring) begin"]
+reason = "the host sends a packet only after the previous one has come back round all nine nodes, at least 7 ring cycles each, while a node's acknowledge falls within 4 ring cycles of its send, so a node never decides with its acknowledge still high"

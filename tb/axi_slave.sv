@@ -43,8 +43,8 @@ module axi_slave (
   int           beat;
   int           responses;
   int           error_responses;
-  int           reset_cycles;
-  int           release_cycles;
+  int           reset_edges;
+  int           release_edges;
   bit           reset_seen;
   bit           checking;
   bit           aw_take;
@@ -137,19 +137,23 @@ module axi_slave (
   end
 
   // everything on the falling edge: finish the edge just past, drive for the next one
-  always @(negedge core_clk) begin
-    core_cycle++;
+  // rising edges since the reset port last changed, of which core flip-flops take the fourth
+  always @(posedge core_clk) begin
     if (!aresetn) begin
-      reset_cycles++;
-      release_cycles = 0;
-      if (reset_cycles >= 6) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges >= 5) begin
         reset_seen = 1'b1;
       end
     end else begin
-      reset_cycles = 0;
-      release_cycles++;
+      reset_edges = 0;
+      release_edges++;
     end
-    checking = reset_seen && aresetn && release_cycles > 5;
+  end
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    checking = reset_seen && aresetn && release_edges > 4;
 
     // payload held while valid waited at the edge just past
     if (checking && aw_waiting && (!axi_awvalid || {axi_awaddr, axi_awlen, axi_awsize, axi_awburst} != aw_held)) begin
@@ -189,7 +193,7 @@ module axi_slave (
       end
     end
 
-    if (reset_seen && ((!aresetn && reset_cycles >= 6) || (aresetn && release_cycles <= 5))) begin
+    if (reset_seen && ((!aresetn && reset_edges >= 5) || (aresetn && release_edges <= 4))) begin
       if (axi_awvalid || axi_wvalid) begin
         report("awvalid or wvalid high while core reset is in effect");
       end
@@ -197,7 +201,7 @@ module axi_slave (
     if (checking && !axi_bready) begin
       report("bready low outside reset");
     end
-    if (reset_seen && !aresetn && reset_cycles >= 6 && axi_bready) begin
+    if (reset_seen && !aresetn && reset_edges >= 5 && axi_bready) begin
       report("bready high in reset");
     end
 

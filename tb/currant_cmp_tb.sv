@@ -4,7 +4,12 @@ module currant_cmp_tb;
   timeprecision 1ps;
 
   localparam int CHANNELS = 8;
-  localparam real RING_PERIOD = 10.0;
+  localparam real RING_SPEC_NS = 10.0;
+
+  // The ring is clocked at 500 MHz instead of the specification's 100 MHz in runs, and parts of runs, that apply
+  // no core or ring reset. Every register access is a full trip round nine nodes, and at 100 MHz the trips would
+  // fill most of each run. 500 MHz stays below the core clock.
+  localparam real RING_FAST_NS = 2.0;
   localparam real CORE_RESET_NS = 50.0;
   localparam real RING_RESET_NS = 50.0;
   localparam int RX_RESET_CYCLES = 16;
@@ -35,6 +40,9 @@ module currant_cmp_tb;
 
   // clocks and resets
   real         core_period = 1.0;
+  real         ring_period = RING_SPEC_NS;
+  logic        link_locked;
+  int          grid_ps;
   logic        core_clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -83,6 +91,7 @@ module currant_cmp_tb;
   int           local_idle;
   logic         junk_in_reset;
   int           link_tile_limit [CHANNELS];
+  logic [7:0]   link_resume;
   int           link_idle [CHANNELS];
   int           credit_delay [CHANNELS];
   int           link_words [CHANNELS];
@@ -96,6 +105,7 @@ module currant_cmp_tb;
   int           link_sent [CHANNELS];
   int           link_pulses [CHANNELS];
   int           link_pixels [CHANNELS];
+  int           link_first_words [CHANNELS];
   longint       link_first_ps [CHANNELS];
   longint       link_last_ps [CHANNELS];
   int           link_errors [CHANNELS];
@@ -111,6 +121,7 @@ module currant_cmp_tb;
   logic [39:0]  meta [int];
   logic [551:0] expect_lines [int];
   logic [511:0] expect_row [logic [39:0]];
+  logic [511:0] alone_row [logic [39:0]];
   int           row_tile [logic [39:0]];
   int           frames;
   int           tiles_done;
@@ -125,10 +136,11 @@ module currant_cmp_tb;
     end
   end
 
+  // ring edges fall between core edges, on the quarter grid of the locked links
   initial begin
-    #(RING_PERIOD * 0.37);
+    #(0.25 * core_period);
     forever begin
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -201,11 +213,14 @@ module currant_cmp_tb;
       .core_clk      (core_clk),
       .period_ps     (period_ps[c]),
       .phase_ps      (phase_ps[c]),
+      .locked        (link_locked),
+      .grid_ps       (grid_ps),
       .case_dir      (case_dir),
       .word_count    (link_words[c]),
       .load_serial   (load_serial),
       .link_reset    (link_reset[c]),
       .restart_frame (restart_frame),
+      .resume        (link_resume[c]),
       .enable        (sources_enabled),
       .tile_limit    (link_tile_limit[c]),
       .idle_percent  (link_idle[c]),
@@ -219,6 +234,7 @@ module currant_cmp_tb;
       .sent          (link_sent[c]),
       .credit_pulses (link_pulses[c]),
       .pixels        (link_pixels[c]),
+      .first_tile_words (link_first_words[c]),
       .first_send_ps (link_first_ps[c]),
       .last_send_ps  (link_last_ps[c]),
       .errors        (link_errors[c])
@@ -409,13 +425,28 @@ module currant_cmp_tb;
     rx_rst_n = rx_rst_n & ~rx;
   endtask
 
+  // Core and ring resets change 50 ps after a falling core edge, so that no monitor samples them in the same time
+  // step as they change.
+  task automatic reset_edge();
+    @(negedge core_clk);
+    #(0.05);
+  endtask
+
+  // the ring clock changes period between packets, on a falling edge
+  task automatic set_ring_period(real period);
+    @(negedge ring_clk);
+    ring_period = period;
+  endtask
+
   task automatic pulse_core_reset();
+    reset_edge();
     core_rst_n = 1'b0;
     #(CORE_RESET_NS);
     core_rst_n = 1'b1;
   endtask
 
   task automatic pulse_ring_reset();
+    reset_edge();
     ring_rst_n = 1'b0;
     #(RING_RESET_NS);
     ring_rst_n = 1'b1;
@@ -433,6 +464,7 @@ module currant_cmp_tb;
   // every domain at its minimum length, released one by one
   task automatic reset_all();
     sources_enabled = 1'b0;
+    reset_edge();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = '0;
@@ -744,12 +776,16 @@ module currant_cmp_tb;
   task automatic test_workload();
     real rate;
     set_traffic(0, 0, -20, 0, 0, 100);
-    play_case("workload", 400000);
+    play_case("workload", 30000);
     rate = real'(16 * u_fabric.bursts) / real'(u_fabric.last_w_cycle - u_fabric.first_aw_cycle + 1);
     $display("drained %0d rows from cycle %0d to %0d", u_fabric.bursts, u_fabric.first_aw_cycle,
              u_fabric.last_w_cycle);
     $display("FIGURE drain_px_per_cycle %0.2f", rate);
     $display("FIGURE cycles %0d", u_fabric.last_w_cycle - u_fabric.first_aw_cycle + 1);
+
+    // the drain as a window for the activity that power is judged on
+    $display("FIGURE drain_from_ns %0.0f", real'(u_fabric.first_aw_cycle) * core_period);
+    $display("FIGURE drain_to_ns %0.0f", real'(u_fabric.last_w_cycle) * core_period);
   endtask
 
   task automatic test_covered_link();
@@ -776,7 +812,7 @@ module currant_cmp_tb;
     configure(0);
     start_frame();
     open_sources();
-    wait_done(0, 400000, done);
+    wait_done(0, 30000, done);
     if (!done) begin
       finish_run();
     end
@@ -866,7 +902,7 @@ module currant_cmp_tb;
     end
 
     open_sources();
-    wait_done(0, 200000, done);
+    wait_done(0, 30000, done);
     wait_fabric_idle();
     check_memory();
     check_counters(int'(frame_meta(0, 2)));
@@ -878,18 +914,18 @@ module currant_cmp_tb;
       name = "random_1";
     end
     set_traffic(30, 25, 24, 30, 40, 50);
-    play_case(name, 400000);
+    play_case(name, 40000);
   endtask
 
   task automatic test_malformed();
     set_traffic(15, 15, 16, 20, 20, 50);
-    play_case("malformed", 200000);
+    play_case("malformed", 30000);
   endtask
 
   task automatic test_review();
     set_traffic(20, 20, 16, 25, 30, 50);
-    play_case("review", 200000);
-    play_case("two_frames", 200000);
+    play_case("review", 30000);
+    play_case("two_frames", 30000);
   endtask
 
   // a full receive buffer drains as 32 pulses on consecutive cycles
@@ -964,7 +1000,7 @@ module currant_cmp_tb;
     end
 
     open_sources();
-    wait_done(0, 400000, done);
+    wait_done(0, 30000, done);
     wait_fabric_idle();
     check_memory();
     check_counters(int'(frame_meta(0, 2)));
@@ -1105,7 +1141,7 @@ module currant_cmp_tb;
     // every fifth response is an error, and the frame still completes
     error_every = 5;
     sources_enabled = 1'b1;
-    wait_done(0, 200000, done);
+    wait_done(0, 30000, done);
     wait_fabric_idle();
     check_frame_rows(0, '0);
     check_memory();
@@ -1140,46 +1176,120 @@ module currant_cmp_tb;
     core_cycles(4);
   endtask
 
-  // core reset k core cycles after the first byte of a write to the top node, so that it ends before, in and
-  // after the handshake
-  task automatic core_reset_in_handshake(int k, logic [7:0] address, logic [31:0] data);
+  // the registers that a frame needs after a core reset, with base and clear pixel as they stand
+  task automatic configure_after_reset(int f);
+    write_register(0, FB_PITCH, frame_meta(f, 1)[31:0]);
+    write_register(0, FRAME_TILES, frame_meta(f, 2)[31:0]);
+  endtask
+
+  task automatic load_alone(string name);
+    logic [551:0] lines [int];
+    alone_row.delete();
+    $readmemh({"tests/cases/", name, "/alone.hex"}, lines);
+    if (lines.num() != expect_row.num()) begin
+      report($sformatf("case %s: alone.hex holds %0d lines, expect.hex %0d", name, lines.num(), expect_row.num()));
+      finish_run();
+    end
+    foreach (lines[i]) begin
+      alone_row[lines[i][551:512]] = lines[i][511:0];
+    end
+  endtask
+
+  // After a link reset the tile in flight and the rest of the frame are merged without the peer, so the
+  // channel's pixels, taken tile by tile in pixel order, match the merged rows up to some pixel and the rows
+  // merged without the peer from there on.
+  task automatic check_alone_rows(int f, int channel);
+    int           first_tile;
+    int           mismatches;
+    bit           without;
+    logic [39:0]  address;
+    logic [511:0] seen;
+    logic [31:0]  pixel;
+    first_tile = 0;
+    for (int g = 0; g < f; g++) begin
+      first_tile += int'(frame_meta(g, 2));
+    end
+    mismatches = 0;
+    without = 1'b0;
+    for (int k = channel; k < int'(frame_meta(f, 2)); k += CHANNELS) begin
+      for (int r = 0; r < 16; r++) begin
+        address = row_address(f, u_local.tile_id(first_tile + k), r);
+        seen = u_fabric.row(address);
+        for (int x = 0; x < 16; x++) begin
+          pixel = seen[32*x +: 32];
+          if (!without && pixel !== expect_row[address][32*x +: 32]) begin
+            without = 1'b1;
+            $display("channel %0d merged without its peer from tile %0d pixel %0d", channel, k, 16 * r + x);
+          end
+          if (without && pixel !== alone_row[address][32*x +: 32]) begin
+            mismatches++;
+            if (mismatches <= 4) begin
+              report($sformatf("row %h (tile %0d) pixel x %0d after the link reset: %h, merged %h, without the peer %h",
+                               address, k, x, pixel, expect_row[address][32*x +: 32],
+                               alone_row[address][32*x +: 32]));
+            end
+          end
+        end
+      end
+    end
+    if (!without) begin
+      $display("channel %0d merged every pixel of frame %0d with its peer", channel, f);
+    end
+    if (mismatches > 0) begin
+      report($sformatf("frame %0d: %0d pixels of channel %0d follow neither rule of a link reset", f, mismatches,
+                       channel));
+    end
+  endtask
+
+  // Core reset starting about k core cycles after the first byte of a write to the top node. Negative k ends the
+  // reset while the packet is on its way, so the write lands after it.
+  task automatic core_reset_in_handshake(int k, logic [7:0] address, logic [31:0] data, ref int outcomes [3]);
     logic [31:0] value;
     logic [31:0] written;
     bit          error_bit;
     bit          returned;
+
+    @(posedge ring_clk);
+    #(1.0);
     fork
-      ring_access(1'b1, 1'b0, 0, address, data, value, error_bit, returned);
       begin
-        @(posedge ring_in_valid);
-        core_cycles(k);
+        #(2.0 * ring_period);
+        ring_access(1'b1, 1'b0, 0, address, data, value, error_bit, returned);
+      end
+      begin
+        #(3.0 * ring_period + real'(k - 1) * core_period);
         pulse_core_reset();
       end
     join
     if (!returned) begin
       report($sformatf("write to %h with a core reset %0d cycles after its first byte did not return", address, k));
     end
-    restart_after_core_reset();
 
-    // registers reset, so a write that shows now was taken after the reset and must have returned without error
+    // A write seen now was taken after the reset and must have returned without the error bit. The read that
+    // checks it needs no particular ring clock.
+    set_ring_period(RING_FAST_NS);
+    restart_after_core_reset();
     read_register(0, address == CTRL ? STATUS : address, value);
+    set_ring_period(RING_SPEC_NS);
     written = address == CTRL ? 32'h2 : data;
     if (error_bit ? value != 0 : value != 0 && value != written) begin
       report($sformatf("core reset %0d cycles into the write of %h to %h (returned error %0d): reads %h after the reset",
                        k, data, address, error_bit, value));
     end
+    outcomes[error_bit ? 0 : value == 0 ? 1 : 2]++;
   endtask
 
-  // ring reset reaching the node k - 1 ring cycles after the last byte of a write, then a write in the first
-  // cycle after
-  task automatic ring_reset_in_handshake(int k, logic [31:0] previous, logic [31:0] data, logic [31:0] next);
+  // ring reset reaching the node k - 1 ring cycles after the last byte of a write, then an access in the first
+  // ring cycle after it: a read of the register written, or a write to another
+  task automatic ring_reset_in_handshake(int k, bit write_after, inout logic [31:0] pitch, inout logic [31:0] high);
     logic [31:0] value;
-    logic [31:0] high_before;
+    logic [31:0] data;
     logic [31:0] high_data;
     bit          error_bit;
     bit          returned;
     bit          next_returned;
-    read_register(0, FB_BASE_HI, high_before);
-    high_data = {24'd0, next[7:0]};
+    data = 32'h00002000 + 32'(k) * 64;
+    high_data = 32'(k + 1);
     fork
       ring_access(1'b1, 1'b0, 0, FB_PITCH, data, value, error_bit, returned);
       begin
@@ -1189,107 +1299,158 @@ module currant_cmp_tb;
       end
     join
     wait_ring_restart();
-    ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
-    ring_cycles(2);
 
-    read_register(0, FB_PITCH, value);
-    if (returned && value != data || value != data && value != previous) begin
-      report($sformatf("ring reset %0d cycles into a write of %h (returned %0d): FB_PITCH %h, sent_before %h", k, data,
-                       returned, value, previous));
+    if (write_after) begin
+      ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
+      read_register(0, FB_BASE_HI, value);
+      if (next_returned && value != high_data || value != high_data && value != high) begin
+        report($sformatf("write of %h in the first ring cycle after reset (returned %0d): FB_BASE_HI %h, before %h",
+                         high_data, next_returned, value, high));
+      end
+      high = value;
+      read_register(0, FB_PITCH, value);
+    end else begin
+      ring_access(1'b0, 1'b0, 0, FB_PITCH, '0, value, error_bit, next_returned);
+      if (!next_returned) begin
+        report($sformatf("read in the first ring cycle after a ring reset %0d cycles into a write did not return", k));
+      end
     end
-    read_register(0, FB_BASE_HI, value);
-    if (next_returned && value != high_data || value != high_data && value != high_before) begin
-      report($sformatf("write of %h in the first ring cycle after reset (returned %0d): FB_BASE_HI %h, sent_before %h",
-                       high_data, next_returned, value, high_before));
+    if (returned && value != data || value != data && value != pitch) begin
+      report($sformatf("ring reset %0d cycles into a write of %h (returned %0d): FB_PITCH %h, before %h", k, data,
+                       returned, value, pitch));
     end
-    expect_register(0, FRAME_TILES, 32'h0, "FRAME_TILES after ring resets");
+    pitch = value;
   endtask
 
   task automatic test_resets();
     bit          done;
-    int          target;
+    int          channel;
+    int          other;
+    int          held;
     int          beats;
+    int          outcomes [3];
+    int          first;
     logic [31:0] value;
     logic [31:0] pitch;
+    logic [31:0] high;
 
+    if (!$value$plusargs("rx_channel=%d", channel)) begin
+      channel = 0;
+    end
+    set_link_clocks(1'b0);
     junk_in_reset = 1'b1;
     set_traffic(10, 10, 16, 20, 16, 50);
     reset_all();
     load_case("two_frames");
+    load_alone("two_frames");
     u_fabric.clear_memory();
     restart_frame = 0;
     open_sources();
+    link_tile_limit[channel] = 0;
     core_cycles(4);
     sources_enabled = 1'b1;
 
-    // rx reset of channel 3 in each cycle of a buffer transfer; the link restarts at the next frame
-    $display("rx reset of channel 3, swept over a buffer transfer");
+    // Rx reset in each cycle of a buffer transfer, from the middle of the channel's first tile, so that the tile is
+    // merged with the peer up to some pixel and without it from there. The link restarts at the next frame.
+    $display("rx reset of channel %0d, swept over a buffer transfer, at %0d ns", channel, $time);
     configure(0);
     start_frame();
     restart_frame = 1;
+
+    // the link across the row resumes mid-record after its reset
+    other = (channel + CHANNELS / 2) % CHANNELS;
+    link_resume[other] = 1'b1;
+    pulse_rx_reset(other);
+
+    link_tile_limit[channel] = 1 << 30;
+    wait (link_sent[channel] >= link_first_words[channel] / 2);
     for (int k = 0; k < 8; k++) begin
-      after_link_word(3, k);
-      pulse_rx_reset(3);
+      after_link_word(channel, k);
+      pulse_rx_reset(channel);
     end
 
     // with the buffer full and its reader stalled
-    target = link_sent[3];
+    held = link_sent[channel];
     core_cycles(300);
-    if (link_sent[3] != target) begin
+    if (link_sent[channel] != held) begin
       core_cycles(300);
     end
-    pulse_rx_reset(3);
-    wait_done(0, 200000, done);
+    pulse_rx_reset(channel);
+    wait_done(0, 40000, done);
     wait_fabric_idle();
-    check_frame_rows(0, 8'h08);
-    run_frame(1, '0, 200000);
+    check_frame_rows(0, 8'(1) << channel | 8'(1) << other);
+    check_alone_rows(0, channel);
+    check_alone_rows(0, other);
+    link_resume[other] = 1'b0;
+    run_frame(1, '0, 40000);
 
-    // core reset with the fabric, at each step of a burst
-    $display("core reset across AXI bursts");
+    // Core reset with the fabric, at each step of a burst, one cycle later in runs of even seed. The links lock
+    // here, because a core reset alone does not cross them.
+    $display("core reset across AXI bursts at %0d ns", $time);
+    set_link_clocks(1'b1);
     restart_frame = 0;
 
     // both sources have sent the whole case, and a core reset rewinds them to frame 0
     pulse_core_reset();
     restart_after_core_reset();
-    for (int step = 0; step < 8; step++) begin
-      configure(0);
-      case (step % 4)
+    for (int step = 0; step < 4; step++) begin
+      configure_after_reset(0);
+      case (step)
         0: beats = u_fabric.aw_count;
         1: beats = u_fabric.w0_count;
         2: beats = u_fabric.w1_count;
         default: beats = u_fabric.b_count;
       endcase
       start_frame();
-      case (step % 4)
+      case (step)
         0: wait (u_fabric.aw_count > beats + 2 + step);
         1: wait (u_fabric.w0_count > beats + 2 + step);
         2: wait (u_fabric.w1_count > beats + 2 + step);
         default: wait (u_fabric.b_count > beats + 2 + step);
       endcase
-      core_cycles(step / 4);
+      core_cycles(1 - seed % 2);
       pulse_core_reset();
       restart_after_core_reset();
     end
 
-    // core reset in each cycle of a ring handshake
-    $display("core reset swept over a ring handshake");
-    for (int k = 0; k < 100; k += 2) begin
-      core_reset_in_handshake(k, FB_PITCH, 32'h00001040 + 32'(k) * 64);
-      core_reset_in_handshake(k + 1, CTRL, 32'h1);
+    // Core reset swept over a write to the top node at the specification's ring clock, from a reset that ends
+    // while the packet is on its way to one that starts after the node is done. The core side of the node's
+    // handshake falls between about 55 and 105 cycles after the first byte, where a run takes every other cycle,
+    // and it takes every tenth cycle before that. Runs of odd and even seed take complementary cycles.
+    $display("core reset swept over a ring handshake at %0d ns", $time);
+    set_ring_period(RING_SPEC_NS);
+    outcomes = '{0, 0, 0};
+    first = 1 - int'(3.0 * ring_period / core_period);
+    for (int k = first, n = 0; k < 105; k++) begin
+      if (k >= 55 ? (k - 55) % 2 != seed % 2 : (k - first) % 10 != 5 * (seed % 2)) begin
+        continue;
+      end
+      if (n % 2 == 0) begin
+        core_reset_in_handshake(k, FB_PITCH, 32'h00001040 + 32'(k - first) * 64, outcomes);
+      end else begin
+        core_reset_in_handshake(k, CTRL, 32'h1, outcomes);
+      end
+      n++;
+    end
+    $display("handshake sweep: %0d returned with the error bit, %0d taken before the reset, %0d after it",
+             outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0) begin
+      report("the core reset sweep missed an outcome of the ring handshake");
     end
 
-    // ring reset in each cycle of a ring handshake, and a packet in the first cycle after
-    $display("ring reset swept over a ring handshake");
-    pitch = 32'h0;
+    // ring reset in each cycle of a ring handshake, and an access in the first cycle after
+    $display("ring reset swept over a ring handshake at %0d ns", $time);
+    read_register(0, FB_PITCH, pitch);
+    read_register(0, FB_BASE_HI, high);
     for (int k = 0; k < 13; k++) begin
-      read_register(0, FB_PITCH, pitch);
-      ring_reset_in_handshake(k, pitch, 32'h00002000 + 32'(k) * 64, 32'(k + 1));
+      ring_reset_in_handshake(k, k == 5 + seed % 2, pitch, high);
     end
+    expect_register(0, FRAME_TILES, 32'h0, "FRAME_TILES after ring resets");
 
     // a whole packet inside a ring reset is not taken
-    read_register(0, FB_PITCH, pitch);
     fork
       begin
+        reset_edge();
         ring_rst_n = 1'b0;
         #(2.0 * RING_RESET_NS + 60.0);
         ring_rst_n = 1'b1;
@@ -1302,9 +1463,10 @@ module currant_cmp_tb;
     ring_cycles(6);
     expect_register(0, FB_PITCH, pitch, "FB_PITCH after a packet sent in ring reset");
 
-    // every domain together in mid-traffic, then core with ring
-    $display("resets together in mid-traffic");
-    configure(0);
+    // every domain together in mid-traffic from a random point, then core with ring
+    $display("resets together in mid-traffic at %0d ns", $time);
+    set_link_clocks(1'b0);
+    configure_after_reset(0);
     beats = u_fabric.aw_count;
     start_frame();
     wait (u_fabric.aw_count > beats + 20);
@@ -1313,15 +1475,15 @@ module currant_cmp_tb;
       pulse_core_reset();
       pulse_ring_reset();
       for (int c = 0; c < CHANNELS; c++) begin
-        automatic int channel = c;
+        automatic int link = c;
         fork
-          pulse_rx_reset(channel);
+          pulse_rx_reset(link);
         join_none
       end
     join
     wait (rx_rst_n == 8'hff);
     restart_after_core_reset();
-    configure(0);
+    configure_after_reset(0);
     beats = u_fabric.w1_count;
     start_frame();
     wait (u_fabric.w1_count > beats + 10);
@@ -1333,7 +1495,9 @@ module currant_cmp_tb;
     restart_after_core_reset();
 
     // clean frames afterwards, with a ring reset while the first is polled
-    $display("frames after the resets");
+    $display("frames after the resets at %0d ns", $time);
+    set_link_clocks(1'b1);
+    set_ring_period(RING_FAST_NS);
     u_fabric.clear_memory();
     tiles_done = 0;
     configure(0);
@@ -1341,32 +1505,48 @@ module currant_cmp_tb;
     core_cycles(500);
     pulse_ring_reset();
     ring_cycles(6);
-    wait_done(0, 200000, done);
+    wait_done(0, 40000, done);
     wait_fabric_idle();
     check_frame_rows(0, '0);
     restart_frame = 1;
-    run_frame(1, '0, 200000);
+    run_frame(1, '0, 40000);
     check_memory();
-    read_register(0, TILES_WRITTEN, value);
   endtask
 
-
-  // watchdog
-  initial begin
-    longint limit_ns;
-    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
-      limit_ns = 3000000;
-    end
-    #(real'(limit_ns));
-    $display("ERROR watchdog: run still going after %0d ns", limit_ns);
-    $display("BENCH FAIL watchdog");
-    $finish;
-  end
-
-  initial begin
+  // Locked links run at the core period with their edges a quarter period off the core edges, so a locked run
+  // has four distinct edge times per cycle. Drifting links run in two groups, 0.4% fast and 0.4% slow, and sweep
+  // every phase against the core clock, at about twice the simulation time, so only the crossing runs use them.
+  task automatic set_link_clocks(bit locked);
     int offset;
-    int slow_offset;
-    int fast_offset;
+    grid_ps = int'(core_period * 1000.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (locked) begin
+        period_ps[c] = grid_ps;
+        phase_ps[c] = grid_ps + grid_ps / 4 + (c % 2) * grid_ps / 2;
+      end else begin
+        offset = c < CHANNELS / 2 ? -1 : 1;
+        period_ps[c] = grid_ps + 4 * offset * int'(core_period);
+        phase_ps[c] = 100 + 125 + (c % 4) * period_ps[c] / 4 + period_ps[c] / 4;
+      end
+    end
+    link_locked = locked;
+  endtask
+
+  // a hung run ends at its watchdog, which is sized at about three times the run's own length
+  task automatic start_watchdog(longint limit_ns);
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    fork
+      begin
+        #(real'(limit_ns));
+        $display("ERROR watchdog: run still going after %0d ns", limit_ns);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+  endtask
+
+  initial begin
+    string clocks;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1383,19 +1563,27 @@ module currant_cmp_tb;
     local_limit = 0;
     load_serial = 0;
     restart_frame = 0;
+    link_resume = '0;
     set_traffic(0, 0, 0, 0, 0, 100);
     open_sources();
 
-    // rx clocks in two groups, one fast and one slow by 0.4%, with phases on a quarter-period grid;
-    // every distinct edge time costs a full evaluation of the gated clocks, so the grid keeps runs short
-    slow_offset = 1;
-    fast_offset = 1;
-    for (int c = 0; c < CHANNELS; c++) begin
-      offset = c < CHANNELS / 2 ? -fast_offset : slow_offset;
-      period_ps[c] = int'(core_period * 1000.0) + 4 * offset * int'(core_period);
-      phase_ps[c] = (c % 4) * period_ps[c] / 4 + 125;
+    ring_period = RING_FAST_NS;
+    set_link_clocks(1'b1);
+    void'($value$plusargs("ring_ns=%f", ring_period));
+    if ($value$plusargs("link_clocks=%s", clocks)) begin
+      set_link_clocks(clocks != "drifting");
     end
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    clocks = link_locked ? "locked" : "drifting";
+    $display("test %s seed %0d core period %0.3f ns ring period %0.1f ns links %s", test_name, seed, core_period,
+             ring_period, clocks);
+
+    case (test_name)
+      "random": start_watchdog(70000);
+      "resets": start_watchdog(230000);
+      "registers": start_watchdog(140000);
+      "review": start_watchdog(80000);
+      default: start_watchdog(40000);
+    endcase
 
     case (test_name)
       "workload": test_workload();

@@ -4,11 +4,14 @@ module link_driver #(
   input  logic         core_clk,
   input  int           period_ps,
   input  int           phase_ps,
+  input  logic         locked,
+  input  int           grid_ps,
   input  logic [511:0] case_dir,
   input  int           word_count,
   input  int           load_serial,
   input  logic         link_reset,
   input  int           restart_frame,
+  input  logic         resume,
   input  logic         enable,
   input  int           tile_limit,
   input  int           idle_percent,
@@ -22,6 +25,7 @@ module link_driver #(
   output int           sent,
   output int           credit_pulses,
   output int           pixels,
+  output int           first_tile_words,
   output longint       first_send_ps,
   output longint       last_send_ps,
   output int           errors
@@ -79,6 +83,7 @@ module link_driver #(
         report($sformatf("peer%0d.hex holds %0d words, meta gives %0d", CHANNEL, words.num(), word_count));
       end
       index = 0;
+      first_tile_words = tile_index(1);
       tile_stop = tile_index(tile_limit);
       pixels = 0;
       first_send_ps = -1;
@@ -168,7 +173,7 @@ module link_driver #(
     errors = 0;
     #(0.1);
     period = real'(period_ps) / 1000.0;
-    rise = $realtime + real'(phase_ps) / 1000.0 + period / 4.0;
+    rise = real'(phase_ps) / 1000.0;
     was_reset = 1'b1;
     forever begin
       valid = 1'b0;
@@ -188,8 +193,13 @@ module link_driver #(
         end
       end else begin
         rx_reset_cycles = 0;
+
+        // a link that resumes goes on after its last word, mid-record, which the receiver drops up to the next
+        // frame's first tile
         if (was_reset) begin
-          index = frame_index(restart_frame);
+          if (!resume) begin
+            index = frame_index(restart_frame);
+          end
           tile_stop = tile_index(tile_limit);
           was_reset = 1'b0;
         end
@@ -229,7 +239,14 @@ module link_driver #(
       rx_frame = valid ? first : 1'($urandom_range(1));
       #(rise + period / 2.0 - $realtime);
       rx_clk = 1'b0;
+
+      // a locked link keeps its edges on the core clock's quarter grid, and its first locked cycle stretches to it
+      period = real'(period_ps) / 1000.0;
       rise += period;
+      if (locked) begin
+        rise = real'(phase_ps) / 1000.0 + real'(grid_ps) / 1000.0
+               * $ceil((rise - real'(phase_ps) / 1000.0) / (real'(grid_ps) / 1000.0) - 0.001);
+      end
     end
   end
 

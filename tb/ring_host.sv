@@ -17,8 +17,8 @@ module ring_host (
   logic [47:0] received [$];
   logic [47:0] assembling;
   int          byte_count;
-  int          reset_cycles;
-  int          release_cycles;
+  int          reset_edges;
+  int          release_edges;
   bit          reset_seen;
   bit          reset_during;
   bit          outstanding;
@@ -29,22 +29,28 @@ module ring_host (
     $display("ERROR %0t ring: %s", $time, text);
   endfunction
 
+  // rising edges since the reset port last changed, of which ring flip-flops take the fourth
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges >= 2) begin
+        reset_seen = 1'b1;
+      end
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+  end
+
   // packets at ring_out
   always @(negedge ring_clk) begin
     ring_cycle++;
     if (!ring_rst_n) begin
-      reset_cycles++;
-      release_cycles = 0;
       reset_during = 1'b1;
-      if (reset_cycles >= 2) begin
-        reset_seen = 1'b1;
-      end
-    end else begin
-      reset_cycles = 0;
-      release_cycles++;
     end
 
-    if (reset_seen && ring_out_valid && ((!ring_rst_n && reset_cycles >= 5) || (ring_rst_n && release_cycles <= 5))) begin
+    if (reset_seen && ring_out_valid && ((!ring_rst_n && reset_edges >= 5) || (ring_rst_n && release_edges <= 4))) begin
       report("ring_out_valid high while ring reset is in effect");
     end
 

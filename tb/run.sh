@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload covered_link covered_local random_1 random_2 resets credits registers malformed review)
+  runs=(workload covered_link covered_local random_1 random_2 resets resets_2 credits registers malformed review)
 fi
 
 sources=(rtl/common/cmp_pkg.sv)
@@ -21,9 +21,10 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 status=0
 for run in "${runs[@]}"; do
   case $run in
-    random_1) args=(+test=random +case=random_1 +seed=1) ;;
+    random_1) args=(+test=random +case=random_1 +seed=1 +link_clocks=drifting) ;;
     random_2) args=(+test=random +case=random_2 +seed=2) ;;
     resets) args=(+test=resets +seed=3) ;;
+    resets_2) args=(+test=resets +seed=4 +rx_channel=5) ;;
     *) args=(+test=$run) ;;
   esac
   start=$(date +%s.%N)

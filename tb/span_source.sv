@@ -25,8 +25,8 @@ module span_source (
   int           index;
   bit           take;
   bit           junk;
-  int           reset_cycles;
-  int           release_cycles;
+  int           reset_edges;
+  int           release_edges;
   bit           reset_seen;
   longint       core_cycle;
   longint       first_accept_cycle;
@@ -109,18 +109,22 @@ module span_source (
     take = 1'b0;
   end
 
-  always @(negedge core_clk) begin
-    core_cycle++;
+  // rising edges since the reset port last changed, of which core flip-flops take the fourth
+  always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_cycles++;
-      release_cycles = 0;
-      if (reset_cycles >= 6) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges >= 5) begin
         reset_seen = 1'b1;
       end
     end else begin
-      reset_cycles = 0;
-      release_cycles++;
+      reset_edges = 0;
+      release_edges++;
     end
+  end
+
+  always @(negedge core_clk) begin
+    core_cycle++;
 
     if (take) begin
       if (junk) begin
@@ -142,7 +146,7 @@ module span_source (
       junk = 1'b0;
 
       // offer junk only once the reset has reached the port logic
-      if (junk_in_reset && reset_cycles >= 6 && $urandom_range(99) < 50) begin
+      if (junk_in_reset && reset_edges >= 5 && $urandom_range(99) < 50) begin
         ls_valid = 1'b1;
         junk = 1'b1;
         ls_data = {$urandom, $urandom, $urandom, $urandom};
@@ -162,7 +166,7 @@ module span_source (
       end
     end
 
-    if (ls_ready && reset_seen && ((!core_rst_n && reset_cycles >= 6) || (core_rst_n && release_cycles <= 5))) begin
+    if (ls_ready && reset_seen && ((!core_rst_n && reset_edges >= 5) || (core_rst_n && release_edges <= 4))) begin
       report("ls_ready high while core reset is in effect");
     end
     take = ls_valid && ls_ready;
