@@ -36,8 +36,9 @@ Plan review
        25 ps, trunk to the partition pins within 7 ps of ``544 - Lp``, top
        sinks within 20 ps, trunk padding before the branches. The rx tree is
        built to 330 ps.
-     - ``scripts/check_clock_insertion.tcl``, planned for the clock-tree
-       stage, and the rx insertion script
+     - ``scripts/clock_insertion.tcl`` (run on the routed partition:
+       41.8 ps spread, the plan's 25 ps missed; flat run waits for the routed
+       top) and ``scripts/lane_skew.tcl``
    * - R3
      - Nine separate synchronizers released the core reset. One release
        landed a cycle late in ``u_chan3``, which dropped the grant that the

@@ -768,7 +768,11 @@ the frame settings and the expected error counts.
 The self-checking top-level testbench drives eight DDR links with their own
 clock phases and frequency offsets, the local span port with gaps, an AXI slave
 with stalls and delayed responses, and the ring. It compares the memory with
-the expected rows at ``DONE``.
+the expected rows at ``DONE``. The ring runs at 500 MHz, slower than the core,
+in runs that apply no core or ring reset, and at its 10 ns in the resets runs
+and in the power run (``+ring_ns``). The links are locked to the core period on
+a quarter-period grid, except in random_1 and the resets runs, which keep
+links 0.4% fast and slow.
 
 =============  ============================================================
 run            covers
@@ -777,7 +781,7 @@ workload       sustained run-length traffic, ``FIGURE drain_px_per_cycle`` at le
 covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
 covered_local  local covered tiles, merge rate above one pixel per cycle
 random         mixed random traffic, two seeds
-resets         each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset
+resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on
 credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses
 registers      every register, rejected writes while busy, a broadcast clear pixel followed by uncovered pixels in every channel
 malformed      every row of the table in Malformed input, with the expected counters
@@ -792,18 +796,20 @@ flip-flops given in Resets and is checked on the flat netlist at the clock-tree
 stage.
 
 Scripts of the project cover the targets that the sign-off command does not
-measure. They are planned for the stages named.
+measure.
 
-====================================  =================  ============================================================
-script                                stage              checks
-====================================  =================  ============================================================
-four-state reset simulation (Icarus)  RTL                no control output unknown after reset
-latency probe                         RTL                capture to aligner input, at most 12 core cycles
-floorplan check                       placement          utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share (``scripts/check_floorplan.py``)
-scan shift simulation                 scan stitching     a pattern through every chain in shift mode
-core insertion and skew               clock tree         495 to 595 ps and 100 ps, as defined in Clock plan (``scripts/check_clock_insertion.tcl``)
-rx insertion and per-lane skew        clock tree, route  350 ps, and the 50 ps lane spread for all eight instances at both corners
-capture-mode timing                   clock tree         hold on the crossings in the scan capture cycle
-reset release                         clock tree         every core flip-flop of the flat netlist leaves reset on the same edge
-flat timing                           route              setup and hold across the hierarchy with the routed partitions
-====================================  =================  ============================================================
+====================================  ============================================================
+script                                checks
+====================================  ============================================================
+``scripts/reset_xprop.py``            four-state simulation (Icarus): no control output unknown after reset
+``scripts/latency_probe.py``          capture to aligner input, at most 12 core cycles
+``scripts/check_floorplan.py``        utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, SLVT share of the placed design
+``scripts/scan_shift.py``             a pattern through every chain in shift mode, on the final netlists
+``scripts/clock_insertion.tcl``       core insertion and skew, 495 to 595 ps and 100 ps as defined in Clock plan, and the partition's own latency and spread
+``scripts/lane_skew.tcl``             rx insertion and the 50 ps lane spread for all eight instances at both corners
+``scripts/flat_timing.tcl``           setup and hold across the hierarchy with the routed partitions, both modes
+``scripts/floorplan_figures.tcl``     routed utilization, aspect, channel widths, layers and SLVT share
+====================================  ============================================================
+
+Hold on the crossings in the scan capture cycle and the release of core reset
+on one edge in every partition are still to be checked on the flat netlist.
