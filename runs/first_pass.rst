@@ -91,7 +91,7 @@ crossings      1,145 crossings with no entry                                 now
 electrical     34 pins over the 320 ps slew at SS; ``scan_out`` unbuffered  the stitcher now buffers each ``scan_out``; slew repair is for an ECO
 slack          hold -8.8 ps on two scan hops; hold in shift from held pins   shift budgets for held pins now set; the scan hops need an ECO
 clocks         lane capture flops 64 ps off the mean rx arrival              the capture branch is apart by design; now a listed offset
-power, ir      could not run                                                 the workload runs ``ring_clk`` at 2 ns, faster than its 10 ns
+power, ir      could not run                                                 the workload ran ``ring_clk`` at 2 ns; with ``+ring_ns=10`` power passes (5.79 mW at SS), and ir waits for the padding's supplies
 record         no row in ``runs/signoff.csv``                                a recorded run is due once the checks above pass
 =============  ============================================================  ====================================================
 

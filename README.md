@@ -41,7 +41,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
 | partition cells at synthesis | about 24,000 planned | 29,403 at MERGE_WIDTH 2 | first_pass |
 | top cells at first synthesis | about 14,000 planned | 19,691 with 24 macros | trial_netlist |
-| static IR drop | 1.0% partition, 2.0% top | not measured (the workload runs ring_clk faster than its limit) | first_pass |
+| static IR drop | 1.0% partition, 2.0% top | not measured: the lane padding cells of the routed partition have no supply connection; partition power 5.79 mW at SS over the workload's drain window | first_pass |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | not judged while covered_link fails; 100% and 100%, 28 of 30 and 18 of 20 with it left out (scratch configuration) | bench at `ef5c920` |
 
 ## Using the repository
@@ -89,7 +89,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
   window for the insertion limit.
 - Partition hold misses by 8.8 ps on two scan hops, 34 pins break the slew limit, and the shift mode has hold misses
   on the crossing paths; these need a repair round on the routed partition.
-- Power and IR drop cannot be judged until the workload runs `ring_clk` at its 10 ns.
+- IR drop cannot be judged on the routed partition, whose lane padding cells have no supply connection; the next
+  build ties them.
 - Coverage and mutants were measured only in a scratch configuration without covered_link (100% of lines and
   branches at both levels; 28 of 30 and 18 of 20 mutants at the partition). The testbench's eleven runs take
   about 33 s per level.
