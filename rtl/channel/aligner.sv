@@ -314,8 +314,17 @@ module aligner
     seg_tile_id <= {local_head.stop, local_head.start};
   end
 
-  peer_in_order: assert property (@(posedge clk) disable iff (reset) !(span_step && peer_covers) || {1'b0, peer_head.stop} >= cursor);
-  local_in_order: assert property (@(posedge clk) disable iff (reset) !(span_step && local_covers) || {1'b0, local_head.stop} >= cursor);
-  ends_at_tile_end: assert property (@(posedge clk) disable iff (reset) !(acting && at_tile_end) || local_end && peer_end);
+  // Assertions start at the first reset, because the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis removes it with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  peer_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(span_step && peer_covers) || {1'b0, peer_head.stop} >= cursor);
+  local_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(span_step && local_covers) || {1'b0, local_head.stop} >= cursor);
+  ends_at_tile_end: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(acting && at_tile_end) || local_end && peer_end);
 
 endmodule

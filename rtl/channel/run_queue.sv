@@ -81,7 +81,16 @@ module run_queue
   assign head1_valid = valid[1];
   assign space = !valid[DEPTH-1];
 
-  pop_when_valid: assert property (@(posedge clk) disable iff (reset || flush) !(pop) || valid[0]);
-  push_when_space: assert property (@(posedge clk) disable iff (reset || flush) !(push && !pop) || !valid[DEPTH-1]);
+  // Assertions start at the first reset, because the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis removes it with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  pop_when_valid: assert property (@(posedge clk) disable iff (reset || flush || !reset_seen) !(pop) || valid[0]);
+  push_when_space: assert property (@(posedge clk) disable iff (reset || flush || !reset_seen) !(push && !pop) || !valid[DEPTH-1]);
 
 endmodule

@@ -477,6 +477,15 @@ module span_expander
 
   assign entry = {out_last, out_first, out_group, out_start, out_stop, out_values};
 
-  group_width: assert property (@(posedge clk) disable iff (clear) !push || out_last || !out_group || (out_stop - out_start < 8'(MERGE_WIDTH)));
+  // Assertions start at the first reset, because the state before it is arbitrary. The flag
+  // feeds nothing else, so synthesis removes it with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  group_width: assert property (@(posedge clk) disable iff (clear || !reset_seen) !push || out_last || !out_group || (out_stop - out_start < 8'(MERGE_WIDTH)));
 
 endmodule
