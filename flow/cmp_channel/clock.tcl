@@ -5,6 +5,41 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# clock mux legs
+# The tree builder pads the core_clk leg (A1) of each clock mux to the core tree's latency,
+# although the domain's own tree follows the mux. In shift that put the rx and ring registers
+# 290 ps behind the core registers, so the padding goes and A1 takes the net ahead of it.
+set block [ord::get_db_block]
+set mux_padding 0
+foreach inst [$block getInsts] {
+  if { ![string match *_clock_mux.u_mux [$inst getName]] } {
+    continue
+  }
+  set leg [$inst findITerm A1]
+  set net [$leg getNet]
+  set chain {}
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if { [llength $chain] > 0 } {
+    $leg disconnect
+    $leg connect $net
+    foreach driver $chain {
+      set output [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+      incr mux_padding
+    }
+  }
+}
+utl::info FLW 943 "Clock mux legs: $mux_padding delay buffers removed."
+estimate_parasitics -placement
+
 # core tree balance
 # buffers of about 30 ps at SS take the early leaves up to the late group: 239..305 ps became
 # 279..322 ps on the first tree
@@ -96,6 +131,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+estimate_parasitics -placement
 
 # tree figures before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_padded.odb
@@ -105,7 +141,8 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # setup and hold repair
-repair_timing_helper
+# the scan hops across the tree's spread take about 4,000 hold buffers, beyond the default cap
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,6 +34,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/cmp_channel/setup.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/cmp_channel/place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/lib/place.tcl
+# routed slews read up to 5% over the placed estimate (337 ps against 320 in run first_pass)
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
@@ -44,7 +46,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cmp_channel/clock.tcl
-export HOLD_SLACK_MARGIN = 5
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and the
+# routed partition lost 9 ps against the tree stage (run first_pass).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -46,4 +46,19 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $views/$::env(DESIGN_NAME)_$corner.lib
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+  # core_clk latency
+  # The top builds its trunk to the partition pins from this mean, nominal at SS, with the slew
+  # that a trunk leaf gives the pin.
+  set_input_transition 20 [get_ports core_clk]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set clock_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+  if { [llength $clock_pins] == 0 } {
+    utl::error FLW 960 "No core_clk registers for the latency."
+  }
+  set times [lmap pin $clock_pins { get_property $pin arrival_max_rise }]
+  set latency [open $views/$::env(DESIGN_NAME).latency w]
+  puts $latency [format %.1f [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]]
+  close $latency
 }
