@@ -74,6 +74,21 @@ set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
+# Chain 0 runs through each partition's rx flops. scan_en holds the chains in functional
+# operation, but the partition's timing model cannot show that, so its chain 0 pins appear as
+# paths into and out of rx_clk_N, from the scan_in port, across the channels and to the scan_out
+# port. They are bounded like crossings, by the 10 ns shift period in which alone they exist.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_chan*/scan_in[0]}]
+set_false_path -hold -to [get_pins {u_chan*/scan_in[0]}]
+
+# Chains 1 to 3 leave u_chan7 from the partition's end lockup latches, which open on the falling
+# edge (chain 3 on ring_clk), so in functional operation scan_out[3:1] would get half a period to
+# cross the die to the west pins, and chain 0 leaves from rx_clk_7. The tester samples scan_out
+# only while it shifts, with scan_en high and the 10 ns period, so these ports are bounded by that
+# period.
+set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_chan7/scan_out[*]}]
+set_false_path -hold -through [get_pins {u_chan7/scan_out[*]}]
+
 # resets are asynchronous at the pins and synchronized in their own domains
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]

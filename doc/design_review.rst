@@ -195,16 +195,26 @@ First placement
      - ``scripts/check_floorplan.py``, runs cmp_channel_place and
        currant_cmp_place
    * - P2
-     - With one merged bank per partition the peer decoder takes the link's
-       word rate exactly, so the receive buffer stays full and every cycle
-       from ``tile_done`` to the next ``tile_grant`` (the 64-cycle drain plus
-       about 11 cycles in the scheduler and writer) is lost link time. In the
-       covered_link case channels 2 to 7 reach 0.407 to 0.430 pixel per
-       cycle against a link bound of about 0.48, below the 90% that the
-       testbench asks.
+     - With one merged bank per partition the next tile cannot merge while
+       the bank drains, which takes 76 cycles from ``tile_done`` to the next
+       ``tile_grant`` (64 reads and 12 cycles in the scheduler and writer).
+       The peer decoder stops for all but about 12 of them, once the peer
+       queue and the expander are full. The link cannot make up the time,
+       because it runs at one word per cycle and its 32 credits are sized to
+       the round trip, so every stalled decoder cycle is a lost link cycle.
+       When all eight channels finish a tile together, the writer's two
+       banks per 64 cycles hold the later pairs another 64, 128 or 192
+       cycles. In the covered_link case channels 1 and 3 to 7 reach 0.407 to
+       0.430 pixel per cycle against a link bound of 0.483, below the 90%
+       that the testbench asks.
      - moderate
-     - Open. A second merged bank per partition, or a figure that allows for
-       the drain, is to be decided with the plan's owners of throughput.
+     - Open. Holding the wait inside the partition needs about 53 more link
+       words of storage (about 26 more peer queue entries, since the decoder
+       hands over one covered pixel per entry while the queue has room, or
+       seven merged words), which the partition outline cannot hold. A drain
+       that reads each row as soon as the partition has written it would
+       free the bank a few cycles after ``tile_done``, but changes the bank
+       sharing rule and the writer.
      - covered_link (fails, listed as open)
 
 

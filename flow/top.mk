@@ -4,13 +4,14 @@
 # partition views
 # A full build reads the partition's own views and GDS and refreshes them first. Views taken
 # from elsewhere (CHANNEL_VIEWS=DIR) run the top stages alone, and an empty CHANNEL_GDS streams
-# the partition as an empty cell. CHANNEL_LATENCY_PS is the routed partition's core_clk latency.
+# the partition as an empty cell. The partition's core_clk latency comes with its views and is
+# read when a stage starts, since the views may be written in the same make run.
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/cmp_channel/views
 CHANNEL_GDS ?= $(PROJECT_ROOT)/build/cmp_channel/results/6_final.gds
-CHANNEL_LATENCY_PS ?= 200
 
 top_orfs = $(call orfs,currant_cmp) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
-  CHANNEL_GDS=$(if $(CHANNEL_GDS),$(abspath $(CHANNEL_GDS))) CHANNEL_LATENCY_PS=$(CHANNEL_LATENCY_PS)
+  CHANNEL_GDS=$(if $(CHANNEL_GDS),$(abspath $(CHANNEL_GDS))) \
+  CHANNEL_LATENCY_PS=$$(cat $(abspath $(CHANNEL_VIEWS))/cmp_channel.latency)
 
 ifeq ($(abspath $(CHANNEL_VIEWS)),$(PROJECT_ROOT)/build/cmp_channel/views)
 top-synth: channel-views

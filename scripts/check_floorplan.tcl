@@ -318,8 +318,8 @@ if { $design == "currant_cmp" } {
       continue
     }
     expect { [$channel getOrient] == "R0" } "u_chan$n is [$channel getOrient], not R0"
-    # the lowest row edge on the M4 track grid lies 1.08 um above the core edge
-    expect { [[$channel getBBox] yMin] - [$core yMin] <= [ord::microns_to_dbu 1.08] } "u_chan$n is not on the south edge"
+    # a row of lane port buffers and the macro halo lie between the core edge and the partitions
+    expect { [[$channel getBBox] yMin] - [$core yMin] <= [ord::microns_to_dbu 3.24] } "u_chan$n is not on the south edge"
     lappend pitches [um [[$channel getBBox] xMin]]
 
     # each bank's pin edge faces the column's inner channel

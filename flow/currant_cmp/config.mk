@@ -3,31 +3,39 @@ export DESIGN_NICKNAME = currant_cmp
 export PLATFORM = asap7
 
 # partition views
-CHANNEL_VIEWS = $(PROJECT_ROOT)/build/cmp_channel/views
+CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/cmp_channel/views
+CHANNEL_GDS ?= $(PROJECT_ROOT)/build/cmp_channel/results/6_final.gds
+export CHANNEL_LATENCY_PS
+BANK_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+BANK_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # synthesis
 # the partition is read from its views alone and stays a black box
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/currant_cmp.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/currant_cmp.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/currant_cmp.func.sdc
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIBS) $(CHANNEL_VIEWS)/cmp_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIBS) $(CHANNEL_VIEWS)/cmp_channel_fast.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-                         $(CHANNEL_VIEWS)/cmp_channel.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(CHANNEL_VIEWS)/cmp_channel_slow.lib
+export ADDITIONAL_LEFS = $(BANK_LEFS) $(CHANNEL_VIEWS)/cmp_channel.lef
+export ADDITIONAL_LIBS = $(BANK_LIBS) $(CHANNEL_VIEWS)/cmp_channel_slow.lib
 
 # floorplan
-# eight partitions of 70.632 um at a 82.512 um pitch with 10 um margins, their banks above them
-# and a 60 um band along the north edge
-export DIE_AREA = 0 0 668.25 295.11
-export CORE_AREA = 1.08 1.08 667.17 294.03
+# From the 73.062 x 144.18 um partition (flow/currant_cmp/outline.tcl): a 84.672 um pitch with
+# 11.61 um channels, a 665.766 um row 10.368 um from each side and 4.32 um over the south edge
+# (a row of lane buffers), banks 13.5 um over the row and a 40 um band over the 84 um local
+# banks, for a die of 686.502 x 287.28 um.
+TOP_OUTLINE = $(shell tclsh $(FLOW_SCRIPTS)/currant_cmp/outline.tcl $(CHANNEL_VIEWS)/cmp_channel.lef $(BANK_LEFS))
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/currant_cmp/floorplan.tcl
@@ -35,9 +43,51 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lib/scan.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/currant_cmp/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/currant_cmp/bumps.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/currant_cmp/setup.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
+
+# Timing-driven global placement stops in its rebuffering (RSZ-2008, wire step options empty),
+# so the placement is driven by wire length and timing is repaired after it. The routability
+# mode is off too, because its estimate counts the partitions, where the top has only M7, as
+# a quarter of the tiles overflowed whatever it inflates; global routing judges congestion.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/currant_cmp/place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/lib/place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The partitions and SRAMs are taken off core_clk before the tree and the trunk is built after
+# it, both in clock.tcl, so the tree builder sees the top's registers alone. The tree gets no
+# wider spacing, because with it the incremental global route after repair stopped on a heap
+# underflow (GRT-0183).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+  -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# routing
+# M8 and M9 carry the supply mesh alone. The trunks and the long nets across the die left on the
+# lower layers read 2 to 5 times their placed delay at global route (scan_out 1247 ps late,
+# partition pins 61 ps apart), so clock nets keep to M5 to M7, where the tree was estimated, and
+# the router weighs resistance.
+export MIN_CLK_ROUTING_LAYER = M5
+export ENABLE_RESISTANCE_AWARE = 1
+
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/report.tcl
+ifeq ($(CHANNEL_GDS),)
+export GDS_ALLOW_EMPTY = fakeram.*|cmp_channel
+else
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+endif

@@ -1,31 +1,15 @@
 source $::env(FLOW_SCRIPTS)/lib/pins.tcl
+source $::env(FLOW_SCRIPTS)/currant_cmp/outline.tcl
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set width [ord::dbu_to_microns [$die dx]]
-set height [ord::dbu_to_microns [$die dy]]
-set centre [expr { $width / 2.0 }]
 
-# macros snap to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks),
-# so that partition and bank pins land on the top's tracks
-proc snap { microns step } {
-  return [expr { round($microns / $step) * $step }]
-}
-
-proc find_macro { prefix } {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isBlock] && ([$inst getName] == $prefix ||
-         [string match $prefix.* [$inst getName]]) } {
-      return $inst
-    }
+proc find_macro { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" || ![[$inst getMaster] isBlock] } {
+    utl::error FLW 950 "No macro $name."
   }
-  utl::error FLW 950 "No macro under $prefix."
-}
-
-proc place_macro_at { inst x y orient } {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  $inst setPlacementStatus FIRM
+  return $inst
 }
 
 proc macro_size { inst } {
@@ -33,13 +17,26 @@ proc macro_size { inst } {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# partition row
-# eight partitions along the south edge with plain channels of 12 um at most between them
+proc place_macro_at { inst x y orient } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# outline
+# the die in the configuration comes from the same derivation on the LEF files
 lassign [macro_size [find_macro u_chan0]] channel_width channel_height
-set pitch [expr { floor(($channel_width + 12.0) / 0.432) * 0.432 }]
-set row_width [expr { 7 * $pitch + $channel_width }]
-set row_left [snap [expr { ($width - $row_width) / 2.0 }] 0.432]
-set row_bottom [expr { ceil([ord::dbu_to_microns [$core yMin]] / 2.16) * 2.16 }]
+lassign [macro_size [find_macro u_lbank0.u_ram]] local_width local_height
+lassign [macro_size [find_macro u_mbank0.u_ram]] merged_width merged_height
+set outline [top_outline $channel_width $channel_height [expr { max($local_height, $merged_height) }]]
+dict with outline {}
+if { abs([ord::dbu_to_microns [$die dx]] - $width) > 0.001 || abs([ord::dbu_to_microns [$die dy]] - $height) > 0.001 } {
+  utl::error FLW 951 "The die is not the $width x $height um that the partition outline needs."
+}
+set centre [expr { $width / 2.0 }]
+utl::info FLW 952 [format "Partition %.3f x %.3f um at a %.3f um pitch (%.3f um channels), die %.3f x %.3f um." \
+  $channel_width $channel_height $pitch [expr { $pitch - $channel_width }] $width $height]
+
+# partition row
 for { set n 0 } { $n < 8 } { incr n } {
   place_macro_at [find_macro u_chan$n] [expr { $row_left + $n * $pitch }] $row_bottom R0
 }
@@ -47,21 +44,17 @@ for { set n 0 } { $n < 8 } { incr n } {
 # banks
 # each column carries its partition's merged bank on the west, mirrored so that its pins face
 # east, and its local bank on the east with its pins facing west, across the column's channel
-set bank_bottom [snap [expr { $row_bottom + $channel_height + 8.0 }] 2.16]
 for { set n 0 } { $n < 8 } { incr n } {
   set column_left [expr { $row_left + $n * $pitch }]
-  set merged [find_macro u_mbank$n]
-  set local [find_macro u_lbank$n]
-  lassign [macro_size $local] local_width local_height
-  place_macro_at $merged $column_left $bank_bottom MY
-  place_macro_at $local [snap [expr { $column_left + $channel_width - $local_width }] 0.432] $bank_bottom R0
+  set local_left [expr { floor(($column_left + $channel_width - $local_width) / 0.432) * 0.432 }]
+  place_macro_at [find_macro u_mbank$n.u_ram] $column_left $bank_bottom MY
+  place_macro_at [find_macro u_lbank$n.u_ram] $local_left $bank_bottom R0
 }
 
 # link pins
 # each port of channel N lies on the die edge right under the partition pin it feeds
 for { set n 0 } { $n < 8 } { incr n } {
-  set channel [find_macro u_chan$n]
-  foreach iterm [$channel getITerms] {
+  foreach iterm [[find_macro u_chan$n] getITerms] {
     set pin [[$iterm getMTerm] getName]
     if { ![regexp {^(rx_[a-z_]+)(\[\d+\])?$} $pin -> base bit] } {
       continue
@@ -73,37 +66,34 @@ for { set n 0 } { $n < 8 } { incr n } {
 }
 
 # north band
-# local spans over the distributor on the west, AXI over the writer on the east, clock between
-set margin 20.0
-place_pin_row north M5 {ls_valid ls_ready ls_data[*]} $margin [expr { $centre - 20.0 }]
+# Local spans over the distributor west of the centre, AXI over the writer east of it, clock
+# between. Both units serve all eight columns, so their pins are kept near the centre at about
+# 0.8 and 0.5 um, which keeps each unit compact.
+place_pin_row north M5 {ls_valid ls_ready ls_data[*]} [expr { $centre - 120.0 }] [expr { $centre - 15.0 }]
 place_pin_at north M5 core_clk $centre
 place_pin_at north M5 core_rst_n [expr { $centre + 2.0 }]
-place_pin_row north M5 {axi_aw* axi_w* axi_b*} [expr { $centre + 20.0 }] [expr { $width - $margin }]
+place_pin_row north M5 {axi_aw* axi_w* axi_b*} [expr { $centre + 15.0 }] [expr { $centre + 195.0 }]
 
 # ring and test
-set band_bottom [expr { $bank_bottom + [lindex [macro_size [find_macro u_lbank0]] 1] }]
+# the ring pins face the register node in the band, the partition chains' pins the west pins of
+# u_chan0, and the top's own chains, which start and end on the west, the banks' height
 place_pin_row west M4 {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]} \
-  [expr { $band_bottom + 10.0 }] [expr { $height - 10.0 }]
-place_pin_row west M4 {test_mode scan_en scan_in[*] scan_out[*]} \
-  [expr { $row_bottom + 20.0 }] [expr { $row_bottom + $channel_height - 20.0 }]
+  [expr { $band_bottom + 5.0 }] [expr { $height - 5.0 }]
+place_pin_row west M4 {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                       scan_out[0] scan_out[1] scan_out[2] scan_out[3]} \
+  [expr { $row_bottom + 0.4 * $channel_height }] [expr { $row_bottom + 0.7 * $channel_height }]
+place_pin_row west M4 {scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]
+                       scan_in[7] scan_out[7]} [expr { $bank_bottom + 5.0 }] [expr { $band_bottom - 5.0 }]
 
-# channels between macros
-# soft blockages keep logic out of the routing channels between partitions and between banks,
-# while repair buffers may still land there
-proc soft_blockage { left bottom right top } {
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+# partition channels
+# Soft blockages keep logic out of the plain channels between partitions. Repair may still put
+# buffers there: with hard blockages the repeaters of the nets across the row, which repair puts
+# inside the partitions, found no legal site (DPL-0036).
+for { set n 0 } { $n < 7 } { incr n } {
+  set left [expr { $row_left + $n * $pitch + $channel_width }]
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $left] [ord::microns_to_dbu $row_bottom] \
+    [ord::microns_to_dbu [expr { $left + $pitch - $channel_width }]] \
+    [ord::microns_to_dbu [expr { $row_bottom + $channel_height }]]]
   $blockage setSoft
-}
-for { set n 0 } { $n < 8 } { incr n } {
-  set column_left [expr { $row_left + $n * $pitch }]
-  set merged_box [[find_macro u_mbank$n] getBBox]
-  set local_box [[find_macro u_lbank$n] getBBox]
-  soft_blockage [ord::dbu_to_microns [$merged_box xMax]] $bank_bottom \
-    [ord::dbu_to_microns [$local_box xMin]] [ord::dbu_to_microns [$merged_box yMax]]
-  if { $n < 7 } {
-    soft_blockage [expr { $column_left + $channel_width }] $row_bottom \
-      [expr { $column_left + $pitch }] [expr { $row_bottom + $channel_height }]
-  }
 }

@@ -1,0 +1,476 @@
+# Sourced twice, before and after the tree builder. Before it, the partitions, the SRAMs and the
+# ring clock mux leave core_clk, so that the builder balances the top's registers alone; the
+# builder would otherwise put the macros on a tree of their own, balanced apart.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_clk] getNet]
+if { ![info exists ::clock_macros_taken] } {
+  foreach iterm [$port_net getITerms] {
+    if { [[$iterm getInst] isBlock] || [$iterm getInst] == [$block findInst u_ring_clock_mux.u_mux] } {
+      $iterm disconnect
+    }
+  }
+
+  # The tree builder clones the driver of a net that holds both partitions and registers, which
+  # would copy the ring clock mux out of reach of its constraints, so a buffer drives that net.
+  # It is not one of the tree's own buffers, or the builder would take the net as built.
+  set mux [$block findInst u_ring_clock_mux.u_mux]
+  lassign [$mux getLocation] x y
+  set ring_net [[$mux findITerm Y] getNet]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L \
+    -load_pins [get_pins -of_objects [get_nets [$ring_net getName]] -filter "direction == input"] \
+    -buffer_name ring_clock_root -net_name ring_clock_tree \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set ::clock_macros_taken 1
+  return
+}
+set ::clock_tree_built 1
+
+# ring tree padding
+# The tree builder pads the ring register tree by 270 ps to meet the partitions' ring_clk pins,
+# whose latency the views already carry. At 10 ns that buys nothing, and in shift it put the
+# ring flops 240 ps behind the core flops, so the padding goes.
+set ring_padding 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_*_ring_clk [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr ring_padding
+}
+utl::info FLW 986 "Ring tree: $ring_padding delay buffers removed."
+
+set pad_cell BUFx4_ASAP7_75t_L
+# The trunk reaches the partition pins 240 ps before the registers, which leaves it about 300 ps
+# from the core_clk pin across half the die. In LVT it took 345 ps, and repeaters on its long
+# segments only added their own delay, so its buffers are SLVT.
+set trunk_cell BUFx12_ASAP7_75t_SL
+set leaf_cell BUFx16f_ASAP7_75t_SL
+set centre [[$block getDieArea] xCenter]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# sinks
+set channel_pins {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] == "cmp_channel" } {
+    lappend channel_pins [$inst findITerm core_clk]
+  } elseif { [$master isBlock] } {
+    lappend srams $inst
+  }
+}
+set mux [$block findInst u_ring_clock_mux.u_mux]
+source $::env(FLOW_SCRIPTS)/lib/top_clock.tcl
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    if { [clock_source $inst] == "core_clk" } {
+      lappend core_flops $inst
+    } else {
+      lappend ring_flops $inst
+    }
+  }
+}
+
+proc new_buffer { name master x y input } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc centre_x { iterm } {
+  set box [$iterm getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+# Four levels over eight leaves at the given x: the root between the middle pair, a buffer over
+# each half and each pair, then the leaves, so every leaf sees the same buffers and wire lengths.
+proc balanced_tree { prefix input xs y leaf_y cell leaf_cell } {
+  set root [new_buffer ${prefix}_0 $cell [expr { ([lindex $xs 3] + [lindex $xs 4]) / 2 }] $y $input]
+  set leaves {}
+  foreach half {0 1} {
+    set x [expr { ([lindex $xs [expr { 4 * $half }]] + [lindex $xs [expr { 4 * $half + 3 }]]) / 2 }]
+    set quarter [new_buffer ${prefix}_1_$half $cell $x $y $root]
+    foreach pair [list [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
+      set x [expr { ([lindex $xs [expr { 2 * $pair }]] + [lindex $xs [expr { 2 * $pair + 1 }]]) / 2 }]
+      set eighth [new_buffer ${prefix}_2_$pair $cell $x $y $quarter]
+      foreach n [list [expr { 2 * $pair }] [expr { 2 * $pair + 1 }]] {
+        lappend leaves [new_buffer ${prefix}_3_$n $leaf_cell [lindex $xs $n] $leaf_y $eighth]
+      }
+    }
+  }
+  return $leaves
+}
+
+# partition trunk
+# in the gap over the partition row, its leaves right above the partition pins
+set channel_pins [lsort -command { apply {{a b} { expr { [centre_x $a] - [centre_x $b] }}} } $channel_pins]
+set trunk_y [expr { [[[[lindex $channel_pins 0] getInst] getBBox] yMax] + [ord::microns_to_dbu 3.0] }]
+set trunk_net [odb::dbNet_create $block core_clk_trunk_root]
+$trunk_net setSigType CLOCK
+foreach pin $channel_pins leaf [balanced_tree core_clk_trunk $trunk_net [lmap pin $channel_pins { centre_x $pin }] \
+                                  $trunk_y $trunk_y $trunk_cell $leaf_cell] {
+  $pin connect $leaf
+}
+
+# column taps
+# The same tree one row higher, with a leaf in each column's channel midway between the clock
+# pins of its two banks, clocks the SRAMs and the flops that the register tree reaches late,
+# which sit far out in the columns. It joins the register tree's root, so both share padding.
+set column_xs {}
+foreach pin $channel_pins {
+  set column [[$pin getInst] getBBox]
+  set clock_x 0
+  set clock_y 0
+  foreach sram $srams {
+    set box [$sram getBBox]
+    if { [$box xMin] >= [$column xMin] - $row_height && [$box xMax] <= [$column xMax] + $row_height } {
+      set clock [[$sram findITerm clk] getBBox]
+      set clock_x [expr { $clock_x + ([$clock xMin] + [$clock xMax]) / 4 }]
+      set clock_y [expr { $clock_y + ([$clock yMin] + [$clock yMax]) / 4 }]
+    }
+  }
+  lappend column_xs $clock_x
+}
+set column_net [odb::dbNet_create $block core_clk_columns_root]
+$column_net setSigType CLOCK
+set column_leaves [balanced_tree core_clk_column $column_net $column_xs \
+  [expr { $trunk_y + 2 * $row_height }] $clock_y $trunk_cell $trunk_cell]
+foreach sram $srams {
+  set x [centre_x [$sram findITerm clk]]
+  set nearest 0
+  foreach column_x $column_xs n {0 1 2 3 4 5 6 7} {
+    if { abs($column_x - $x) < abs([lindex $column_xs $nearest] - $x) } {
+      set nearest $n
+    }
+  }
+  [$sram findITerm clk] connect [lindex $column_leaves $nearest]
+}
+
+# branch point
+# The register tree, the column taps and the partition trunk part under the core_clk pin. The
+# padding that brings them to their latency comes before the branch, so common-path pessimism
+# removal takes most of the derate off the skew.
+set pad_x [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+set pad_y [ord::dbu_to_microns [expr { [$pin_box yMin] - [ord::microns_to_dbu 4.0] }]]
+estimate_parasitics -placement
+set tree_roots [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+set shared [get_full_name [insert_buffer -buffer_cell $trunk_cell -load_pins $tree_roots \
+  -buffer_name core_clk_shared_ -net_name core_clk_branch -location [list $pad_x $pad_y]]]
+set branch [[[$block findInst $shared] findITerm Y] getNet]
+$branch setSigType CLOCK
+foreach name {core_clk_trunk core_clk_columns} net [list $trunk_net $column_net] offset {2 3} {
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] $name]
+  $driver setLocation [expr { [ord::microns_to_dbu $pad_x] - [[$driver getMaster] getWidth] }] \
+    [expr { [ord::microns_to_dbu $pad_y] - $offset * $row_height }]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $branch
+  [$driver findITerm Y] connect $net
+}
+
+# test clock
+# In shift the ring flops run on core_clk through the ring clock mux, which joins the branch.
+# The mux sits by the west ring pins, about 340 um from the branch, so the leg gets a buffer
+# every 70 um at most; unbuffered it read 660 ps of slew at the mux.
+[$mux findITerm A1] connect $branch
+lassign [$mux getLocation] to_x to_y
+set from_x [ord::microns_to_dbu $pad_x]
+set from_y [ord::microns_to_dbu $pad_y]
+set count [expr { int((abs($to_x - $from_x) + abs($to_y - $from_y)) / [ord::microns_to_dbu 70.0]) + 1 }]
+estimate_parasitics -placement
+set loads [get_pins u_ring_clock_mux.u_mux/A1]
+for { set step $count } { $step >= 1 } { incr step -1 } {
+  set fraction [expr { double($step) / ($count + 1) }]
+  set x [ord::dbu_to_microns [expr { round($from_x + ($to_x - $from_x) * $fraction) }]]
+  set y [ord::dbu_to_microns [expr { round($from_y + ($to_y - $from_y) * $fraction) }]]
+  set repeater [get_full_name [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+    -buffer_name core_clk_test_leg_ -net_name core_clk_test_leg -location [list $x $y]]]
+  [[[$block findInst $repeater] findITerm Y] getNet] setSigType CLOCK
+  set loads [get_pins $repeater/A]
+}
+detailed_placement
+
+# nominal arrivals
+# the plan's latencies are nominal at SS, so the derates are lifted while the trunk is tuned
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+estimate_parasitics -placement
+
+# late flops to the column taps
+# A flop outside any clock gate that the register tree reaches more than 60 ps after its mean,
+# which is beyond the tree's own spread, sits far out and moves to the tap of its column. Tree
+# buffers left without loads go.
+set flop_sta [lmap inst $core_flops { sta_pin $inst CLK }]
+set tree_mean [lindex [arrivals $flop_sta] 0]
+set late_limit 60.0
+set moved 0
+set far [dict create]
+foreach inst $core_flops pin $flop_sta {
+  set clock [[$inst findITerm CLK] getNet]
+  set driver [[$clock getFirstOutput] getInst]
+  if { [get_property $pin arrival_max_rise] < $tree_mean + $late_limit || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set x [lindex [$inst getLocation] 0]
+  set nearest 0
+  foreach column_x $column_xs n {0 1 2 3 4 5 6 7} {
+    if { abs($column_x - $x) < abs([lindex $column_xs $nearest] - $x) } {
+      set nearest $n
+    }
+  }
+  dict lappend far $nearest $inst
+  incr moved
+}
+
+# each column's far flops hang on a buffer of their own at their centre, so that the wire from
+# the SRAM leaf down to the gap does not load the SRAM pins' slew
+dict for {column flops} $far {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    set x [expr { $x + $flop_x / [llength $flops] }]
+    set y [expr { $y + $flop_y / [llength $flops] }]
+  }
+  set net [new_buffer core_clk_column_flops_$column $trunk_cell $x $y [lindex $column_leaves $column]]
+  foreach inst $flops {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+}
+set removed 0
+while { 1 } {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(clkbuf|wire|delaybuf)} [$inst getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+        lappend idle $inst
+      }
+    }
+  }
+  if { [llength $idle] == 0 } {
+    break
+  }
+  foreach inst $idle {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 980 "Column taps: 16 SRAMs and $moved late flops; $removed tree buffers removed."
+
+# padding
+# One buffer at a time ahead of the pins in the named variable, which then holds the new
+# buffer's input, until the error is below half a buffer's delay; the last buffer is then sized
+# for the remainder.
+proc pad { name loads_variable location error_script } {
+  upvar 1 pad_cell pad_cell $loads_variable loads
+  set count 0
+  set step 15.0
+  set error [uplevel 1 $error_script]
+  utl::info FLW 981 [format "%s: %.1f ps to go." $name $error]
+  set last ""
+  while { $error > $step / 2.0 && $count < 40 } {
+    set buffer [get_full_name [insert_buffer -buffer_cell $pad_cell -load_pins $loads \
+      -buffer_name ${name}_ -net_name ${name}_net -location $location]]
+    set loads [get_pins $buffer/A]
+    set last $buffer
+    estimate_parasitics -placement
+    set before $error
+    set error [uplevel 1 $error_script]
+    utl::info FLW 982 [format "%s: %d pads, %.1f ps to go." $name [expr { $count + 1 }] $error]
+    set step [expr { max(5.0, $before - $error) }]
+    incr count
+  }
+  if { $last != "" } {
+    set best_master $pad_cell
+    set best_error $error
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L} {
+      [[ord::get_db_block] findInst $last] swapMaster [[ord::get_db] findMaster $master]
+      set candidate [uplevel 1 $error_script]
+      if { abs($candidate) < abs($best_error) } {
+        set best_master $master
+        set best_error $candidate
+      }
+    }
+    [[ord::get_db_block] findInst $last] swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+set channel_sta [lmap iterm $channel_pins { sta_pin [$iterm getInst] core_clk }]
+set column_sta [lmap inst $srams { sta_pin $inst clk }]
+set tree_sta {}
+foreach inst $core_flops pin $flop_sta {
+  if { [string match core_clk_column* [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]] } {
+    lappend column_sta $pin
+  } else {
+    lappend tree_sta $pin
+  }
+}
+set register_sta [concat $tree_sta $column_sta]
+set ring_sta [lmap inst $ring_flops { sta_pin $inst CLK }]
+set tree_root [get_pins -of_objects [get_nets [$branch getName]] -filter "direction == input"]
+set tree_root [lsearch -all -inline -not -regexp [lmap pin $tree_root { get_full_name $pin }] \
+  {^(core_clk_trunk|core_clk_columns|core_clk_test|u_ring_clock_mux)}]
+set root [$block findInst [lindex [split [lindex $tree_root 0] /] 0]]
+lassign [$root getLocation] root_x root_y
+set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+
+# clock gates
+# The builder balances the gated branches against the free ones coarsely, so a gate whose flops
+# come early by more than half a pad is padded ahead of its clock pin.
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set gates [dict create]
+set free_sta {}
+foreach inst $core_flops pin $flop_sta {
+  if { [lsearch -exact $tree_sta $pin] >= 0 } {
+    set gate [clock_gate $inst]
+    if { $gate == "" } {
+      lappend free_sta $pin
+    } else {
+      dict lappend gates [$gate getName] $pin
+    }
+  }
+}
+set gate_loads [dict map {gate pins} $gates { get_pins $gate/CLK }]
+set gate_pads 0
+
+# branches
+# The registers come after the partition pins by the partition's own latency, the column taps
+# follow the register tree, and the gated flops meet the free ones. A pad ahead of one part moves
+# the others a little too, so the steps repeat until none pads.
+set latency $::env(CHANNEL_LATENCY_PS)
+if { ![string is double -strict $latency] } {
+  utl::error FLW 984 "No partition core_clk latency from the views: '$latency'."
+}
+set register_loads [get_pins -of_objects [get_nets [$branch getName]] -filter "direction == input"]
+set register_loads [get_pins [lsearch -all -inline -not -regexp [lmap pin $register_loads { get_full_name $pin }] \
+  {^(core_clk_trunk|core_clk_test|u_ring_clock_mux)}]]
+set channel_loads [get_pins core_clk_trunk/A]
+set column_loads [get_pins core_clk_columns/A]
+set tree_loads [get_pins $tree_root]
+
+# The taps, SRAMs among them, come 15 ps after the register tree, inside the plan's 20 ps,
+# because the fakeram inputs need 50 ps of hold.
+set sram_offset 15.0
+set counts [dict create register 0 channel 0 column 0 tree 0]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set added [pad core_clk_register register_loads [list $pad_x [expr { $pad_y - 1.0 }]] {
+    expr { $latency - ([lindex [arrivals $register_sta] 0] - [lindex [arrivals $channel_sta] 0]) }
+  }]
+  dict incr counts register $added
+  set count [pad core_clk_channel channel_loads [list $pad_x [expr { $pad_y - 2.0 }]] {
+    expr { ([lindex [arrivals $register_sta] 0] - [lindex [arrivals $channel_sta] 0]) - $latency }
+  }]
+  dict incr counts channel $count
+  incr added $count
+  set count [pad core_clk_column column_loads [list $pad_x [expr { $pad_y - 3.0 }]] {
+    expr { [lindex [arrivals $tree_sta] 0] + $sram_offset - [lindex [arrivals $column_sta] 0] }
+  }]
+  dict incr counts column $count
+  incr added $count
+  set count [pad core_clk_tree tree_loads $root_location {
+    expr { [lindex [arrivals $column_sta] 0] - $sram_offset - [lindex [arrivals $tree_sta] 0] }
+  }]
+  dict incr counts tree $count
+  incr added $count
+  dict for {gate pins} $gates {
+    set loads [dict get $gate_loads $gate]
+    lassign [[$block findInst $gate] getLocation] gate_x gate_y
+    set count [pad core_clk_gate loads [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] {
+      expr { [lindex [arrivals $free_sta] 0] - [lindex [arrivals $pins] 0] }
+    }]
+    dict set gate_loads $gate $loads
+    incr gate_pads $count
+    incr added $count
+  }
+  if { $added == 0 } {
+    break
+  }
+}
+
+# shared padding up to the planned insertion
+set target 544.0
+set shared_loads [get_pins $shared/A]
+set shared_pads [pad core_clk_shared shared_loads [list $pad_x [expr { $pad_y + 1.0 }]] {
+  expr { $target - [lindex [arrivals $register_sta] 0] }
+}]
+
+# the ring flops in shift meet the core flops
+lassign [$mux getLocation] mux_x mux_y
+set test_loads [get_pins u_ring_clock_mux.u_mux/A1]
+set test_pads [pad core_clk_test test_loads \
+  [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] {
+  expr { [lindex [arrivals $register_sta] 0] - [lindex [shift_arrivals $ring_sta] 0] }
+}]
+
+global_connect
+foreach inst [$block getInsts] {
+  if { [regexp {^core_clk_(trunk|column|shared|tree|register|channel|gate|test)} [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# clock report
+utl::info FLW 983 [format "Clock padding: %d shared, %d register, %d tree, %d column, %d partition, %d gate, %d test; %d flops on column taps." \
+  [expr { $shared_pads + 1 }] [dict get $counts register] [dict get $counts tree] [dict get $counts column] \
+  [dict get $counts channel] $gate_pads $test_pads $moved]
+write_clock_report $::env(REPORTS_DIR)/clock_trunk.rpt $latency
+
+# constraints after the tree
+# the port budgets count from the mean register arrival, which exists only once the tree is built
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and hold repair
+repair_timing_helper
+source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
+evacuate_macros 2.16
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
