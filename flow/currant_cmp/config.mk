@@ -82,6 +82,11 @@ export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M5
 export ENABLE_RESISTANCE_AWARE = 1
 
+# The repair after global routing stops in the router's incremental maze (GRT-0183, heap
+# underflow) and took 31 minutes where it ran, for 714 buffers. Placement and the tree stage
+# repair the top, and the routed top is judged as it stands.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/final.tcl
