@@ -16,9 +16,11 @@ currant_cmp_place           currant_cmp  detailed placement        -233.5     -3
 trial_netlist               cmp_channel  detailed placement        +40.1      0            n/a    n/a      n/a   5,051
 trial_netlist               currant_cmp  detailed placement        -198.4     -26,923      n/a    n/a      n/a   see record
 first_pass                  cmp_channel  GDS, sign-off run         +13.4      0            -8.8   0        0     5,634
+second_pass                 cmp_channel  GDS, sign-off run         +4.0       0            met    0        0     5,857
+second_pass                 currant_cmp  GDS, sign-off run         -38.1      -550         -5.8   0        0     see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
-``currant_cmp_place.rst``, then ``trial_netlist.rst`` and ``first_pass.rst``. From first_pass
+``currant_cmp_place.rst``, then ``trial_netlist.rst``, ``first_pass.rst`` and ``second_pass.rst``. From first_pass
 on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
 markers.

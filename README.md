@@ -7,14 +7,15 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed partition, run first_pass](runs/cmp_channel_routed.png)
+![Routed top with its eight partitions, run second_pass](runs/currant_cmp_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-The design is not signed off. The partition has been taken to routed GDS once and judged by `signoff run`
-(run first_pass): placement, routing, DRC, LVS, equivalence with the synthesized netlist and the RTL, and the
-timing constraints pass, and the open checks stand in `signoff/pending`. The top is not yet routed on the
-routed partition's views.
+The design is not signed off. Both levels have been taken to routed GDS and judged by `signoff run`
+(run second_pass). At both levels placement, routing, DRC (at the top on the 401 sampled windows that sign-off draws), LVS,
+equivalence, crossings and the timing constraints pass. The partition's remaining misses are the covered_link rate (design review P2) and one
+shift-mode hold path. The top misses setup by 38 ps, hold in shift, slew after routing, IR drop and the flat
+`core_clk` insertion window. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,32 +24,37 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +13.4 ps, routed | first_pass |
-| partition hold, func, FF | WNS >= 0 | -8.8 ps on two scan hops (miss) | first_pass |
-| partition DRC, LVS, routing | clean | pass (sign-off drc, lvs, routing) | first_pass |
-| top timing | WNS >= 0 | not measured on the routed partition's views | |
-| per-lane skew, one partition | at most 50 ps | 13.4 / 13.6 ps at SS, 8.8 / 9.0 ps at FF (rising / falling edge) | first_pass, `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | 250.5 ps at SS | first_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion and skew, flat | 495 to 595 ps, 100 ps | not measured (no routed top); partition Lp 260.7 ps with 41.8 ps nominal spread against the plan's 25 ps | first_pass, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | 9 (covered, run and box words, 20,299 words, six rx phases) | `scripts/latency_probe.py` at `b1d61a1` |
+| partition setup, func, SS | WNS >= 0 | +4.0 ps, routed | second_pass |
+| partition hold, func and shift | WNS >= 0 | func met; shift -48.5 ps on one crossing path (miss) | second_pass |
+| top setup, func, SS | WNS >= 0 | -38.1 ps on 28 endpoints (miss) | second_pass |
+| top hold, func and shift | WNS >= 0 | func -9.0 ps at SS, -5.8 ps at FF; shift -115.6 ps (miss) | second_pass |
+| slew, capacitance | Liberty and SDC limits | partition clean; top 961 slew and 7 capacitance pins over (miss) | second_pass |
+| DRC, LVS, routing | clean | pass at both levels (top DRC on 401 of 2001 windows) | second_pass |
+| flat timing, both modes, SS and FF | WNS >= 0 | func hold -25.3 ps at FF, shift hold -105.8 ps (miss) | second_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 4.7 ps at SS and 3.4 ps at FF | second_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | 291.0 to 316.3 ps at SS | second_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 447.8 to 596.5 ps (miss; SRAM pins are estimates) | second_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 136.7 ps (miss); partition spread 44.4 ps against the plan's 25 | second_pass, `scripts/clock_insertion.tcl` |
+| capture to aligner latency | at most 12 core cycles | 9 | `scripts/latency_probe.py` at `b1d61a1` |
 | control outputs after reset, four-state | none unknown | 0 of 91 (top), 0 of 9 (partition) | `scripts/reset_xprop.py` at `b1d61a1` |
-| scan shift through every chain | all chains | partition final netlist: 4 of 4 chains (17, 2705, 2705, 2704 flops); top not run | first_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 56.4% routed | first_pass |
-| SLVT share | at most 28% | 10.2% (partition) | first_pass |
-| drained pixels per cycle, workload | at least 7.6 | 7.99 | first_pass (bench workload) |
-| merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | first_pass (bench covered_local) |
-| covered peer spans per channel | about 0.5 pixel per cycle | 0.407 to 0.430 on channels 1 and 3 to 7 (miss) | first_pass (bench covered_link) |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | second_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 58.6% routed (miss) | second_pass, `scripts/floorplan_figures.tcl` |
+| channels between partitions | at most 12 um | 11.6 um | second_pass |
+| SLVT share | at most 28% | 9.4% partition, 7.6% top | second_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.30%; top 3.18% (miss, estimate on the locked SRAM powers) | second_pass |
+| drained pixels per cycle, workload | at least 7.6 | 7.99 | second_pass (bench workload) |
+| merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
+| covered peer spans per channel | about 0.5 pixel per cycle | 0.407 to 0.430 on channels 1 and 3 to 7 (miss) | second_pass (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
-| partition cells at synthesis | about 24,000 planned | 29,403 at MERGE_WIDTH 2 | first_pass |
+| partition cells at synthesis | about 24,000 planned | 29,630 at MERGE_WIDTH 2 | second_pass |
 | top cells at first synthesis | about 14,000 planned | 19,691 with 24 macros | trial_netlist |
-| static IR drop | 1.0% partition, 2.0% top | not measured: the lane padding cells of the routed partition have no supply connection; partition power 5.79 mW at SS over the workload's drain window | first_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | not judged while covered_link fails; 100% and 100%, 28 of 30 and 18 of 20 with it left out (scratch configuration) | bench at `ef5c920` |
+| coverage, mutants | 90% lines and branches | not judged while covered_link fails; 100% and 100% with it left out (scratch configuration) | bench at `ef5c920` |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
