@@ -731,7 +731,13 @@ the spread (25 ps), the OCV of the matched paths (up to 5% of each, about
 Ring clock
 ~~~~~~~~~~
 
-``ring_clk`` has one small tree per level and is not critical at 10 ns.
+``ring_clk`` is not critical at 10 ns. At the top it has a small tree over the
+ring registers and a trunk to the partitions, built like the ``core_clk`` trunk
+one row higher, with a leaf in the channel beside each partition's ``ring_clk``
+pin on its west edge. The partitions' ring pins are reached together, so the
+hops between neighbours see no skew. The hop from the top's ring node into
+``u_chan0`` is padded for hold, because that partition's ring registers are
+clocked after the top's.
 
 
 Power plan

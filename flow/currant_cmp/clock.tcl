@@ -1,6 +1,7 @@
 # Sourced twice, before and after the tree builder. Before it, the partitions, the SRAMs and the
-# ring clock mux leave core_clk, so that the builder balances the top's registers alone; the
-# builder would otherwise put the macros on a tree of their own, balanced apart.
+# ring clock mux leave core_clk, and the partitions leave the ring clock, so that the builder
+# balances the top's registers alone; it would otherwise put the macros on a tree of their own,
+# balanced apart.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm core_clk] getNet]
 if { ![info exists ::clock_macros_taken] } {
@@ -10,12 +11,17 @@ if { ![info exists ::clock_macros_taken] } {
     }
   }
 
-  # The tree builder clones the driver of a net that holds both partitions and registers, which
-  # would copy the ring clock mux out of reach of its constraints, so a buffer drives that net.
-  # It is not one of the tree's own buffers, or the builder would take the net as built.
+  # The tree builder would clone the ring clock mux, out of reach of its constraints, so a buffer
+  # drives the ring net. It is not one of the tree's own buffers, or the builder would take the
+  # net as built.
   set mux [$block findInst u_ring_clock_mux.u_mux]
   lassign [$mux getLocation] x y
   set ring_net [[$mux findITerm Y] getNet]
+  foreach iterm [$ring_net getITerms] {
+    if { [[$iterm getInst] isBlock] } {
+      $iterm disconnect
+    }
+  }
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L \
     -load_pins [get_pins -of_objects [get_nets [$ring_net getName]] -filter "direction == input"] \
     -buffer_name ring_clock_root -net_name ring_clock_tree \
@@ -24,29 +30,6 @@ if { ![info exists ::clock_macros_taken] } {
   return
 }
 set ::clock_tree_built 1
-
-# ring tree padding
-# The tree builder pads the ring register tree by 270 ps to meet the partitions' ring_clk pins,
-# whose latency the views already carry. At 10 ns that buys nothing, and in shift it put the
-# ring flops 240 ps behind the core flops, so the padding goes.
-set ring_padding 0
-foreach inst [$block getInsts] {
-  if { ![string match delaybuf_*_ring_clk [$inst getName]] } {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] != $inst } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr ring_padding
-}
-utl::info FLW 986 "Ring tree: $ring_padding delay buffers removed."
 
 set pad_cell BUFx4_ASAP7_75t_L
 # The trunk reaches the partition pins 240 ps before the registers, which leaves it about 300 ps
@@ -185,26 +168,61 @@ foreach name {core_clk_trunk core_clk_columns} net [list $trunk_net $column_net]
   [$driver findITerm Y] connect $net
 }
 
+# repeaters every 70 um at most on a clock leg, placed back from its loads towards its source
+proc repeated_leg { name cell loads from_x from_y to_x to_y } {
+  set block [ord::get_db_block]
+  set count [expr { int((abs($to_x - $from_x) + abs($to_y - $from_y)) / [ord::microns_to_dbu 70.0]) + 1 }]
+  estimate_parasitics -placement
+  for { set step $count } { $step >= 1 } { incr step -1 } {
+    set fraction [expr { double($step) / ($count + 1) }]
+    set x [ord::dbu_to_microns [expr { round($from_x + ($to_x - $from_x) * $fraction) }]]
+    set y [ord::dbu_to_microns [expr { round($from_y + ($to_y - $from_y) * $fraction) }]]
+    set repeater [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+      -buffer_name ${name}_ -net_name $name -location [list $x $y]]]
+    [[[$block findInst $repeater] findITerm Y] getNet] setSigType CLOCK
+    set loads [get_pins $repeater/A]
+  }
+}
+
 # test clock
 # In shift the ring flops run on core_clk through the ring clock mux, which joins the branch.
-# The mux sits by the west ring pins, about 340 um from the branch, so the leg gets a buffer
-# every 70 um at most; unbuffered it read 660 ps of slew at the mux.
+# The mux sits by the west ring pins, about 340 um from the branch, so the leg is repeated;
+# unbuffered it read 660 ps of slew at the mux.
 [$mux findITerm A1] connect $branch
-lassign [$mux getLocation] to_x to_y
-set from_x [ord::microns_to_dbu $pad_x]
-set from_y [ord::microns_to_dbu $pad_y]
-set count [expr { int((abs($to_x - $from_x) + abs($to_y - $from_y)) / [ord::microns_to_dbu 70.0]) + 1 }]
-estimate_parasitics -placement
-set loads [get_pins u_ring_clock_mux.u_mux/A1]
-for { set step $count } { $step >= 1 } { incr step -1 } {
-  set fraction [expr { double($step) / ($count + 1) }]
-  set x [ord::dbu_to_microns [expr { round($from_x + ($to_x - $from_x) * $fraction) }]]
-  set y [ord::dbu_to_microns [expr { round($from_y + ($to_y - $from_y) * $fraction) }]]
-  set repeater [get_full_name [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
-    -buffer_name core_clk_test_leg_ -net_name core_clk_test_leg -location [list $x $y]]]
-  [[[$block findInst $repeater] findITerm Y] getNet] setSigType CLOCK
-  set loads [get_pins $repeater/A]
+lassign [$mux getLocation] mux_x mux_y
+repeated_leg core_clk_test_leg $trunk_cell [get_pins u_ring_clock_mux.u_mux/A1] \
+  [ord::microns_to_dbu $pad_x] [ord::microns_to_dbu $pad_y] $mux_x $mux_y
+
+# ring trunk
+# Each partition's ring_clk pin, on its west edge inside the row, gets a leaf in the channel
+# beside it, under a tree like the partition trunk's, one row over the row of partitions. Left on
+# the tree stage's net, the pins were reached over wires that the estimate drew straight through
+# the partitions: u_chan0 saw 386 ps of slew, and the ring into it missed hold by 196 ps once
+# routed. The trunk hangs on the ring clock's root buffer, by the mux, through a repeated leg.
+foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+  if { [$iterm getInst] != $mux } {
+    set ring_root [$iterm getInst]
+  }
 }
+set ring_pins [lmap pin $channel_pins { [$pin getInst] findITerm ring_clk }]
+set channel_gap [expr { [[[[lindex $ring_pins 1] getInst] getBBox] xMin] - [[[[lindex $ring_pins 0] getInst] getBBox] xMax] }]
+set ring_xs [lmap pin $ring_pins { expr { [[[$pin getInst] getBBox] xMin] - $channel_gap / 2 } }]
+set ring_pin_y [lindex [[lindex $ring_pins 0] getAvgXY] 2]
+set ring_trunk_net [odb::dbNet_create $block ring_clk_trunk_root]
+$ring_trunk_net setSigType CLOCK
+foreach pin $ring_pins leaf [balanced_tree ring_clk_trunk $ring_trunk_net $ring_xs \
+                               [expr { $trunk_y + 4 * $row_height }] $ring_pin_y $trunk_cell $trunk_cell] {
+  $pin connect $leaf
+}
+lassign [$ring_root getLocation] root_x root_y
+set ring_feed [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] ring_clk_trunk]
+$ring_feed setLocation $root_x [expr { $root_y + $row_height }]
+$ring_feed setPlacementStatus PLACED
+[$ring_feed findITerm A] connect [[$ring_root findITerm Y] getNet]
+[$ring_feed findITerm Y] connect $ring_trunk_net
+lassign [[$block findInst ring_clk_trunk_0] getLocation] trunk_root_x trunk_root_y
+repeated_leg ring_clk_trunk_leg $trunk_cell [get_pins ring_clk_trunk_0/A] \
+  $root_x $root_y $trunk_root_x $trunk_root_y
 detailed_placement
 
 # nominal arrivals
@@ -493,7 +511,7 @@ set test_pads [pad core_clk_test test_loads \
 
 global_connect
 foreach inst [$block getInsts] {
-  if { [regexp {^core_clk_(trunk|column|shared|tree|register|channel|gate|test)} [$inst getName]] } {
+  if { [regexp {^(core_clk_(trunk|column|shared|tree|register|channel|gate|test)|ring_clk_trunk)} [$inst getName]] } {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -95,3 +95,8 @@ export GDS_ALLOW_EMPTY = fakeram.*|cmp_channel
 else
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 endif
+
+# routed repair, in the router's session (flow/lib/eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 5

@@ -63,10 +63,11 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
       dict set skipped $name [get_property $path slack]
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    # at the pin itself, since an SRAM's origin lies tens of um from its input pins
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set cell shift_hold_[incr added]
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $cell -net_name ${cell}_net \
-      -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     dict incr ::shift_hold_used $name $::env(SHIFT_HOLD_CELL_PS)
     incr mended
   }
