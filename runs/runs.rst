@@ -24,10 +24,14 @@ fourth_pass                 cmp_channel  GDS, sign-off run         +18.4      0 
 fourth_pass_a               currant_cmp  GDS, partial sign-off     -1.6       -1.6         -207.1 0        0     see record
 bank ports                  currant_cmp  GDS, partial sign-off     -50.4      -140.6       -207.4 0        0     see record
 fourth_pass                 currant_cmp  GDS, sign-off run         -23.0      -26.5        -196.2 0        0     4,979
+fifth_pass, repair trial    cmp_channel  GDS, partial sign-off     +18.4      0            +5.5   0        10,874 5,884
+fifth_pass, one round       currant_cmp  GDS, partial sign-off     -26.8      -48.3        -2.9   0        n/a   see record
+fifth_pass                  currant_cmp  GDS, sign-off run         -7.9       -7.9         -10.8  0        0     5,021
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
 ``currant_cmp_place.rst``, then ``trial_netlist.rst``, ``first_pass.rst``, ``second_pass.rst``, ``overlapped_drain.rst`` (the testbench on the
-changed RTL), ``third_pass.rst`` and ``fourth_pass.rst``. From first_pass
+changed RTL), ``third_pass.rst``, ``fourth_pass.rst`` and ``fifth_pass.rst``. From first_pass
 on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
-markers.
+markers, except for the fifth_pass repair trial, whose figure is sign-off's DRC markers in its sampled windows
+(the router reported none).

@@ -54,8 +54,3 @@ export TNS_END_PERCENT = 100
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
-
-# routed repair, in the router's session (flow/lib/eco.tcl)
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
-export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 0

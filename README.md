@@ -7,16 +7,16 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run fourth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run fifth_pass](runs/currant_cmp_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-The design is not signed off. Both levels were rebuilt from the committed files on the final RTL, routed to GDS
-and judged by a whole `signoff run` (run fourth_pass). The partition passes every check but one slew miss of 3.7 ps
-at FF. The top passes 24 checks, DRC, LVS, equivalence, crossings, gate-level simulation and mutants among them, and
-is open on hold, slew, clock-pin slew and port skew, with setup 23 ps short on 2 endpoints. Its static IR drop
-now passes (1.14% on VDD, 0.99% on VSS, an estimate on the locked SRAM powers). Every
-open item stands in `signoff/pending`.
+The design is not signed off. Both levels are routed to GDS from the final RTL and judged by a whole `signoff run`.
+The partition (run fourth_pass) passes every check but one slew miss of 3.7 ps at FF. The top (run fifth_pass) is
+repaired after routing and routed again, and passes 25 checks, DRC, LVS, equivalence, crossings, gate-level
+simulation, IR and mutants among them. It meets hold in `func` at every corner, and is open on setup (7.9 ps on one
+endpoint), shift-mode hold (35.4 ps on one crossing), 11 slew pins, clock-pin slew and port skew. Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,22 +27,22 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 |---|---|---|---|
 | partition setup, func, SS | WNS >= 0 | +18.4 ps, routed | fourth_pass (as third_pass) |
 | partition hold, func and shift | WNS >= 0 | func +5.5 ps at FF; shift +22.6 ps at SS | fourth_pass (as third_pass) |
-| top setup, func, SS | WNS >= 0 | -23.0 ps on 2 endpoints (miss) | fourth_pass |
-| top hold, func and shift | WNS >= 0 | -172.2 ps at SS, -196.2 ps at FF on up to 124 endpoints, led by the ring into `u_chan0` (miss) | fourth_pass |
-| slew, capacitance | Liberty and SDC limits | partition 14 pins 3.7 ps over at FF (miss); top 103 slew pins at SS and 1 capacitance pin over (miss) | fourth_pass |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | fourth_pass |
-| flat timing, both modes, SS and FF | WNS >= 0 | func hold -172.3 ps at SS and -191.7 ps at FF (ring into `u_chan0`), shift hold -85.8 ps; func setup -199.7 ps on `scan_in[0]`, whose exception the flat session does not carry (miss) | fourth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 3.9 ps at SS and 2.4 ps at FF, all 8 instances | fourth_pass, `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | 283.0 to 283.3 ps at SS | fourth_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 469.0 to 640.4 ps (miss; SRAM pins are estimates) | fourth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 155.4 ps (miss); partition spread 46.5 ps against the plan's 25 | fourth_pass, `scripts/clock_insertion.tcl` |
+| top setup, func, SS | WNS >= 0 | -7.9 ps on 1 endpoint (miss) | fifth_pass |
+| top hold, func and shift | WNS >= 0 | func met at SS, TT and FF; shift -35.4 ps at SS and -10.8 ps at FF on up to 2 endpoints, a ring register into its `core_clk` synchronizer (miss) | fifth_pass |
+| slew, capacitance | Liberty and SDC limits | partition 14 pins 3.7 ps over at FF (miss, fourth_pass); top 11 slew pins at SS, no capacitance pin (miss) | fifth_pass |
+| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | fourth_pass, fifth_pass |
+| flat timing, both modes, SS and FF | WNS >= 0 | func hold -2.1 ps at FF on 1 endpoint, shift hold -85.7 ps on `rx_rst_n_N` into the partitions; func setup -193.4 ps on `scan_in[0]`, whose exception the flat session does not carry (miss) | fifth_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 3.9 ps at SS and 2.4 ps at FF, all 8 instances | fifth_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | 283.0 to 283.3 ps at SS | fifth_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 472.4 to 636.5 ps (miss; SRAM pins are estimates) | fifth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 150.9 ps (miss); partition spread 46.5 ps against the plan's 25 | fifth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | 9 | `scripts/latency_probe.py` at `ba35348` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | `scripts/reset_xprop.py` at `ba35348` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | fourth_pass, `scripts/scan_shift.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | fifth_pass, `scripts/scan_shift.py` |
 | partition utilization | 58% | 58.9% routed (miss) | fourth_pass (sign-off's figure) |
 | channels between partitions | at most 12 um | 11.6 um | fourth_pass |
-| SLVT share | at most 28% | 11.7% partition, 8.2% top | fourth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14% VDD, 0.99% VSS (estimate on the locked SRAM powers) | fourth_pass |
+| SLVT share | at most 28% | 11.7% partition, 8.2% top | fifth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.28% (fourth_pass); top 1.14%, which passes (estimate on the locked SRAM powers) | fifth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
@@ -58,6 +58,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
+| `make top-final` | the top to routed GDS on the partition's views, with the repair after routing and the second route, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
 | `make latency-check xprop-check scan-check` | the project's simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain |
 | `make flat-timing clock-insertion lane-skew floorplan-figures` | the project's timing and layout checks on the routed databases |
@@ -88,15 +89,14 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top hold: the ring into each partition misses by up to 196 ps at FF. The ring clock reaches the partitions' west
-  pins over a long wire that the tree stage's estimate drew straight through the row, so the hold repair never saw
-  the gap; a hold ECO on the routed top, or a ring clock buffered at the head of each channel as the broadcasts
-  are, is the next step (run fourth_pass).
-- Top slew and capacitance after routing (103 pins at SS) and setup on 2 endpoints (-23.0 ps): no repair runs after
-  routing, because the repair after global routing stops in GRT-0183 and an incremental route of thousands of nets
-  did not finish; these wait for the same ECO round.
-- Top clocks: the flat `core_clk` insertion window (469.0 to 640.4 ps against 495 to 595 ps, 155.4 ps of skew
-  against 100), clock-pin slew and port skew.
+- Top timing after the routed repair (run fifth_pass): setup -7.9 ps on one endpoint and 11 slew pins, which the
+  reroute from the guides gave back after the repair had met them, and a shift-mode hold miss of 35.4 ps from a
+  ring register into its `core_clk` synchronizer. The repair times `func` only.
+- The routed repair (`flow/lib/eco.tcl`) writes its wires back in a form that broke DRC and LVS once streamed
+  (10,874 DRC markers and 20 missing stubs in a trial on the partition), so the top routes every signal net again
+  from its guides afterwards (`flow/lib/reroute.tcl`). The partition does not run the repair yet.
+- Top clocks: the flat `core_clk` insertion window (472.4 to 636.5 ps against 495 to 595 ps, 150.9 ps of skew
+  against 100), clock-pin slew (127.4 ps at TT on 38 pins) and port skew (69.2 ps at FF on one register).
 - The partition's `core_clk` sinks spread 46.5 ps against the plan's 25 ps.
 - Placed top timing with ideal clocks: after placement repair the `core_clk` paths miss by up to 80.8 ps, on
   `u_chan7`'s write enable into its bank's address through a port multiplexer that global placement put at the
