@@ -155,5 +155,12 @@ Not done
   and the tree stage's shift-hold margin are the next items.
 * Clock-pin slew and port skew need the tree stage: a lower threshold for
   splitting wide leaves, and the port registers kept off the column taps.
+* The router's session does not apply the flow's list of barred cells, so the
+  repair used cells from it: 391 HB4xp67 and 21 HB1xp67 delay cells, among them
+  ``load_slew15452``, an HB1xp67 that drives a slew miss at 0.377 ns. The list
+  should be applied there, with the delay cells freed for hold alone.
+* The remaining slew misses are repeater chains from the east edge that cross
+  ``u_chan7`` and ``u_chan6`` with one repeater in each channel, 84.7 um apart
+  (``wire1538`` to ``wire1537`` and the like), which no repair can shorten.
 * The reroute costs a full detailed route (about 20 minutes here), and its
   result moves a few picoseconds from what the repair saw.

@@ -95,6 +95,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - The routed repair (`flow/lib/eco.tcl`) writes its wires back in a form that broke DRC and LVS once streamed
   (10,874 DRC markers and 20 missing stubs in a trial on the partition), so the top routes every signal net again
   from its guides afterwards (`flow/lib/reroute.tcl`). The partition does not run the repair yet.
+- The routed repair runs without the flow's list of barred cells, so 412 HB delay cells from that list came in,
+  one of them as a slew buffer (run fifth_pass).
 - Top clocks: the flat `core_clk` insertion window (472.4 to 636.5 ps against 495 to 595 ps, 150.9 ps of skew
   against 100), clock-pin slew (127.4 ps at TT on 38 pins) and port skew (69.2 ps at FF on one register).
 - The partition's `core_clk` sinks spread 46.5 ps against the plan's 25 ps.
