@@ -140,6 +140,70 @@ report_clock_skew -hold -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# scan enable branches
+# Branches of the enable's buffer tree that reach about a hundred flops read up to 324 ps of
+# slew at FF once routed (run fourth_pass), over the 320 ps limit, on wires that the placement
+# estimate reads short. A branch of more than 64 pins is cut into groups of neighbouring pins,
+# each on a buffer of the branch driver's kind at its centre, fed from the driver's input.
+set branch_limit 64
+set branches {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend branches $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+set split_buffers 0
+foreach net $branches {
+  set driver [$net getFirstOutput]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if { $driver == "NULL" || [llength $sinks] <= $branch_limit } {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr { ([llength $sinks] + $branch_limit - 1) / $branch_limit }]
+  set size [expr { ([llength $sinks] + $groups - 1) / $groups }]
+  set source [$driver getInst]
+  set input [[$source findITerm A] getNet]
+  for { set group 1 } { $group < $groups } { incr group } {
+    set members [lrange $sorted [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set x [expr { [::tcl::mathop::+ {*}[lmap sink $members { lindex $sink 0 }]] / [llength $members] }]
+    set y [expr { [::tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members] }]
+    set name [$source getName]_part$group
+    set inst [odb::dbInst_create $block [$source getMaster] $name]
+    $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $output
+    foreach sink $members {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $output
+    }
+    incr split_buffers
+  }
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 944 "Scan enable branches: $split_buffers buffers added."
+
 # setup and hold repair
 # the scan hops across the tree's spread take about 4,000 hold buffers, beyond the default cap
 repair_timing_helper -max_buffer_percent 40

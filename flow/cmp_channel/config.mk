@@ -49,8 +49,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cmp_channel/clock.tcl
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and the
 # routed partition lost 9 ps against the tree stage (run first_pass).
 export HOLD_SLACK_MARGIN = 10
+export SHIFT_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+
+# finish
+# slew and setup misses left after routing take SLVT twins, which need no new wires
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lib/vt_eco.tcl

@@ -233,46 +233,67 @@ set_timing_derate -late 1.0
 estimate_parasitics -placement
 
 # wide leaves
-# The builder clusters some rows of flops into leaves over 100 um wide, whose far pins read over
-# the clock slew limit at TT. Such a leaf gets a second buffer of its kind on the same input, at
-# the centre of the half of its pins that the new buffer takes over.
-set leaf_reach [ord::microns_to_dbu 80.0]
+# Leaf nets get no clock layers in global routing, so they share M2 and M3 with the buses. A
+# leaf 36 um wide was routed 35 um out of its way there and read 127 ps of slew at TT (run
+# fifth_pass). A leaf whose pins span more than 30 um gets a second buffer of its kind on the
+# same input, and each buffer goes to the centre of its half of the pins.
+proc centre { sinks } {
+  set x [expr { [::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks] }]
+  set y [expr { [::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks] }]
+  return [list $x $y]
+}
+set leaf_reach [ord::microns_to_dbu 30.0]
 set split 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if { [$net getSigType] != "CLOCK" || $driver == "NULL" || [$net isSpecial] } {
-    continue
-  }
-  set leaf [$driver getInst]
-  if { ![regexp {^clkbuf_leaf} [$leaf getName]] } {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y $iterm]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set wide {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set leaf [$driver getInst]
+    if { ![regexp {^clkbuf_} [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if { [llength $sinks] < 4 || [lsearch -glob [lmap sink $sinks { [[[lindex $sink 2] getInst] getMaster] getName }] BUF*] >= 0 } {
+      continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $width + $height > $leaf_reach } {
+      lappend wide [list $leaf $sinks [expr { $width >= $height ? 0 : 1 }]]
     }
   }
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] < 4 || $width + $height < $leaf_reach } {
-    continue
+  foreach item $wide {
+    lassign $item leaf sinks axis
+    set sorted [lsort -integer -index $axis $sinks]
+    set middle [expr { [llength $sorted] / 2 }]
+    set near [lrange $sorted 0 [expr { $middle - 1 }]]
+    set half [lrange $sorted $middle end]
+    lassign [centre $half] centre_x centre_y
+    set output [new_buffer [$leaf getName]_split$pass [[$leaf getMaster] getName] $centre_x $centre_y \
+      [[$leaf findITerm A] getNet]]
+    foreach sink $half {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [centre $near] centre_x centre_y
+    $leaf setLocation [expr { $centre_x - [[$leaf getMaster] getWidth] / 2 }] $centre_y
+    incr split
   }
-  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $sinks]
-  set half [lrange $sorted [expr { [llength $sorted] / 2 }] end]
-  set centre_x [expr { [::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 0 }]] / [llength $half] }]
-  set centre_y [expr { [::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 1 }]] / [llength $half] }]
-  set output [new_buffer [$leaf getName]_split [[$leaf getMaster] getName] $centre_x $centre_y \
-    [[$leaf findITerm A] getNet]]
-  foreach sink $half {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $output
+  if { [llength $wide] == 0 } {
+    break
   }
-  incr split
 }
 utl::info FLW 975 "Wide clock leaves split: $split."
 estimate_parasitics -placement
@@ -298,6 +319,18 @@ proc clock_gate { inst } {
 # A flop outside any clock gate that the register tree reaches more than 60 ps after its mean,
 # which is beyond the tree's own spread, sits far out and moves to the tap of its column. Tree
 # buffers left without loads go.
+#
+# Port registers stay on the register tree. The column taps' delay is mostly wire, which does not
+# shrink with the cells at FF, and a write pointer into u_chan0 on a tap arrived 69 ps after the
+# other port registers there (run fifth_pass).
+set channel_cells [get_cells u_chan*]
+set port_registers [dict create]
+foreach pin [concat [get_fanin -flat -startpoints_only -to [concat [all_outputs] [get_pins -of_objects $channel_cells -filter "direction == input"]]] \
+                    [get_fanout -flat -endpoints_only -from [concat [all_inputs -no_clocks] [get_pins -of_objects $channel_cells -filter "direction == output"]]]] {
+  if { ![get_property $pin is_port] } {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
 set flop_sta [lmap inst $core_flops { sta_pin $inst CLK }]
 set tree_mean [lindex [arrivals $flop_sta] 0]
 set late_limit 60.0
@@ -307,7 +340,7 @@ foreach inst $core_flops pin $flop_sta {
   set clock [[$inst findITerm CLK] getNet]
   set driver [[$clock getFirstOutput] getInst]
   if { [get_property $pin arrival_max_rise] < $tree_mean + $late_limit || ![regexp {^BUF} [[$driver getMaster] getName]] ||
-       [clock_gate $inst] != "" } {
+       [clock_gate $inst] != "" || [dict exists $port_registers [$inst getName]] } {
     continue
   }
   set x [lindex [$inst getLocation] 0]
@@ -542,7 +575,7 @@ set_case_analysis 0 [get_ports test_mode]
 # setup and hold repair
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
-evacuate_macros 2.16
+evacuate_macros 2.16 cmp_channel
 detailed_placement
 check_placement -verbose
 global_connect

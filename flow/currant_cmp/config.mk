@@ -71,6 +71,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# Shift-mode hold is padded at the tree stage alone. Routed, the ring register into its core_clk
+# synchronizer read 50 ps worse than there (run fifth_pass), so the padding keeps 60 ps.
+export SHIFT_HOLD_MARGIN = 60
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -96,9 +99,10 @@ else
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 endif
 
-# routed repair, in the router's session (flow/lib/eco.tcl), then every signal net routed again
-# from its guides in a new session (flow/lib/reroute.tcl)
+# routed repair, in the router's session (flow/lib/eco.tcl), then the top's own edits and a
+# second repair in a new session, where every signal net is routed again from its guides
+# (currant_cmp/eco.tcl, flow/lib/reroute.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/lib/reroute.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/currant_cmp/eco.tcl

@@ -2,3 +2,5 @@
 # get the values of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source $::env(FLOW_SCRIPTS)/lib/vt_eco.tcl

@@ -19,6 +19,10 @@ proc eco_extract { spef } {
   }
 }
 
+# The router's session does not read the flow's barred cells, and repair then used delay cells
+# as slew buffers. Only hold repair gets the delay cells.
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 set_propagated_clock [all_clocks]
@@ -27,54 +31,9 @@ eco_extract $::env(RESULTS_DIR)/5_2_route.spef
 set misses [eco_report before]
 
 # SLVT drivers
-# The driver of each slew miss takes the SLVT twin of its cell, whose layout and pins are the
-# same, so no wire changes. A driver that is SLVT already has the cell ahead of it swapped, for
-# a sharper input edge.
-proc slvt_twin { inst } {
-  set master [[$inst getMaster] getName]
-  if { [regsub {_75t_[LR]$} $master _75t_SL twin] && [[ord::get_db] findMaster $twin] != "NULL" } {
-    $inst swapMaster [[ord::get_db] findMaster $twin]
-    return 1
-  }
-  return 0
-}
-
-proc slew_drivers { } {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
-  set report [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach line [split $report "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-      if { [llength $driver] == 1 } {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        dict set drivers [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $drivers]
-}
-
-set swapped 0
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set count 0
-  foreach inst [slew_drivers] {
-    if { [slvt_twin $inst] } {
-      incr count
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getFirstOutput] != "NULL" } {
-        incr count [slvt_twin [[[$iterm getNet] getFirstOutput] getInst]]
-      }
-    }
-  }
-  incr swapped $count
-  if { $count == 0 } {
-    break
-  }
-}
+source $::env(FLOW_SCRIPTS)/lib/vt.tcl
+source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
+set swapped [swap_slew_drivers]
 utl::info FLW 991 "ECO: $swapped slew drivers on SLVT."
 set misses [eco_report swapped]
 
@@ -96,7 +55,9 @@ for { set round 1 } { $round <= 3 && ![eco_clean $misses] } { incr round } {
   }
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  set_dont_use [get_lib_cells HB*]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   eco_report "round $round repaired"
 
@@ -112,6 +73,7 @@ for { set round 1 } { $round <= 3 && ![eco_clean $misses] } { incr round } {
       lappend locked $inst
     }
   }
+  evacuate_macros 2.16 cmp_channel
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

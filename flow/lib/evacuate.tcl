@@ -1,7 +1,31 @@
 # Repair puts repeaters of the nets that cross the partition row along their Steiner trees,
 # inside macros, further from a legal site than detailed placement searches (DPL-0036). Each
 # such cell moves to the nearest edge of the macro's halo first.
-proc evacuate_macros { halo } {
+#
+# The top routes only M7 over a partition, and M7 runs north to south, so a net that has pins on
+# both sides of a partition goes round its north edge. A repeater of such a net moves over the
+# partition's north edge; in the channel beside it, it drew the route down into the channel and
+# back at every partition (run fifth_pass).
+proc spans_across { inst left right } {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+  return [expr { [llength $xs] > 0 && [tcl::mathfunc::min {*}$xs] < $left && [tcl::mathfunc::max {*}$xs] > $right }]
+}
+
+proc evacuate_macros { halo { partitions {} } } {
   set block [ord::get_db_block]
   set halo [ord::microns_to_dbu $halo]
   set boxes {}
@@ -9,11 +33,13 @@ proc evacuate_macros { halo } {
     if { [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
       lappend boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
-                          [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+                          [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }] \
+                          [expr { [[$inst getMaster] getName] in $partitions }]]
     }
   }
   set core [$block getCoreArea]
   set moved 0
+  set over 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [$inst getPlacementStatus] != "PLACED" } {
@@ -23,8 +49,14 @@ proc evacuate_macros { halo } {
     set width [$master getWidth]
     set height [$master getHeight]
     foreach box $boxes {
-      lassign $box left bottom right top
+      lassign $box left bottom right top partition
       if { $x + $width <= $left || $x >= $right || $y + $height <= $bottom || $y >= $top } {
+        continue
+      }
+      if { $partition && [spans_across $inst $left $right] } {
+        $inst setLocation $x $top
+        incr moved
+        incr over
         continue
       }
       set choices [list [list [expr { $x - ($left - $width) }] [expr { $left - $width }] $y] \
@@ -39,5 +71,5 @@ proc evacuate_macros { halo } {
       incr moved
     }
   }
-  utl::info FLW 990 "Cells moved out of macros: $moved."
+  utl::info FLW 990 "Cells moved out of macros: $moved, $over of them over a partition."
 }

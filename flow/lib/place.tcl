@@ -7,4 +7,4 @@ report_tns -digits 1
 
 # cells inside macros
 source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
-evacuate_macros 2.16
+evacuate_macros 2.16 cmp_channel

@@ -1,8 +1,9 @@
-# Sourced ahead of the filler cells, in a new session on the repaired database. The router's
-# second pass in its own session writes its wires back without patches and with some zero end
-# extensions: in a trial on the partition, the GDS then had 10,185 vias without their M2
-# enclosure and lacked 20 stubs of the database. Every signal wire is therefore drawn again from
-# the global-route guides, which the repair kept up to date, in one plain detailed route.
+# Sourced ahead of the filler cells, in a new session on the repaired database. The extraction
+# in the repair's session rewrites every wire of the database without the router's patches and
+# with some zero end extensions: in a trial on the partition, the GDS then had 10,185 vias
+# without their M2 enclosure and lacked 20 stubs of the database. Every signal wire is therefore
+# drawn again from the global-route guides, which the repair kept up to date, in one plain
+# detailed route.
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {

@@ -43,7 +43,41 @@ close $file
 # the endpoint's func setup slack, less the cells already there, keeps 30 ps beyond the cell.
 unset_dont_use [get_lib_cells HB*]
 set delay_cell $::env(SHIFT_HOLD_CELL)
-set margin $::env(HOLD_SLACK_MARGIN)
+
+# the first cell above a register's clock pin that is neither a buffer nor a clock gate: the
+# core_clk port, or the clock mux of the ring or rx tree
+proc tree_root { pin } {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while { [$net getFirstOutput] != "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { [string match BUF* $master] || [string match HB* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return port
+}
+
+# Hops between two trees, which the test mux joins in shift, keep a wider margin: their routed
+# hold read 50 ps below the tree stage's (run fifth_pass). Hops inside one tree keep the flow's.
+proc hold_margin { path } {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if { [get_property $start is_port] || [get_property $end is_port] } {
+    return $::env(HOLD_SLACK_MARGIN)
+  }
+  set launch [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+  set capture [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+  if { [llength $launch] != 1 || [llength $capture] != 1 || [tree_root $launch] == [tree_root $capture] } {
+    return $::env(HOLD_SLACK_MARGIN)
+  }
+  return $::env(SHIFT_HOLD_MARGIN)
+}
+set margin [expr { max($::env(HOLD_SLACK_MARGIN), $::env(SHIFT_HOLD_MARGIN)) }]
 set added 0
 set skipped [dict create]
 set ::shift_hold_used [dict create]
@@ -54,7 +88,8 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if { [get_property $pin is_port] || [dict exists $skipped $name] } {
+    if { [get_property $pin is_port] || [dict exists $skipped $name] ||
+         [get_property $path slack] >= [hold_margin $path] } {
       continue
     }
     set slack [expr { [dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 1e9 }]

@@ -209,6 +209,12 @@ proc apply_partition_constraints { mode } {
       set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
+
+  # The top bounds the chain-0 scan input at the partition pin, which is no endpoint in the flat
+  # netlist, so the same bound is given through it.
+  set scan_inputs [get_pins {u_chan*/scan_in[0]}]
+  set_max_delay 10000 -ignore_clock_latency -through $scan_inputs
+  set_false_path -hold -through $scan_inputs
 }
 
 proc sram_instances {} {

@@ -1,0 +1,107 @@
+# SLVT twins have the layout and pins of their LVT and RVT cells, so a swap changes no wire and
+# can be made on a routed database.
+proc slvt_twin { inst } {
+  set master [[$inst getMaster] getName]
+  if { [regsub {_75t_[LR]$} $master _75t_SL twin] && [[ord::get_db] findMaster $twin] != "NULL" } {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    return 1
+  }
+  return 0
+}
+
+proc slew_drivers { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if { [llength $driver] == 1 } {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+# A swap that brings hold below zero, or below where it stood, is taken back: on the routed top,
+# 24 slew drivers on SLVT took hold from -3.8 to -24.0 ps (run sixth_pass).
+proc hold_safe_twin { inst } {
+  set master [$inst getMaster]
+  set hold_before [sta::worst_slack_cmd min]
+  if { ![slvt_twin $inst] } {
+    return 0
+  }
+  set hold_after [sta::worst_slack_cmd min]
+  if { $hold_after < 0.0 && $hold_after < $hold_before } {
+    $inst swapMaster $master
+    return 0
+  }
+  return 1
+}
+
+# The driver of each slew miss takes its SLVT twin. A driver that is SLVT already has the cell
+# ahead of it swapped, for a sharper input edge.
+proc swap_slew_drivers { } {
+  set swapped 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set count 0
+    foreach inst [slew_drivers] {
+      if { [string match *_75t_SL [[$inst getMaster] getName]] } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getFirstOutput] != "NULL" } {
+            incr count [hold_safe_twin [[[$iterm getNet] getFirstOutput] getInst]]
+          }
+        }
+      } else {
+        incr count [hold_safe_twin $inst]
+      }
+    }
+    incr swapped $count
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Cells on each setup path under the margin (in ps) take their SLVT twins, a pass at a time. A
+# pass that brings hold below zero, or below where it stood, is taken back and ends the swaps.
+proc swap_setup_paths { margin } {
+  set swapped 0
+  for { set pass 0 } { $pass < 6 } { incr pass } {
+    set hold_before [sta::worst_slack_cmd min]
+    set changed {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [slvt_twin $inst] } {
+          lappend changed [list $inst $master]
+        }
+      }
+    }
+    if { [llength $changed] == 0 } {
+      break
+    }
+    set hold_after [sta::worst_slack_cmd min]
+    if { $hold_after < 0.0 && $hold_after < $hold_before } {
+      foreach change $changed {
+        [lindex $change 0] swapMaster [lindex $change 1]
+      }
+      utl::warn FLW 997 [format "Setup swaps of pass %d taken back: hold %.1f ps." $pass [expr { $hold_after * 1e12 }]]
+      break
+    }
+    incr swapped [llength $changed]
+  }
+  return $swapped
+}
