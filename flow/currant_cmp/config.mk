@@ -99,10 +99,9 @@ else
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 endif
 
-# routed repair, in the router's session (flow/lib/eco.tcl), then the top's own edits and a
-# second repair in a new session, where every signal net is routed again from its guides
-# (currant_cmp/eco.tcl, flow/lib/reroute.tcl)
+# routed repair, in the router's session (flow/lib/eco.tcl), then every signal net routed again
+# from its guides in a new session (flow/lib/reroute.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/currant_cmp/eco.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/lib/reroute.tcl

@@ -7,15 +7,15 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run fifth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run sixth_pass](runs/currant_cmp_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-The design is not signed off. Both levels are routed to GDS from the final RTL and judged by a whole `signoff run`.
-The partition (run fourth_pass) passes every check but one slew miss of 3.7 ps at FF. The top (run fifth_pass) is
-repaired after routing and routed again, and passes 25 checks, DRC, LVS, equivalence, crossings, gate-level
-simulation, IR and mutants among them. It meets hold in `func` at every corner, and is open on setup (7.9 ps on one
-endpoint), shift-mode hold (35.4 ps on one crossing), 11 slew pins, clock-pin slew and port skew. Every open item
+The partition `cmp_channel` is signed off: its whole `signoff run` gives SIGNOFF PASS (run sixth_pass), and its
+figures are recorded in `runs/signoff.csv`. The top is not signed off. Its whole run (run sixth_pass) is open on one
+hold endpoint (3.7 ps at FF), one slew pin (10.5 ps over at SS) and one clock pin (85.5 ps of slew at TT), and
+on the record that waits for a passing run. Its other 25 checks pass, DRC, LVS, equivalence and IR among them, and
+its levels check passes on the partition (it failed only on a stale pending row, since removed). Every open item
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -25,24 +25,24 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +18.4 ps, routed | fourth_pass (as third_pass) |
-| partition hold, func and shift | WNS >= 0 | func +5.5 ps at FF; shift +22.6 ps at SS | fourth_pass (as third_pass) |
-| top setup, func, SS | WNS >= 0 | -7.9 ps on 1 endpoint (miss) | fifth_pass |
-| top hold, func and shift | WNS >= 0 | func met at SS, TT and FF; shift -35.4 ps at SS and -10.8 ps at FF on up to 2 endpoints, a ring register into its `core_clk` synchronizer (miss) | fifth_pass |
-| slew, capacitance | Liberty and SDC limits | partition 14 pins 3.7 ps over at FF (miss, fourth_pass); top 11 slew pins at SS, no capacitance pin (miss) | fifth_pass |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | fourth_pass, fifth_pass |
-| flat timing, both modes, SS and FF | WNS >= 0 | func hold -2.1 ps at FF on 1 endpoint, shift hold -85.7 ps on `rx_rst_n_N` into the partitions; func setup -193.4 ps on `scan_in[0]`, whose exception the flat session does not carry (miss) | fifth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 3.9 ps at SS and 2.4 ps at FF, all 8 instances | fifth_pass, `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | 283.0 to 283.3 ps at SS | fifth_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 472.4 to 636.5 ps (miss; SRAM pins are estimates) | fifth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 150.9 ps (miss); partition spread 46.5 ps against the plan's 25 | fifth_pass, `scripts/clock_insertion.tcl` |
+| partition setup, func, SS | WNS >= 0 | +19.8 ps, routed | sixth_pass |
+| partition hold, func and shift | WNS >= 0 | func +5.4 ps at FF; shift +23.7 ps at SS | sixth_pass |
+| top setup, func, SS | WNS >= 0 | +6.9 ps | sixth_pass |
+| top hold, func and shift | WNS >= 0 | +5.4 ps at SS in both modes; -3.7 ps at FF in both modes on 1 endpoint, the ring into `u_chan0` (miss) | sixth_pass |
+| slew, capacitance | Liberty and SDC limits | partition met; top 1 slew pin at 0.3305 ns at SS, no capacitance pin (miss) | sixth_pass |
+| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | sixth_pass |
+| flat timing, both modes, SS and FF | WNS >= 0 | func met (setup +3.3 ps, hold +3.2 ps at FF); shift hold -82.6 ps at SS on the 8 `rx_rst_n_N` inputs into the partitions (miss) | sixth_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | sixth_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | sixth_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 437.9 to 622.0 ps (miss; SRAM pins are estimates) | sixth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 174.3 ps (miss); partition spread 45.3 ps against the plan's 25 | sixth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | 9 | `scripts/latency_probe.py` at `ba35348` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | `scripts/reset_xprop.py` at `ba35348` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | fifth_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 58.9% routed (miss) | fourth_pass (sign-off's figure) |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | sixth_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 59.0% routed (miss) | sixth_pass (sign-off's figure) |
 | channels between partitions | at most 12 um | 11.6 um | fourth_pass |
-| SLVT share | at most 28% | 11.7% partition, 8.2% top | fifth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.28% (fourth_pass); top 1.14%, which passes (estimate on the locked SRAM powers) | fifth_pass |
+| SLVT share | at most 28% | 11.7% partition, 8.2% top | sixth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14%, which passes (estimate on the locked SRAM powers) | sixth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
@@ -89,17 +89,16 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top timing after the routed repair (run fifth_pass): setup -7.9 ps on one endpoint and 11 slew pins, which the
-  reroute from the guides gave back after the repair had met them, and a shift-mode hold miss of 35.4 ps from a
-  ring register into its `core_clk` synchronizer. The repair times `func` only.
-- The routed repair (`flow/lib/eco.tcl`) writes its wires back in a form that broke DRC and LVS once streamed
-  (10,874 DRC markers and 20 missing stubs in a trial on the partition), so the top routes every signal net again
-  from its guides afterwards (`flow/lib/reroute.tcl`). The partition does not run the repair yet.
-- The routed repair runs without the flow's list of barred cells, so 412 HB delay cells from that list came in,
-  one of them as a slew buffer (run fifth_pass).
-- Top clocks: the flat `core_clk` insertion window (472.4 to 636.5 ps against 495 to 595 ps, 150.9 ps of skew
-  against 100), clock-pin slew (127.4 ps at TT on 38 pins) and port skew (69.2 ps at FF on one register).
-- The partition's `core_clk` sinks spread 46.5 ps against the plan's 25 ps.
+- Top (run sixth_pass): hold -3.7 ps at FF on the ring into `u_chan0`, one slew pin at 0.3305 ns and one clock pin at
+  85.5 ps of slew at TT. The routed repair (`flow/lib/eco.tcl`) extracts in the router's session, which rewrites every
+  wire without the router's patches, so the top routes every signal net again from its guides afterwards
+  (`flow/lib/reroute.tcl`), and that second route moves the figures by several ps. Two repairs after the second
+  route were tried and stopped (run sixth_pass).
+- Flat shift-mode hold on the `rx_rst_n_N` inputs into each partition's rx reset synchronizer, 82.6 ps at SS: in
+  shift that synchronizer runs on `core_clk`, and the partition's views, written in `func`, do not show the path to
+  the top.
+- Top clocks: the flat `core_clk` insertion window (437.9 to 622.0 ps against 495 to 595 ps, 174.3 ps of skew
+  against 100); the SRAMs arrive 57 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
 - Placed top timing with ideal clocks: after placement repair the `core_clk` paths miss by up to 80.8 ps, on
   `u_chan7`'s write enable into its bank's address through a port multiplexer that global placement put at the
   centre; the tree stage's repair closes them (+0.5 ps). Every lane of the eight channels reads -130.7 ps,
@@ -108,5 +107,5 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Mutant survivors that no test reaches: a depth bit that no port reads back, two long counters, a throughput-only
   term in the peer decoder, a tile-start flag lost only in a back-to-back case, and one bank's compare in the writer.
   The bench's runs take about 44 s against the 40 s that sign-off recommends.
-- Partition: 14 scan enable pins are 3.7 ps over the slew limit at FF.
+- Partition utilization is 59.0% against 58%, and the partition has 29,831 cells against the planned 24,000.
 - Hold in the scan capture cycle is not timed (design review S6).
