@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: ci test model-test cases bench early check-floorplan signoff-channel signoff-top signoff
+.PHONY: ci test model-test cases bench early check-floorplan signoff-channel signoff-top own-checks signoff
 
 include flow/flow.mk
 include flow/top.mk
@@ -39,4 +39,8 @@ signoff-channel: channel-final
 signoff-top: top-final
 	$(SIGNOFF) run signoff/currant_cmp.toml
 
-signoff: signoff-channel signoff-top
+# the project's own checks, on both routed levels
+own-checks: channel-final top-final
+	$(MAKE) -k latency-check xprop-check scan-check flat-timing clock-insertion lane-skew floorplan-figures
+
+signoff: signoff-channel signoff-top own-checks

@@ -57,5 +57,7 @@ export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M4
 
 # finish
-# slew and setup misses left after routing take SLVT twins, which need no new wires
+# slew and setup misses left after routing take SLVT twins, and near hold misses slower twins,
+# which need no new wires
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lib/vt_eco.tcl
+export VT_ECO_HOLD_MARGIN = 3

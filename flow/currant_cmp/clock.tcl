@@ -296,6 +296,54 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   }
 }
 utl::info FLW 975 "Wide clock leaves split: $split."
+
+# registers beside tree buffers
+# The tree builder hangs some registers on a net that also feeds its buffers. Global routing
+# takes any net with a register pin as a leaf and keeps it off the clock layers, so such a net
+# crosses its whole span in M2 and M3: axi_wlast sat 63 um from its driver and read 85.5 ps of
+# slew at TT (run sixth_pass). The registers farther than a leaf's reach from the driver get a
+# buffer of the driver's kind at their centre.
+set hung 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" || [$net isSpecial] ||
+       ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffers 0
+  set far_sinks {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match BUF* [$master getName]] } {
+      incr buffers
+      continue
+    }
+    if { [string match INV* [$master getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { ![$master isBlock] && abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach } {
+      lappend far_sinks [list $x $y $iterm]
+    }
+  }
+  if { $buffers == 0 || [llength $far_sinks] == 0 } {
+    continue
+  }
+  lassign [centre $far_sinks] centre_x centre_y
+  set output [new_buffer [[$driver getInst] getName]_hung [[[$driver getInst] getMaster] getName] \
+    $centre_x $centre_y $net]
+  foreach sink $far_sinks {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $output
+    incr hung
+  }
+}
+utl::info FLW 976 "Registers beside tree buffers given a buffer of their own: $hung."
 estimate_parasitics -placement
 
 # the clock gate above a flop, through buffers, if any
@@ -541,6 +589,26 @@ set test_pads [pad core_clk_test test_loads \
   [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] {
   expr { [lindex [arrivals $register_sta] 0] - [lindex [shift_arrivals $ring_sta] 0] }
 }]
+
+# partition rx resets in shift
+# In shift each partition's rx reset synchronizer runs on core_clk through the partition's rx
+# tree, while the tester may change rx_rst_n_N from 0 ns. The partition's func views do not
+# carry that path to the top, and flat timing found it 82.6 ps short of hold at SS and 66.6 ps
+# at FF (run sixth_pass), so two delay cells go ahead of each partition's pin, next to the port
+# buffer. The path is a synchronizer input with a whole period in func.
+set reset_delays 0
+for { set n 0 } { $n < 8 } { incr n } {
+  set driver [[[[$block findInst u_chan$n] findITerm rx_rst_n] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+  foreach stage {0 1} {
+    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins u_chan$n/rx_rst_n] \
+      -buffer_name chan${n}_rx_reset_delay -net_name chan${n}_rx_reset_delayed -location $location]
+    set_dont_touch $delay
+    incr reset_delays
+  }
+}
+utl::info FLW 977 "Partition rx resets: $reset_delays delay cells."
 
 global_connect
 foreach inst [$block getInsts] {

@@ -71,9 +71,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-# Shift-mode hold is padded at the tree stage alone. Routed, the ring register into its core_clk
-# synchronizer read 50 ps worse than there (run fifth_pass), so the padding keeps 60 ps.
-export SHIFT_HOLD_MARGIN = 60
+# Shift-mode hold is padded at the tree stage alone. Routed, a ring register into a core_clk
+# register read 74 ps worse than there (run seventh_pass), so the padding keeps 90 ps.
+export SHIFT_HOLD_MARGIN = 90
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -91,7 +91,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 
 # finish
+# Sign-off read the top's hold at FF 4.9 ps under the finish stage's figure, on a port path whose
+# budget counts from the mean register arrival (run seventh_pass), so the Vt swaps take hold paths
+# within 10 ps.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/final.tcl
+export VT_ECO_HOLD_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/report.tcl
 ifeq ($(CHANNEL_GDS),)
 export GDS_ALLOW_EMPTY = fakeram.*|cmp_channel
@@ -99,9 +103,7 @@ else
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 endif
 
-# routed repair, in the router's session (flow/lib/eco.tcl), then every signal net routed again
-# from its guides in a new session (flow/lib/reroute.tcl)
+# routed repair, in the router's session
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/lib/reroute.tcl

@@ -11,9 +11,15 @@ proc eco_report { label } {
 }
 
 # extracted parasitics, the same at every corner
+# Extraction rewrites every wire of its session's database without the router's patches, which
+# then go missing from the GDS (run sixth_pass), so it runs on a copy in a session of its own.
 proc eco_extract { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set copy $::env(RESULTS_DIR)/5_2_route_extract.odb
+  write_db $copy
+  exec env EXTRACT_DATABASE=$copy EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/lib/extract.tcl \
+    >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -26,7 +32,6 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 eco_extract $::env(RESULTS_DIR)/5_2_route.spef
 set misses [eco_report before]
 

@@ -63,7 +63,8 @@ proc tree_root { pin } {
 }
 
 # Hops between two trees, which the test mux joins in shift, keep a wider margin: their routed
-# hold read 50 ps below the tree stage's (run fifth_pass). Hops inside one tree keep the flow's.
+# hold read 50 to 74 ps below the tree stage's (runs fifth_pass and seventh_pass). Hops inside one
+# tree keep the flow's.
 proc hold_margin { path } {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
@@ -82,9 +83,12 @@ set added 0
 set skipped [dict create]
 set ::shift_hold_used [dict create]
 report_worst_slack -min
+# Every endpoint under the wider margin is listed. With 5,000 paths a group, the hops inside one
+# tree, which keep the flow's margin and are passed by, filled the list, and ring hops at 36 ps
+# were never reached (run seventh_pass).
 for { set pass 0 } { $pass < 12 } { incr pass } {
   set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]

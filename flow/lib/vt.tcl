@@ -105,3 +105,64 @@ proc swap_setup_paths { margin } {
   }
   return $swapped
 }
+
+proc slower_twin { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regsub {_75t_SL$} $master _75t_L twin] && ![regsub {_75t_L$} $master _75t_R twin] } {
+    return 0
+  }
+  if { [[ord::get_db] findMaster $twin] == "NULL" } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  return 1
+}
+
+# Cells on each hold path under the margin (in ps) take their twins of the next slower Vt, a
+# path at a time. The swaps of a path are taken back if setup then falls below 3 ps, or below
+# where it stood, since sign-off's extraction reads a few ps off this one. The paths' cells are
+# listed before any swap, since a swap retimes the design and frees the paths.
+proc swap_hold_paths { margin } {
+  set swapped 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if { ![[$inst getMaster] isBlock] } {
+          lappend cells $inst
+        }
+      }
+      lappend paths $cells
+    }
+    set count 0
+    foreach cells $paths {
+      set setup_before [sta::worst_slack_cmd max]
+      set changed {}
+      foreach inst $cells {
+        set master [$inst getMaster]
+        if { [slower_twin $inst] } {
+          lappend changed [list $inst $master]
+        }
+      }
+      set setup_after [sta::worst_slack_cmd max]
+      if { $setup_after < 3e-12 && $setup_after < $setup_before } {
+        foreach change $changed {
+          [lindex $change 0] swapMaster [lindex $change 1]
+        }
+        continue
+      }
+      incr count [llength $changed]
+    }
+    incr swapped $count
+    if { $count == 0 } {
+      break
+    }
+  }
+  return $swapped
+}

@@ -28,4 +28,8 @@ set_max_transition 310 [current_design]
 set slew_swaps [swap_slew_drivers]
 set setup_swaps [swap_setup_paths 5]
 utl::info FLW 998 "Vt ECO: $slew_swaps slew drivers and $setup_swaps cells on setup paths on SLVT."
+
+# hold paths within the level's margin take slower twins
+set hold_swaps [swap_hold_paths $::env(VT_ECO_HOLD_MARGIN)]
+utl::info FLW 999 "Vt ECO: $hold_swaps cells on hold paths on a slower Vt."
 vt_eco_report after
