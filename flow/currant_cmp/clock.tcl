@@ -596,21 +596,23 @@ set test_pads [pad core_clk_test test_loads \
 # carry that path to the top, and flat timing found it 82.6 ps short of hold at SS and 66.6 ps
 # at FF (run sixth_pass), so two delay cells go ahead of each partition's pin, next to the port
 # buffer. The path is a synchronizer input with a whole period in func.
-set reset_delays 0
+set reset_delays {}
 for { set n 0 } { $n < 8 } { incr n } {
   set driver [[[[$block findInst u_chan$n] findITerm rx_rst_n] getNet] getFirstOutput]
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
   foreach stage {0 1} {
-    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins u_chan$n/rx_rst_n] \
+    lappend reset_delays [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins u_chan$n/rx_rst_n] \
       -buffer_name chan${n}_rx_reset_delay -net_name chan${n}_rx_reset_delayed -location $location]
-    set_dont_touch $delay
-    incr reset_delays
   }
 }
-utl::info FLW 977 "Partition rx resets: $reset_delays delay cells."
+utl::info FLW 977 "Partition rx resets: [llength $reset_delays] delay cells."
 
+# global_connect passes by cells held dont_touch (ODB-0383), so cells are held after it
 global_connect
+foreach delay $reset_delays {
+  set_dont_touch $delay
+}
 foreach inst [$block getInsts] {
   if { [regexp {^(core_clk_(trunk|column|shared|tree|register|channel|gate|test)|ring_clk_trunk)} [$inst getName]] } {
     set_dont_touch [get_cells [$inst getName]]

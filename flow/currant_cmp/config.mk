@@ -72,7 +72,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 # Shift-mode hold is padded at the tree stage alone. Routed, a ring register into a core_clk
-# register read 74 ps worse than there (run seventh_pass), so the padding keeps 90 ps.
+# register read 58 ps worse than there (run seventh_pass), so the padding keeps 90 ps.
 export SHIFT_HOLD_MARGIN = 90
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

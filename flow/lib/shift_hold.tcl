@@ -63,7 +63,7 @@ proc tree_root { pin } {
 }
 
 # Hops between two trees, which the test mux joins in shift, keep a wider margin: their routed
-# hold read 50 to 74 ps below the tree stage's (runs fifth_pass and seventh_pass). Hops inside one
+# hold read 50 to 58 ps below the tree stage's (runs fifth_pass and seventh_pass). Hops inside one
 # tree keep the flow's.
 proc hold_margin { path } {
   set start [get_property $path startpoint]
