@@ -31,11 +31,15 @@ sixth_pass                  cmp_channel  GDS, sign-off run (PASS)  +19.8      0 
 sixth_pass, variant a       currant_cmp  GDS, sign-off run         +6.9       0            -3.7   0        0     5,077
 sixth_pass, variant b       currant_cmp  second route              -1.2       n/a          -10.9  0        0     see record
 sixth_pass, variant c       currant_cmp  routed repair, stopped    n/a        n/a          n/a    n/a      2,503 see record
+seventh_pass, variant a     currant_cmp  GDS, sign-off run         +12.8      0            -16.7  0        0     5,072
+seventh_pass, variant b     currant_cmp  detailed route, stopped   n/a        n/a          n/a    n/a      n/a   see record
+seventh_pass                cmp_channel  GDS, sign-off run (PASS)  +19.8      0            +5.4   0        0     5,892
+seventh_pass                currant_cmp  GDS, sign-off run         +21.5      0            +0.8   0        0     5,076
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
 ``currant_cmp_place.rst``, then ``trial_netlist.rst``, ``first_pass.rst``, ``second_pass.rst``, ``overlapped_drain.rst`` (the testbench on the
-changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst`` and ``sixth_pass.rst``. From first_pass
+changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst`` and ``seventh_pass.rst``. From first_pass
 on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
 markers, except for the fifth_pass repair trial, whose figure is sign-off's DRC markers in its sampled windows
 (the router reported none), and for sixth_pass variant b, whose figures are the flow's own after its second

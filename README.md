@@ -7,16 +7,16 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run sixth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run seventh_pass](runs/currant_cmp_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
 The partition `cmp_channel` is signed off: its whole `signoff run` gives SIGNOFF PASS (run sixth_pass), and its
-figures are recorded in `runs/signoff.csv`. The top is not signed off. Its whole run (run sixth_pass) is open on one
-hold endpoint (3.7 ps at FF), one slew pin (10.5 ps over at SS) and one clock pin (85.5 ps of slew at TT), and
-on the record that waits for a passing run. Its other 25 checks pass, DRC, LVS, equivalence and IR among them, and
-its levels check passes on the partition (it failed only on a stale pending row, since removed). Every open item
-stands in `signoff/pending`.
+figures are recorded in `runs/signoff.csv`. Built again with `make` from a clean checkout (run seventh_pass), its
+final DEF, netlist and timing views came out the same byte for byte, and it passed again. The top, built from the same
+checkout on the partition's views, is not signed off. Its whole run (run seventh_pass) gives SIGNOFF OPEN: 27 checks
+pass, timing, slew, DRC, LVS, the grid and IR among them, and two are open. One clock pin has 66.0 ps of slew at TT
+against 60 ps, and the record waits for a passing run. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,22 +27,23 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 |---|---|---|---|
 | partition setup, func, SS | WNS >= 0 | +19.8 ps, routed | sixth_pass |
 | partition hold, func and shift | WNS >= 0 | func +5.4 ps at FF; shift +23.7 ps at SS | sixth_pass |
-| top setup, func, SS | WNS >= 0 | +6.9 ps | sixth_pass |
-| top hold, func and shift | WNS >= 0 | +5.4 ps at SS in both modes; -3.7 ps at FF in both modes on 1 endpoint, the ring into `u_chan0` (miss) | sixth_pass |
-| slew, capacitance | Liberty and SDC limits | partition met; top 1 slew pin at 0.3305 ns at SS, no capacitance pin (miss) | sixth_pass |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | sixth_pass |
-| flat timing, both modes, SS and FF | WNS >= 0 | func met (setup +3.3 ps, hold +3.2 ps at FF); shift hold -82.6 ps at SS on the 8 `rx_rst_n_N` inputs into the partitions (miss) | sixth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | sixth_pass, `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | sixth_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 437.9 to 622.0 ps (miss; SRAM pins are estimates) | sixth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 174.3 ps (miss); partition spread 45.3 ps against the plan's 25 | sixth_pass, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | 9 | `scripts/latency_probe.py` at `ba35348` |
-| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | `scripts/reset_xprop.py` at `ba35348` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | sixth_pass, `scripts/scan_shift.py` |
+| top setup, func, SS | WNS >= 0 | +21.5 ps | seventh_pass |
+| top hold, func and shift | WNS >= 0 | +12.3 ps at SS in both modes; +1.0 ps (func) and +0.8 ps (shift) at FF | seventh_pass |
+| slew, capacitance | Liberty and SDC limits | met at both levels | sixth_pass (partition), seventh_pass (top) |
+| clock-pin slew, TT | at most 60 ps | partition met; top 66.0 ps on 1 pin (miss) | sixth_pass (partition), seventh_pass (top) |
+| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | sixth_pass (partition), seventh_pass (top) |
+| flat timing, both modes, SS and FF | WNS >= 0 | met: func setup +20.2 ps at SS, func hold +5.9 ps at FF, shift hold +4.7 ps at FF | seventh_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | seventh_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | seventh_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 435.5 to 624.9 ps (miss; SRAM pins are estimates) | seventh_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 179.8 ps (miss); partition spread 45.3 ps against the plan's 25 | seventh_pass, `scripts/clock_insertion.tcl` |
+| capture to aligner latency | at most 12 core cycles | 9 | seventh_pass, `scripts/latency_probe.py` |
+| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | seventh_pass, `scripts/reset_xprop.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | seventh_pass, `scripts/scan_shift.py` |
 | partition utilization | 58% | 59.0% routed (miss) | sixth_pass (sign-off's figure) |
-| channels between partitions | at most 12 um | 11.6 um | fourth_pass |
-| SLVT share | at most 28% | 11.7% partition, 8.2% top | sixth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14%, which passes (estimate on the locked SRAM powers) | sixth_pass |
+| channels between partitions | at most 12 um | 11.6 um | seventh_pass |
+| SLVT share | at most 28% | 11.7% partition, 8.3% top | seventh_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14%, which passes (estimate on the locked SRAM powers) | sixth_pass (partition), seventh_pass (top) |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
@@ -58,12 +59,16 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
-| `make top-final` | the top to routed GDS on the partition's views, with the repair after routing and the second route, into `build/currant_cmp/` |
+| `make top-final` | the top to routed GDS on the partition's views, with the repair after routing in the router's session, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
+| `make -k signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict |
 | `make latency-check xprop-check scan-check` | the project's simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain |
 | `make flat-timing clock-insertion lane-skew floorplan-figures` | the project's timing and layout checks on the routed databases |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
+
+Results repeat exactly at a fixed thread count. Run seventh_pass built the partition at `NUM_CORES=7` and the top at
+`NUM_CORES=8`, and the partition then matched run sixth_pass byte for byte in its DEF, netlist and views.
 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
@@ -89,21 +94,18 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top (run sixth_pass): hold -3.7 ps at FF on the ring into `u_chan0`, one slew pin at 0.3305 ns and one clock pin at
-  85.5 ps of slew at TT. The routed repair (`flow/lib/eco.tcl`) extracts in the router's session, which rewrites every
-  wire without the router's patches, so the top routes every signal net again from its guides afterwards
-  (`flow/lib/reroute.tcl`), and that second route moves the figures by several ps. Two repairs after the second
-  route were tried and stopped (run sixth_pass).
-- Flat shift-mode hold on the `rx_rst_n_N` inputs into each partition's rx reset synchronizer, 82.6 ps at SS: in
-  shift that synchronizer runs on `core_clk`, and the partition's views, written in `func`, do not show the path to
-  the top.
-- Top clocks: the flat `core_clk` insertion window (437.9 to 622.0 ps against 495 to 595 ps, 174.3 ps of skew
-  against 100); the SRAMs arrive 57 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
+- Top (run seventh_pass): one clock pin, `u_output_writer.row_address_b[17]`, at 66.0 ps of slew at TT against
+  60 ps. It sits 22.6 um from the buffer of a split leaf whose pins span 24.5 um, under the 30 um at which the tree
+  stage splits a leaf again.
+- Top clocks: the flat `core_clk` insertion window (435.5 to 624.9 ps against 495 to 595 ps, 179.8 ps of skew
+  against 100); the SRAMs arrive 51 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
 - Placed top timing with ideal clocks: after placement repair the `core_clk` paths miss by up to 80.8 ps, on
   `u_chan7`'s write enable into its bank's address through a port multiplexer that global placement put at the
   centre; the tree stage's repair closes them (+0.5 ps). Every lane of the eight channels reads -130.7 ps,
   because with an ideal clock the timer takes the partition's own rx tree (146.2 ps) off the capture edge; the
-  lanes are met once the clocks are propagated (run fourth_pass).
+  lanes are met once the clocks are propagated (run fourth_pass). In the timer's ideal-clock mode a macro's
+  internal clock tree delay is taken off its setup and clock-to-output times, which suits a tree that the top
+  balances but not a forwarded clock, which has no tree at the top.
 - Mutant survivors that no test reaches: a depth bit that no port reads back, two long counters, a throughput-only
   term in the peer decoder, a tile-start flag lost only in a back-to-back case, and one bank's compare in the writer.
   The bench's runs take about 44 s against the 40 s that sign-off recommends.
