@@ -35,6 +35,7 @@ seventh_pass, variant a     currant_cmp  GDS, sign-off run         +12.8      0 
 seventh_pass, variant b     currant_cmp  detailed route, stopped   n/a        n/a          n/a    n/a      n/a   see record
 seventh_pass                cmp_channel  GDS, sign-off run (PASS)  +19.8      0            +5.4   0        0     5,892
 seventh_pass                currant_cmp  GDS, sign-off run         +21.5      0            +0.8   0        0     5,076
+seventh_pass, variant c     currant_cmp  routed repair, crashed    -5.8       n/a          n/a    n/a      n/a   see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and

@@ -138,6 +138,19 @@ The project's own scripts on the clean build:
   channels 11.6 um, no signal above M6 in the partition or above M7 at the
   top; the partition's utilization, 59.0%, misses the 58% limit.
 
+Variant c
+---------
+
+Variant c took the clean build's placement with a leaf reach of 20 um, which
+would split the leaf of the last clock pin again (121 leaves split, against
+70). Its tree stage read setup -0.8 ps and hold +6.8 ps, but the routed
+repair did not converge: after two rounds the flow read setup -5.8 ps, hold
+-12.1 ps and one slew miss, and in the third round's incremental route the
+router stopped on signal 11 in its pin access (``FlexPA::genPatternsGC``).
+The committed flow keeps the 30 um reach. The same incremental route in the
+router's session is part of the committed top flow, so such a crash can stop
+a top build too.
+
 Not done
 --------
 
