@@ -1,6 +1,9 @@
 FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
-NUM_CORES ?= 4
+# threads of each level's flow: results repeat exactly at a fixed count, and these are the counts
+# of the recorded runs; NUM_CORES=N on the command line sets both
+NUM_CORES_cmp_channel ?= $(or $(NUM_CORES),7)
+NUM_CORES_currant_cmp ?= $(or $(NUM_CORES),8)
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the platform's own list is replaced on the
 # command line only
@@ -14,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(abspath build/$(1))/reports \
   RESULTS_DIR=$(abspath build/$(1))/results \
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) PROJECT_ROOT=$(PROJECT_ROOT) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 openroad_run = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 

@@ -236,11 +236,20 @@ estimate_parasitics -placement
 # Leaf nets get no clock layers in global routing, so they share M2 and M3 with the buses. A
 # leaf 36 um wide was routed 35 um out of its way there and read 127 ps of slew at TT (run
 # fifth_pass). A leaf whose pins span more than 30 um gets a second buffer of its kind on the
-# same input, and each buffer goes to the centre of its half of the pins.
+# same input, and each buffer goes to the middle of its half's span, so that no pin is farther
+# from it than half the span. At the centre of mass a lone pin at the edge of a half was left
+# 22.6 um from the buffer, behind four pins beside it, and read 66.0 ps of slew at TT (run
+# seventh_pass).
 proc centre { sinks } {
   set x [expr { [::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks] }]
   set y [expr { [::tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks] }]
   return [list $x $y]
+}
+proc middle { sinks } {
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+            [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
 }
 set leaf_reach [ord::microns_to_dbu 30.0]
 set split 0
@@ -279,7 +288,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     set middle [expr { [llength $sorted] / 2 }]
     set near [lrange $sorted 0 [expr { $middle - 1 }]]
     set half [lrange $sorted $middle end]
-    lassign [centre $half] centre_x centre_y
+    lassign [middle $half] centre_x centre_y
     set output [new_buffer [$leaf getName]_split$pass [[$leaf getMaster] getName] $centre_x $centre_y \
       [[$leaf findITerm A] getNet]]
     foreach sink $half {
@@ -287,7 +296,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
       $iterm disconnect
       $iterm connect $output
     }
-    lassign [centre $near] centre_x centre_y
+    lassign [middle $near] centre_x centre_y
     $leaf setLocation [expr { $centre_x - [[$leaf getMaster] getWidth] / 2 }] $centre_y
     incr split
   }

@@ -67,8 +67,9 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
 
-Results repeat exactly at a fixed thread count. Run seventh_pass built the partition at `NUM_CORES=7` and the top at
-`NUM_CORES=8`, and the partition then matched run sixth_pass byte for byte in its DEF, netlist and views.
+Results repeat exactly at a fixed thread count. The partition's flow runs on 7 threads and the top's on 8
+(`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of the recorded runs: at
+these counts run seventh_pass matched run sixth_pass's partition byte for byte in its DEF, netlist and views.
 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
