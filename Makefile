@@ -33,11 +33,12 @@ check-floorplan: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py cmp_channel
 
+# SIGNOFF_FLAGS passes options to both whole runs, such as -j CORES or --record
 signoff-channel: channel-final
-	$(SIGNOFF) run signoff/cmp_channel.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/cmp_channel.toml
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/currant_cmp.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/currant_cmp.toml
 
 # the project's own checks, on both routed levels
 own-checks: channel-final top-final
