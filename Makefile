@@ -25,7 +25,7 @@ bench:
 
 # the top is synthesized on the placed partition's views, since CI does not route
 early: ci-flow channel-views-placed
-	$(MAKE) top-synth CHANNEL_VIEWS=build/cmp_channel/views_placed
+	$(MAKE) -j1 top-synth CHANNEL_VIEWS=build/cmp_channel/views_placed
 	$(SIGNOFF) run signoff/cmp_channel.toml --early build/cmp_channel/results/3_3_place_gp.odb
 	$(SIGNOFF) run signoff/currant_cmp.toml --early build/currant_cmp/results/1_synth.v
 
@@ -42,6 +42,6 @@ signoff-top: top-final
 
 # the project's own checks, on both routed levels
 own-checks: channel-final top-final
-	$(MAKE) -k latency-check xprop-check scan-check flat-timing clock-insertion lane-skew floorplan-figures
+	$(MAKE) -j1 -k latency-check xprop-check scan-check flat-timing clock-insertion lane-skew floorplan-figures
 
 signoff: signoff-channel signoff-top own-checks

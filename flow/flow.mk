@@ -9,7 +9,9 @@ NUM_CORES_currant_cmp ?= $(or $(NUM_CORES),8)
 # command line only
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The platform's make runs one job at a time: under make -j it misses the SDC that a floorplan
+# step writes beside its database ("No rule to make target 2_1_floorplan.sdc").
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_SCRIPTS)/$(1)/config.mk \
   WORK_HOME=$(abspath build/$(1)) \
   LOG_DIR=$(abspath build/$(1))/logs \

@@ -61,7 +61,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
 | `make top-final` | the top to routed GDS on the partition's views, with the repair after routing in the router's session, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
-| `make -k signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict |
+| `make -k -j2 signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict, and `-j2` runs the partition's sign-off beside the top's flow (each flow step runs alone) |
 | `make latency-check xprop-check scan-check` | the project's simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain |
 | `make flat-timing clock-insertion lane-skew floorplan-figures` | the project's timing and layout checks on the routed databases |
 | `make cases` | regenerates `tests/cases/` from the reference model |
