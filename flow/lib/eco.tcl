@@ -53,7 +53,10 @@ proc eco_clean { misses } {
   return [expr { $misses == 0 && [sta::worst_slack_cmd min] >= 0.0 && [sta::worst_slack_cmd max] >= 0.0 }]
 }
 
-for { set round 1 } { $round <= 3 && ![eco_clean $misses] } { incr round } {
+# Two rounds: on run eighth_pass's first top the third round's setup repair stopped on signal 11
+# at its first move, after the second round's route, and took the stage down with it. What the
+# second round leaves is mended by the finish stage's Vt swaps (flow/lib/vt_eco.tcl).
+for { set round 1 } { $round <= 2 && ![eco_clean $misses] } { incr round } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
