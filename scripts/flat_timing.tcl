@@ -2,13 +2,27 @@ source [file join [file dirname [info script]] lib session.tcl]
 
 set corner [setting TIMING_CORNER slow]
 set mode [setting TIMING_MODE func]
-if { $mode ni {func shift} } {
-  cannot_run "mode $mode is not one of func, shift"
+if { $mode ni {func shift capture} } {
+  cannot_run "mode $mode is not one of func, shift, capture"
 }
 puts "flat timing of currant_cmp, mode $mode, corner $corner"
 
 set parasitics [load_flat $corner]
-read_mode currant_cmp $mode $parasitics
+
+# The scan capture cycle (design review S6) has no constraints of its own: it is the shift mode
+# with scan_en low, so every domain still runs on the core_clk pin and the functional paths,
+# the crossings among them, are timed between the trees of one clock.
+if { $mode == "capture" } {
+  read_mode currant_cmp shift $parasitics
+  set scan_enable [get_ports -quiet scan_en]
+  if { [llength $scan_enable] != 1 } {
+    cannot_run "no scan_en port to hold low for the capture cycle"
+  }
+  set_case_analysis 0 $scan_enable
+  puts "capture cycle: the shift constraints with scan_en held at 0"
+} else {
+  read_mode currant_cmp $mode $parasitics
+}
 
 apply_partition_constraints $mode
 

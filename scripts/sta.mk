@@ -12,7 +12,7 @@ openroad_session = $(OPENROAD) -no_init -no_splash -threads $(TIMING_THREADS) -e
 # Every session runs even after a miss, and the target fails at the end if one of them failed.
 flat-timing:
 	@mkdir -p $(TIMING_REPORTS); set -o pipefail; status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    TIMING_MODE=$$mode TIMING_CORNER=$$corner $(sta_session) scripts/flat_timing.tcl \
 	      | tee $(TIMING_REPORTS)/flat_timing_$${mode}_$$corner.log || status=1; \
