@@ -886,9 +886,12 @@ script                                checks
 ``scripts/scan_shift.py``             a pattern through every chain in shift mode, on the final netlists
 ``scripts/clock_insertion.tcl``       core insertion and skew, 495 to 595 ps and 100 ps as defined in Clock plan, and the partition's own latency and spread
 ``scripts/lane_skew.tcl``             rx insertion and the 50 ps lane spread for all eight instances at both corners
-``scripts/flat_timing.tcl``           setup and hold across the hierarchy with the routed partitions, both modes
+``scripts/flat_timing.tcl``           setup and hold across the hierarchy with the routed partitions, both modes and the scan capture cycle
 ``scripts/floorplan_figures.tcl``     routed utilization, aspect, channel widths, layers and SLVT share
 ====================================  ============================================================
 
-Hold on the crossings in the scan capture cycle and the release of core reset
-on one edge in every partition are still to be checked on the flat netlist.
+The scan capture cycle has no constraint file of its own: ``flat_timing.tcl``
+times it as the shift mode with ``scan_en`` held at 0, so every domain runs on
+the ``core_clk`` pin and the crossings are timed between the trees of one
+clock. The release of core reset on one edge in every partition is still to be
+checked on the flat netlist.
