@@ -167,10 +167,12 @@ A second reading of the revised plan found six further cases.
      - Hold on the crossings is never checked for the scan capture cycle,
        where every domain runs on ``core_clk``.
      - moderate
-     - Open. A capture-mode constraint set (``test_mode`` 1, ``scan_en`` 0,
-       ``core_clk`` at 10 ns, no crossing exceptions) and delay cells on the
-       crossing paths are planned for the clock-tree stage.
-     - capture-mode timing run
+     - Timed: ``scripts/flat_timing.tcl`` times the capture cycle as the
+       shift mode with ``scan_en`` held at 0. The crossings meet hold,
+       +58.6 ps at SS and +2.4 ps at FF (run eighth_pass), with no delay
+       cells. Two ``axi_wdata`` output ports miss by 0.5 ps at FF, as in
+       ``func``, and are listed as open.
+     - ``make flat-timing``, mode capture
 
 
 First placement

@@ -19,6 +19,18 @@ The ports, record coding, ring packets and registers are specified in the
 interface specification. What the die must provide is given in the
 integration notes.
 
+RTL status
+----------
+
+The RTL is ready to freeze at commit ``ba35348``, the writer's registered
+bank selection, which is its last change. At that RTL the bench passes at both
+levels with every line and branch covered, and both levels, built from a clean
+checkout, pass sign-off with timing met in both modes at every corner (run
+eighth_pass). The one placed-timing miss left, the merged banks' port
+multiplexers at the top, is a matter of placement that the tree stage's repair
+closes. A later RTL change needs a reason from a report, a review or a failing
+test.
+
 
 Levels
 ------

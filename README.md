@@ -7,16 +7,20 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run seventh_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run eighth_pass](runs/currant_cmp_routed.png)
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-The partition `cmp_channel` is signed off: its whole `signoff run` gives SIGNOFF PASS (run sixth_pass), and its
-figures are recorded in `runs/signoff.csv`. Built again with `make` from a clean checkout (run seventh_pass), its
-final DEF, netlist and timing views came out the same byte for byte, and it passed again. The top, built from the same
-checkout on the partition's views, is not signed off. Its whole run (run seventh_pass) gives SIGNOFF OPEN: 27 checks
-pass, timing, slew, DRC, LVS, the grid and IR among them, and two are open. One clock pin has 66.0 ps of slew at TT
-against 60 ps, and the record waits for a passing run. Every open item stands in `signoff/pending`.
+Both levels are signed off. One call of `make -k -j2 signoff` from a clean checkout at `fb4e136` (run eighth_pass)
+built both levels to GDS and gave SIGNOFF PASS in both whole `signoff run` calls: the partition `cmp_channel` on 26
+checks and the top `currant_cmp` on 29, among them slack in both modes at every corner, slew, clock pins, DRC, LVS,
+the grid, IR, equivalence and levels. The figures are recorded in `runs/signoff.csv`. The partition came out the same
+byte for byte as in runs sixth_pass and seventh_pass. The project's own checks still miss on the flat `core_clk`
+insertion window and skew, on flat hold at FF on 17 `axi_wdata` ports, and on the partition's utilization; every
+open item stands in `signoff/pending`.
+
+The RTL is ready to freeze at `ba35348`, its last change; nothing in `rtl/` has changed since (see the
+specification, RTL status).
 
 ## Targets and results
 
@@ -25,25 +29,25 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +19.8 ps, routed | sixth_pass |
-| partition hold, func and shift | WNS >= 0 | func +5.4 ps at FF; shift +23.7 ps at SS | sixth_pass |
-| top setup, func, SS | WNS >= 0 | +21.5 ps | seventh_pass |
-| top hold, func and shift | WNS >= 0 | +12.3 ps at SS in both modes; +1.0 ps (func) and +0.8 ps (shift) at FF | seventh_pass |
-| slew, capacitance | Liberty and SDC limits | met at both levels | sixth_pass (partition), seventh_pass (top) |
-| clock-pin slew, TT | at most 60 ps | partition met; top 66.0 ps on 1 pin (miss) | sixth_pass (partition), seventh_pass (top) |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | sixth_pass (partition), seventh_pass (top) |
-| flat timing, both modes, SS and FF | WNS >= 0 | met: func setup +20.2 ps at SS, func hold +5.9 ps at FF, shift hold +4.7 ps at FF | seventh_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | seventh_pass, `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | seventh_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 435.5 to 624.9 ps (miss; SRAM pins are estimates) | seventh_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 179.8 ps (miss); partition spread 45.3 ps against the plan's 25 | seventh_pass, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | 9 | seventh_pass, `scripts/latency_probe.py` |
-| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | seventh_pass, `scripts/reset_xprop.py` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | seventh_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 59.0% routed (miss) | sixth_pass (sign-off's figure) |
-| channels between partitions | at most 12 um | 11.6 um | seventh_pass |
-| SLVT share | at most 28% | 11.7% partition, 8.3% top | seventh_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14%, which passes (estimate on the locked SRAM powers) | sixth_pass (partition), seventh_pass (top) |
+| partition setup, func, SS | WNS >= 0 | +19.8 ps, routed | sixth_pass; the same partition in eighth_pass |
+| partition hold, func and shift | WNS >= 0 | func +5.4 ps at FF; shift +23.7 ps at SS | sixth_pass; the same partition in eighth_pass |
+| top setup, func, SS | WNS >= 0 | +14.6 ps | eighth_pass |
+| top hold, func and shift | WNS >= 0 | +11.2 ps at SS in both modes; +7.1 ps (func) and +6.7 ps (shift) at FF | eighth_pass |
+| slew, capacitance | Liberty and SDC limits | met at both levels | eighth_pass |
+| clock-pin slew, TT | at most 60 ps | partition met; top 49.7 ps, worst of 4,317 pins | eighth_pass |
+| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | eighth_pass |
+| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | func setup +14.3 ps at SS; func hold +11.2 ps at SS, -2.6 ps at FF on 17 `axi_wdata` ports (miss; +2.4 ps across the partition boundary); shift hold +2.4 ps at FF; capture hold +11.2 ps at SS, -0.5 ps at FF on 2 `axi_wdata` ports (miss; crossings +2.4 ps) | eighth_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | eighth_pass, `scripts/lane_skew.tcl` |
+| rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | eighth_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 435.0 to 628.0 ps (miss; SRAM pins are estimates) | eighth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 185.3 ps (miss); partition spread 45.3 ps against the plan's 25 | eighth_pass, `scripts/clock_insertion.tcl` |
+| capture to aligner latency | at most 12 core cycles | 9 | eighth_pass, `scripts/latency_probe.py` |
+| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | eighth_pass, `scripts/reset_xprop.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | eighth_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 59.0% routed (miss) | eighth_pass (sign-off's figure) |
+| channels between partitions | at most 12 um | 11.6 um | eighth_pass |
+| SLVT share | at most 28% | 11.7% partition, 8.3% top | eighth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.28%; top 1.14%, which passes (estimate on the locked SRAM powers) | eighth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
@@ -95,14 +99,14 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top (run seventh_pass): one clock pin, `u_output_writer.row_address_b[17]`, at 66.0 ps of slew at TT against
-  60 ps. It sits 22.6 um from the buffer of a split leaf whose pins span 24.5 um, under the 30 um at which the tree
-  stage splits a leaf again.
-- Top clocks: the flat `core_clk` insertion window (435.5 to 624.9 ps against 495 to 595 ps, 179.8 ps of skew
-  against 100); the SRAMs arrive 51 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
+- Top clocks: the flat `core_clk` insertion window (435.0 to 628.0 ps against 495 to 595 ps, 185.3 ps of skew
+  against 100, run eighth_pass); the SRAMs arrive about 51 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
 - Placed top timing with ideal clocks: after placement repair the `core_clk` paths miss by up to 80.8 ps, on
   `u_chan7`'s write enable into its bank's address through a port multiplexer that global placement put at the
-  centre; the tree stage's repair closes them (+0.5 ps). Every lane of the eight channels reads -130.7 ps,
+  centre; the tree stage's repair closes them (+0.5 ps). Placing the last two logic levels beside each bank's
+  pins and timing the forwarded clocks propagated gave +2.0 ps placed with TNS 0 (run eighth_pass, variant c,
+  `ec73842`), but that top failed sign-off's clocks check on 7 ring clock pins and one port register, so it was
+  taken back. Every lane of the eight channels reads -130.7 ps,
   because with an ideal clock the timer takes the partition's own rx tree (146.2 ps) off the capture edge; the
   lanes are met once the clocks are propagated (run fourth_pass). In the timer's ideal-clock mode a macro's
   internal clock tree delay is taken off its setup and clock-to-output times, which suits a tree that the top
@@ -111,4 +115,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
   term in the peer decoder, a tile-start flag lost only in a back-to-back case, and one bank's compare in the writer.
   The bench's runs take about 44 s against the 40 s that sign-off recommends.
 - Partition utilization is 59.0% against 58%, and the partition has 29,831 cells against the planned 24,000.
-- Hold in the scan capture cycle is not timed (design review S6).
+- Flat hold at FF misses by 2.6 ps on 17 `axi_wdata` output ports in `func` and by 0.5 ps on 2 of them in the scan
+  capture cycle (run eighth_pass); sign-off's top run reads them at +30.7 ps. The output budget counts from the mean `core_clk` arrival, which the flat netlist takes over the
+  partitions' registers as well.
+- The release of core reset on one edge in every partition is not yet checked on the flat netlist.
