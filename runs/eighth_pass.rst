@@ -154,7 +154,9 @@ partition views.
   script on both databases). The lanes read +45.6 ps.
 * The two routed repair rounds left setup +11.0 ps and hold +5.1 ps with no
   slew miss (the committed flow: -11.6 ps), and the finish stage +11.0 ps and
-  +7.0 ps. Flat timing on it read func setup +7.2 ps and hold +19.6 ps at SS.
+  +7.0 ps. Flat timing on it read func setup +7.2 ps and hold +19.6 ps at SS,
+  and at FF hold -6.0 ps (-0.2 ps across the partition boundary); its other
+  own checks were stopped there.
 * Sign-off's whole run was stopped after its clocks check failed; the checks
   that had finished passed, slack at every corner in both modes among them::
 
