@@ -47,3 +47,7 @@ modes = ["func"]
 input_ns = [0.15, 0.35]
 both_edges = true
 against = "pin"
+
+[[goal]]
+figure = "die_area_um2"
+max = 10800

@@ -75,3 +75,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_drain_px_per_cycle"
 min = 7.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 202000

@@ -11,15 +11,15 @@ hardened once and placed eight times along the south edge.
 
 The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
 
-Both levels are signed off. The partition `cmp_channel` gave SIGNOFF PASS on 26 checks in run eighth_pass, where
-one call of `make -k -j2 signoff` from a clean checkout at `fb4e136` built both levels to GDS; it came out the same
-byte for byte as in runs sixth_pass and seventh_pass. The top `currant_cmp` of the committed flow, which places the
-bank ports beside the merged banks, was built by `make top-final` with the flow of `86726ca` on that partition and
-gave SIGNOFF PASS on 29 checks in run ninth_pass, among them slack in both modes at every corner, slew, clock pins and port skew,
-DRC, LVS, the grid, IR, equivalence and levels. The figures are recorded in `runs/signoff.csv`. A whole
-`make -k -j2 signoff` call has not been run at that commit. The project's own checks still miss on the flat
-`core_clk` insertion window and skew, on the partition's clock spread and on its utilization; every open item
-stands in `signoff/pending`.
+Both levels have given SIGNOFF PASS, but the design is not signed off: it is signed off only when one
+`make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass, and three of those
+checks still miss. The partition `cmp_channel` gave SIGNOFF PASS on 26 checks in run eighth_pass, where one call
+of `make -k -j2 signoff` from a clean checkout at `fb4e136` built both levels to GDS. The top `currant_cmp`, which
+places the bank ports beside the merged banks, was built by `make top-final` with the flow of `86726ca` on that
+partition and gave SIGNOFF PASS on 29 checks in run ninth_pass. The figures below come from those two commits and
+are recorded in `runs/signoff.csv`. A whole `make -k -j2 signoff` call has not been run at `86726ca`. The own
+checks miss on the flat `core_clk` insertion window and skew, on the partition's clock spread and on its
+utilization, and every open item stands in `signoff/pending`.
 
 The RTL is ready to freeze at `ba35348`, its last change; nothing in `rtl/` has changed since (see the
 specification, RTL status).
