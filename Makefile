@@ -11,6 +11,7 @@ include scripts/sta.mk
 
 test: ci
 
+# make -j runs the two bench runs beside the partition's flow, whose steps still run one at a time
 ci: model-test bench ci-flow early check-floorplan
 
 model-test:
@@ -19,17 +20,34 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-bench:
-	$(SIGNOFF) run signoff/cmp_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cmp_channel
-	$(SIGNOFF) run signoff/currant_cmp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_currant_cmp
+.PHONY: bench-channel bench-top early-channel early-top
+
+# Sign-off books 4 cores for each of the three simulator builds of a bench run, so below 9 cores
+# the third build waits for the first one (about 6 minutes).
+BENCH_CORES ?= 10
+EARLY_CORES ?= 4
+
+bench: bench-channel bench-top
+
+bench-channel:
+	$(SIGNOFF) run -j $(BENCH_CORES) signoff/cmp_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cmp_channel
+
+bench-top:
+	$(SIGNOFF) run -j $(BENCH_CORES) signoff/currant_cmp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_currant_cmp
 
 # the top is synthesized on the placed partition's views, since CI does not route
-early: ci-flow channel-views-placed
-	$(MAKE) -j1 top-synth CHANNEL_VIEWS=build/cmp_channel/views_placed
-	$(SIGNOFF) run signoff/cmp_channel.toml --early build/cmp_channel/results/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/currant_cmp.toml --early build/currant_cmp/results/1_synth.v
+early: early-channel early-top
 
-check-floorplan: ci-flow
+early-channel: channel-place
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/cmp_channel.toml --early build/cmp_channel/results/3_3_place_gp.odb
+
+early-top: channel-place
+	[ build/cmp_channel/views_placed/cmp_channel_fast.lib -nt build/cmp_channel/results/3_place.odb ] || \
+	  $(MAKE) -j1 channel-views-placed
+	$(MAKE) -j1 top-synth CHANNEL_VIEWS=build/cmp_channel/views_placed
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/currant_cmp.toml --early build/currant_cmp/results/1_synth.v
+
+check-floorplan: channel-place
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py cmp_channel
 
