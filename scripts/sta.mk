@@ -3,11 +3,14 @@ OPENROAD ?= openroad
 TIMING_THREADS ?= 2
 TIMING_REPORTS ?= build/reports
 LANE_SKEW_LEVEL ?= flat
+LANE_SKEW_RST ?= runs/lane_skew.rst
+LANE_SKEW_PARTITION_RUN ?= $(LANE_SKEW_RUN)
+TCLSH ?= tclsh
 
 sta_session = $(STA) -no_init -no_splash -threads $(TIMING_THREADS) -exit
 openroad_session = $(OPENROAD) -no_init -no_splash -threads $(TIMING_THREADS) -exit
 
-.PHONY: flat-timing clock-insertion lane-skew floorplan-figures
+.PHONY: flat-timing clock-insertion lane-skew lane-skew-report floorplan-figures
 
 # Every session runs even after a miss, and the target fails at the end if one of them failed.
 flat-timing:
@@ -37,6 +40,23 @@ lane-skew:
 	    $$session scripts/lane_skew.tcl | tee $(TIMING_REPORTS)/lane_skew_$(LANE_SKEW_LEVEL)_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# The generated report is written even when a limit is missed, and the target then fails. A session that cannot
+# run stops the target before the report, and its table is removed first so that no older one is read.
+lane-skew-report:
+	@test -n "$(LANE_SKEW_RUN)" || { echo "FAIL cannot run: LANE_SKEW_RUN names no run"; exit 2; }
+	@mkdir -p $(TIMING_REPORTS); set -o pipefail; \
+	for corner in slow fast; do \
+	  rm -f $(TIMING_REPORTS)/lane_skew_$$corner.tsv; \
+	  TIMING_LEVEL=flat TIMING_CORNER=$$corner LANE_SKEW_REPORT=$(TIMING_REPORTS)/lane_skew_$$corner.rpt \
+	    LANE_SKEW_TABLE=$(TIMING_REPORTS)/lane_skew_$$corner.tsv \
+	    $(sta_session) scripts/lane_skew.tcl | tee $(TIMING_REPORTS)/lane_skew_flat_$$corner.log; \
+	  status=$$?; \
+	  if [ $$status -gt 1 ]; then exit $$status; fi; \
+	done; \
+	LANE_SKEW_TABLES="$(TIMING_REPORTS)/lane_skew_slow.tsv $(TIMING_REPORTS)/lane_skew_fast.tsv" \
+	  LANE_SKEW_RUN="$(LANE_SKEW_RUN)" LANE_SKEW_PARTITION_RUN="$(LANE_SKEW_PARTITION_RUN)" \
+	  LANE_SKEW_RST=$(LANE_SKEW_RST) $(TCLSH) scripts/lane_skew_report.tcl
 
 floorplan-figures:
 	@mkdir -p $(TIMING_REPORTS); set -o pipefail; status=0; \
