@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/sta.mk
+include flow/handoff.mk
 
 test: ci
 
