@@ -65,7 +65,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
+| `make ci` | the test command, which `.ci/run` calls as `make -k -j6 --output-sync=target ci`: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the partition's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
 | `make top-final` | the top to routed GDS on the partition's views, with the repair after routing in the router's session, into `build/currant_cmp/` |
@@ -73,6 +73,8 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make -k -j2 signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict, and `-j2` runs the partition's sign-off beside the top's flow (each flow step runs alone) |
 | `make latency-check xprop-check scan-check reset-check` | the project's netlist and simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain, core reset release on one edge |
 | `make flat-timing clock-insertion lane-skew floorplan-figures` | the project's timing and layout checks on the routed databases |
+| `make handoff HANDOFF_RUN=<run>` | after `make signoff`: the hand-off views of both levels from the routed databases into `build/handoff/`, with `manifest.rst` (below) |
+| `make lane-skew-report` | the per-lane skew report of the eight placed instances at SS and FF, `runs/lane_skew.rst` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
 
@@ -80,10 +82,20 @@ Results repeat exactly at a fixed thread count. The partition's flow runs on 7 t
 (`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of the recorded runs: at
 these counts run seventh_pass matched run sixth_pass's partition byte for byte in its DEF, netlist and views.
 
+`make handoff HANDOFF_RUN=<run>` writes the views for chip integration into `build/handoff/` (`HANDOFF_DIR`) from
+the routed databases in `build/` (`HANDOFF_BUILD`), which `make signoff` builds, so the two are run one after the
+other. It builds nothing itself, and it stops when a database or a partition view is missing or older than the
+database it comes from. For each level it writes the GDS, the LEF abstract, a Liberty model and the `func` and
+`shift` constraints for each sign-off corner (slow, typical, fast), the netlist and one SPEF, since the ASAP7
+platform has one set of extraction rules, and it writes a flat netlist of both levels. The constraints are copies of
+`constraints/` with the mean clock arrivals written out as figures measured on the routed databases, so they read
+without the sign-off install, and each is read in sta before the hand-off completes. `manifest.rst` names every file
+with its sha256, the run and the commit. The target takes about 12 minutes on 2 threads.
+
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`.
+`make ci`; a clean clone passed it in 16.9 minutes.
 
 ## Layout of the repository
 
