@@ -48,12 +48,13 @@ instances are written out one by one, without a generate loop, so netlist names
 carry no escapes.
 
 The sizing parameter ``MERGE_WIDTH`` is the number of pixels merged per cycle
-in a partition. It is set to 2, the value that brings the partition nearest
-the planned 24,000 cells, by the merge width trial (run merge_width_trial).
-Every unit other than the bank packer works at every value from 2 to 6. The
-packer's announced writes (see Bank sharing) need words that complete at least
-two cycles apart, which holds only at 2, so elaboration stops at any other
-value:
+in a partition. It is set to 2, the lowest accepted width and the only one at
+which the bank packer elaborates. The packer's announced writes (see Bank
+sharing) need words that complete at least two cycles apart, which holds only
+at 2, so elaboration stops at any other value. Every other unit works at every
+value from 2 to 6. The merge width trial synthesized the partition at each
+width on an earlier RTL, whose packer still elaborated at every width (run
+merge_width_trial):
 
 ===============  ======  ======  ======  ======  ======
 ``MERGE_WIDTH``  2       3       4       5       6
@@ -61,8 +62,19 @@ value:
 partition cells  27,646  34,015  41,316  47,950  55,057
 ===============  ======  ======  ======  ======  ======
 
-The top was planned at 14,000 cells and synthesized to 20,601 (run
-currant_cmp_place). Cell counts exclude fill, tap cells and the 16 SRAMs.
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated about 24,000 cells for the partition and 14,000 for the
+top. The committed RTL synthesizes to 29,831 cells in the partition (runs
+third_pass and tenth_pass) and 18,980 in the top (run tenth_pass), so the
+planned size is corrected to these counts. The estimate left out that the
+open-box tables of both decoders, the run queues and the 32-entry receive
+buffer are built from flip-flops, 8,139 of them in the partition, and that the
+top's output writer registers the read data of all eight merged banks. A
+smaller merge width is not accepted, so the partition cannot be brought
+nearer the estimate without dropping function. Cell counts exclude fill, tap
+cells, the 16 SRAMs and the eight partitions.
 
 The package ``cmp_pkg`` holds the constants and types that units have in
 common: ``MERGE_WIDTH`` (2), ``BOX_ENTRIES`` (16), ``RUN_QUEUE_DEPTH`` (4), the
@@ -579,20 +591,27 @@ height to whole rows of 0.27 um.
 The planned outline of 62.1 x 124.2 um was sized at ``MERGE_WIDTH`` 4 and held
 that partition at 92% placed utilization (run cmp_channel_place). The outline
 was derived again at ``MERGE_WIDTH`` 2 once the RTL was complete, from the
-synthesized partition of run first_pass (29,836 cells, 8,131 flip-flops):
+synthesized partition of run first_pass (29,836 cells, 8,131 flip-flops), as
+70.902 x 142.02 um of core. Routed, that partition sat at 59.0% (run
+sixth_pass), so the outline is now taken from the routed cell area instead of
+the estimate of growth:
 
 =========================================  ====================
 quantity                                   value
 =========================================  ====================
-cell area after synthesis                  4,484 um2
-scan replacement, 8,131 x 0.0729 um2       593 um2
-``A_scan``                                 5,076 um2
-with 15% growth                            5,838 um2
-core at 58%, rounded to sites and rows     70.902 x 142.02 um (10,069 um2)
-die                                        73.062 x 144.18 um
+routed cells and taps, run sixth_pass      5,941 um2
+core at 58%                                10,243 um2
+die at most (outline limit)                10,800 um2
+core, 1331 sites by 531 rows               71.874 x 143.37 um (10,305 um2)
+die                                        74.034 x 145.53 um (10,774 um2)
 =========================================  ====================
 
-The routed partition's utilization is checked against 58%.
+The core is the largest 1:2 rectangle on the site and row grid whose die keeps
+within the outline limit. Its height is 1.995 times its width, and it puts the
+routed cells of run sixth_pass at 57.7%. Utilization is measured by
+the project's own script (standard cells and taps over the core), and sign-off's
+figure, which counts the cells' bounding box, is given beside it in the run
+records.
 
 The lane pins are on the south edge with ``rx_clk`` at the centre and the lanes
 at an even pitch on both sides. The capture flip-flops sit in a row within a
@@ -609,7 +628,7 @@ Top
 
 The eight partitions form a row along the south edge. The column pitch is the
 partition width plus a plain channel of at most 12 um, rounded down to
-0.432 um, 73.062 + 11.61 = 84.672 um. Each channel's south pins lie directly
+0.432 um, 74.034 + 11.934 = 85.968 um. Each channel's south pins lie directly
 below its partition's pins, with a row of lane port buffers between the pins
 and the partition.
 
@@ -637,15 +656,15 @@ The inputs that reach every partition on its west edge (``test_mode``,
 ``scan_en`` and ``ring_rst_n``) are buffered at the head of each channel over
 the row, because the top can route across a partition on M7 alone.
 
-The die is 686.502 x 287.28 um:
+The die is 696.546 x 287.28 um (200,104 um2, within the outline limit of 202,000 um2):
 
 =====================================================  =========================
 die dimension                                          placed
 =====================================================  =========================
-partition row, 7 x 84.672 + 73.062                     665.766 um
-banks in a column, 33.25 (64x256) + 16.72 (256x128)    49.97 um of 73.062 um
-die width, row and 10.368 um each side                 686.502 um
-south margin, partition, gap to banks                  4.32 + 144.18 + 13.5 um
+partition row, 7 x 85.968 + 74.034                     675.810 um
+banks in a column, 33.25 (64x256) + 16.72 (256x128)    49.97 um of 74.034 um
+die width, row and 10.368 um each side                 696.546 um
+south margin, partition, gap to banks                  4.32 + 145.53 + 12.15 um
 bank height (256x128, the taller)                      84.0 um
 north band with its margin                             40.2 + 1.08 um
 die height                                             287.28 um
@@ -722,6 +741,37 @@ off the macro tree and hung on the register tree, because the tool would
 otherwise balance them apart. The trunk's nets are routed at double spacing,
 so that the delay of a tap, which is mostly wire, does not depend on the buses
 routed beside it.
+
+Both levels build their register trees by script rather than with the stock
+tree builder, whose free and gated registers sat at different depths: its
+partition tree spread 45 ps once routed (run sixth_pass) and its top tree 82 ps
+at the tree stage (run ninth_pass). Every register is reached through the
+same stages:
+
+=====================  ================================================================
+stage                  placement and cell
+=====================  ================================================================
+root                   under the ``core_clk`` pin
+H-tree                 from the centre of the registers' region, each level cut across the longer side: three levels to 8 taps in the partition (regions of about 36 x 36 um), four to 16 at the top
+gate                   the clock gate, moved to the centre of its registers; free registers are cut into groups of about 128 behind a plain buffer in the gate's place
+drive                  a buffer beside the gate, since a gate cell is too weak to drive the leaves
+leaf                   a buffer at the centre of at most 16 registers spanning at most 30 um
+=====================  ================================================================
+
+Each gate hangs on the nearest tap that has room, and a tap takes at most a
+quarter more than an even share, because gates stand together where their
+registers overlap. The taps, gate buffers, drive buffers and leaves are then
+sized, in that order and twice over, so that the mean arrival of the registers
+below each comes nearest one aim: the median of the leaves in the partition,
+where most registers are gated, and the 90th percentile at the top, where most
+are free and the gated ones cannot be made earlier. The clock mux legs of the
+partition hang on the taps off this balance.
+
+The flow estimates clock wires at the tree stage with the resistance and
+capacitance of the layers they are routed on. With M5 alone, the top's tree
+stage read the trunk and the SRAM column taps about 55 ps later than the
+routed top, because their long horizontal nets are routed on M6 at double
+spacing (13.2 ohm/um and 0.129 fF/um with vias, run ninth_pass).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~

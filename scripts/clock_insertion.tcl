@@ -223,7 +223,9 @@ puts ""
 set all_lates [concat {*}[lmap group [dict keys $groups] { set group_lates($group) }]]
 set all_earlies [concat {*}[lmap group [dict keys $groups] { set group_earlies($group) }]]
 set estimate [expr { [dict exists $groups srams] ? "includes SRAM pins, estimate" : "" }]
-if { $design == "currant_cmp" } {
+if { $corner != "slow" } {
+  puts "The window, spread and shares are judged at SS; the figures above at $corner are for information."
+} elseif { $design == "currant_cmp" } {
   judge "core_clk insertion, latest sink" [tcl::mathfunc::max {*}$all_lates] <= 595 ps $estimate
   judge "core_clk insertion, earliest sink" [tcl::mathfunc::min {*}$all_earlies] >= 495 ps $estimate
   judge "core_clk spread after CPPR" $spread <= 100 ps $estimate
@@ -231,6 +233,21 @@ if { $design == "currant_cmp" } {
     if { [string match u_chan* $group] } {
       lassign $group_nominal($group) low high
       judge "$group nominal spread" [expr { $high - $low }] <= 25 ps
+    }
+  }
+
+  # The plan's share of the window: the trunk brings each partition pin to 544 - Lp within
+  # 7 ps, so the partition's mean lands within 7 ps of 544, and the top's registers and SRAMs sit
+  # at 544 +- 20 ps, all nominal.
+  foreach group [lsort [dict keys $groups]] {
+    lassign $group_nominal($group) low high mean
+    if { [string match u_chan* $group] } {
+      judge "$group trunk arrival plus Lp, nominal mean" $mean >= 537 ps
+      judge "$group trunk arrival plus Lp, nominal mean" $mean <= 551 ps
+    } else {
+      set note [expr { $group == "srams" ? "estimate" : "" }]
+      judge "$group earliest sink, nominal" $low >= 524 ps $note
+      judge "$group latest sink, nominal" $high <= 564 ps $note
     }
   }
 } else {

@@ -27,6 +27,8 @@ clock-insertion:
 	@mkdir -p $(TIMING_REPORTS); set -o pipefail; status=0; \
 	TIMING_LEVEL=flat $(sta_session) scripts/clock_insertion.tcl \
 	  | tee $(TIMING_REPORTS)/clock_insertion_flat.log || status=1; \
+	TIMING_LEVEL=flat TIMING_CORNER=fast $(sta_session) scripts/clock_insertion.tcl \
+	  | tee $(TIMING_REPORTS)/clock_insertion_flat_fast.log || status=1; \
 	TIMING_LEVEL=partition $(openroad_session) scripts/clock_insertion.tcl \
 	  | tee $(TIMING_REPORTS)/clock_insertion_partition.log || status=1; \
 	exit $$status

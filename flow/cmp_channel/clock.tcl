@@ -5,47 +5,10 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# clock mux legs
-# The tree builder pads the core_clk leg (A1) of each clock mux to the core tree's latency,
-# although the domain's own tree follows the mux. In shift that put the rx and ring registers
-# 290 ps behind the core registers, so the padding goes and A1 takes the net ahead of it.
-set block [ord::get_db_block]
-set mux_padding 0
-foreach inst [$block getInsts] {
-  if { ![string match *_clock_mux.u_mux [$inst getName]] } {
-    continue
-  }
-  set leg [$inst findITerm A1]
-  set net [$leg getNet]
-  set chain {}
-  while { [$net getFirstOutput] != "NULL" } {
-    set driver [[$net getFirstOutput] getInst]
-    if { ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2 } {
-      break
-    }
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  if { [llength $chain] > 0 } {
-    $leg disconnect
-    $leg connect $net
-    foreach driver $chain {
-      set output [[$driver findITerm Y] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $output
-      incr mux_padding
-    }
-  }
-}
-utl::info FLW 943 "Clock mux legs: $mux_padding delay buffers removed."
+# core tree trim
+source $::env(FLOW_SCRIPTS)/lib/core_tree.tcl
+trim_core_tree [[ord::get_db_block] findInst core_tree_root]
 estimate_parasitics -placement
-
-# core tree balance
-# buffers of about 30 ps at SS take the early leaves up to the late group: 239..305 ps became
-# 279..322 ps on the first tree
-source $::env(FLOW_SCRIPTS)/lib/balance.tcl
-set ::clock_balance 0
-balance_leaves [ord::get_db_block] core_clk BUFx4_ASAP7_75t_L 30.0 3
 
 proc lane_slack { flops } {
   set setup 1e9

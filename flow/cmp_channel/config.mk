@@ -19,10 +19,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-# sized from synthesis at MERGE_WIDTH 2: 4,484 um2 of cells and 8,131 flops, plus 0.0729 um2 a
-# flop for scan and 15% growth, at 58% of the core, 1:2
-export DIE_AREA = 0 0 73.062 144.18
-export CORE_AREA = 1.08 1.08 71.982 143.1
+# from the routed partition of run sixth_pass: 5,941 um2 of cells and taps at 58% is 10,243 um2
+# of core, so the core is the largest 1:2 rectangle on the site and row grid whose die stays
+# within 10,800 um2
+export DIE_AREA = 0 0 74.034 145.53
+export CORE_AREA = 1.08 1.08 72.954 144.45
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/cmp_channel/floorplan.tcl
@@ -39,11 +40,12 @@ export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# small leaf clusters keep the last stage light, which narrows the spread between gated and
-# free branches
+# core_clk gets the tree of cmp_channel/tree.tcl, which gives the builder the rx and ring nets to
+# build; small leaf clusters keep their last stage light
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 20
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cmp_channel/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cmp_channel/clock.tcl
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and the

@@ -22,10 +22,33 @@ if { ![info exists ::clock_macros_taken] } {
       $iterm disconnect
     }
   }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L \
+  set ring_root [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L \
     -load_pins [get_pins -of_objects [get_nets [$ring_net getName]] -filter "direction == input"] \
     -buffer_name ring_clock_root -net_name ring_clock_tree \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+
+  # the builder is given this net by name, and insert_buffer numbers the names it takes
+  [[[$block findInst [get_full_name $ring_root]] findITerm Y] getNet] rename ring_clock_tree
+
+  # register tree
+  # The top's own registers get the partition's kind of tree, an H-tree of four levels over the
+  # box of its registers from a root under the pin, and the builder makes only the ring tree.
+  # Its stock tree spread the registers over 82 ps at the tree stage (run ninth_pass). Each gate
+  # goes on its nearest tap without a share: most free groups lie in the band's middle, and a
+  # share sent them to far taps, which spread the tree over 84 ps against 29 ps without one.
+  source $::env(FLOW_SCRIPTS)/lib/core_tree.tcl
+  set xs {}
+  set ys {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set pin_box [[$block findBTerm core_clk] getBBox]
+  set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set root_y [expr { [$pin_box yMin] - [ord::microns_to_dbu 6.0] }]
+  build_core_tree $port_net [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] [list $root_x $root_y] 4 0
   set ::clock_macros_taken 1
   return
 }
@@ -230,6 +253,13 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+estimate_parasitics -placement
+
+# register tree trim
+# Most of the top's registers are free, so the aim is the late end of the leaves, which the
+# gated ones can reach. A tap that drives one bank's read gate alone came 30 ps early at its
+# least size in the partition's range, so the top's taps may be as small as a BUFx2.
+trim_core_tree [$block findInst core_tree_root] 0.9 BUFx2
 estimate_parasitics -placement
 
 # wide leaves
@@ -509,7 +539,8 @@ proc pad { name loads_variable location error_script } {
 }
 
 set channel_sta [lmap iterm $channel_pins { sta_pin [$iterm getInst] core_clk }]
-set column_sta [lmap inst $srams { sta_pin $inst clk }]
+set sram_sta [lmap inst $srams { sta_pin $inst clk }]
+set column_sta $sram_sta
 set tree_sta {}
 foreach inst $core_flops pin $flop_sta {
   if { [string match core_clk_column* [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]] } {
@@ -560,9 +591,9 @@ set channel_loads [get_pins core_clk_trunk/A]
 set column_loads [get_pins core_clk_columns/A]
 set tree_loads [get_pins $tree_root]
 
-# The taps, SRAMs among them, come 15 ps after the register tree, inside the plan's 20 ps,
-# because the fakeram inputs need 50 ps of hold.
-set sram_offset 15.0
+# The SRAMs alone are aimed at the register tree. The flops on the column taps come a buffer
+# after them, and with both in one mean the SRAMs came 20 ps before the tree (run ninth_pass).
+set sram_offset 0.0
 set counts [dict create register 0 channel 0 column 0 tree 0]
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set added [pad core_clk_register register_loads [list $pad_x [expr { $pad_y - 1.0 }]] {
@@ -575,12 +606,12 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   dict incr counts channel $count
   incr added $count
   set count [pad core_clk_column column_loads [list $pad_x [expr { $pad_y - 3.0 }]] {
-    expr { [lindex [arrivals $tree_sta] 0] + $sram_offset - [lindex [arrivals $column_sta] 0] }
+    expr { [lindex [arrivals $tree_sta] 0] + $sram_offset - [lindex [arrivals $sram_sta] 0] }
   }]
   dict incr counts column $count
   incr added $count
   set count [pad core_clk_tree tree_loads $root_location {
-    expr { [lindex [arrivals $column_sta] 0] - $sram_offset - [lindex [arrivals $tree_sta] 0] }
+    expr { [lindex [arrivals $sram_sta] 0] - $sram_offset - [lindex [arrivals $tree_sta] 0] }
   }]
   dict incr counts tree $count
   incr added $count

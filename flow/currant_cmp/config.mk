@@ -29,10 +29,10 @@ export ADDITIONAL_LEFS = $(BANK_LEFS) $(CHANNEL_VIEWS)/cmp_channel.lef
 export ADDITIONAL_LIBS = $(BANK_LIBS) $(CHANNEL_VIEWS)/cmp_channel_slow.lib
 
 # floorplan
-# From the 73.062 x 144.18 um partition (flow/currant_cmp/outline.tcl): a 84.672 um pitch with
-# 11.61 um channels, a 665.766 um row 10.368 um from each side and 4.32 um over the south edge
-# (a row of lane buffers), banks 13.5 um over the row and a 40 um band over the 84 um local
-# banks, for a die of 686.502 x 287.28 um.
+# From the 74.034 x 145.53 um partition (flow/currant_cmp/outline.tcl): a 85.968 um pitch with
+# 11.934 um channels, a 675.81 um row 10.368 um from each side and 4.32 um over the south edge
+# (a row of lane buffers), banks 12.15 um over the row and a 40 um band over the 84 um local
+# banks, for a die of 696.546 x 287.28 um.
 TOP_OUTLINE = $(shell tclsh $(FLOW_SCRIPTS)/currant_cmp/outline.tcl $(CHANNEL_VIEWS)/cmp_channel.lef $(BANK_LEFS))
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
@@ -60,11 +60,11 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/lib/place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The partitions and SRAMs are taken off core_clk before the tree and the trunk is built after
-# it, both in clock.tcl, so the tree builder sees the top's registers alone. The tree gets no
-# wider spacing, because with it the incremental global route after repair stopped on a heap
+# clock.tcl takes the partitions and SRAMs off core_clk and builds the register tree before the
+# tree builder, which makes only the ring tree, and the trunk after it. The builder's tree gets
+# no wider spacing, because with it the incremental global route after repair stopped on a heap
 # underflow (GRT-0183).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets ring_clock_tree \
   -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/currant_cmp/clock.tcl
