@@ -59,8 +59,8 @@ export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M4
 
 # finish
-# slew and setup misses left after routing take SLVT twins, and near hold misses slower twins,
-# which need no new wires
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lib/vt_eco.tcl
+# slew and setup misses left after routing take SLVT twins, near hold misses slower twins, and
+# the lanes are centred again on their pads' twins, none of which need new wires
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cmp_channel/final.tcl
 export VT_ECO_SETUP_MARGIN = 5
 export VT_ECO_HOLD_MARGIN = 3

@@ -1,6 +1,9 @@
 # SLVT twins have the layout and pins of their LVT and RVT cells, so a swap changes no wire and
-# can be made on a routed database.
+# can be made on a routed database. Cells held dont_touch keep their Vt.
 proc slvt_twin { inst } {
+  if { [$inst isDoNotTouch] } {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if { [regsub {_75t_[LR]$} $master _75t_SL twin] && [[ord::get_db] findMaster $twin] != "NULL" } {
     $inst swapMaster [[ord::get_db] findMaster $twin]
@@ -107,6 +110,9 @@ proc swap_setup_paths { margin } {
 }
 
 proc slower_twin { inst } {
+  if { [$inst isDoNotTouch] } {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if { ![regsub {_75t_SL$} $master _75t_L twin] && ![regsub {_75t_L$} $master _75t_R twin] } {
     return 0
