@@ -317,3 +317,57 @@ one cycle, both banks of a pair written in one cycle, a tile's last word
 written as its bank is released, a core reset at each step, and a frame's
 last tile followed by the next frame's first grant. Each of the writer's three
 assertions fired once on a scratch copy broken to violate it.
+
+Clock closure
+-------------
+
+The clock trees were read again against the plan's insertion window once both
+levels had passed sign-off (runs eighth_pass and ninth_pass), with the flat
+figures of ``scripts/clock_insertion.tcl`` as the failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The partition's registers spread 45.3 ps nominal once routed, against
+       the plan's 25 ps (run sixth_pass). The stock tree builder put free and
+       gated registers at different depths, and the leaf balancing step that
+       followed (F3) was sized on the placement estimate.
+     - serious
+     - Both levels build their register trees by script: a root, an H-tree,
+       one gate or a plain buffer in its place, a drive buffer and leaves of
+       at most 16 registers within 30 um, sized toward one aim.
+     - ``scripts/clock_insertion.tcl``, partition and flat
+   * - K2
+     - The SRAM clock pins and the partition pins came about 55 ps earlier
+       once routed than the tree stage had aimed them, because the flow
+       estimated every clock wire as M5 while the long trunk and column nets
+       are routed on M6 at double spacing. In the flat figure the SRAMs read
+       467 to 488 ps nominal against 544 (run ninth_pass).
+     - serious
+     - The tree stage estimates horizontal clock wires with the routed
+       trunk's 13.2 ohm/um and 0.129 fF/um, and vertical ones as M5.
+     - ``scripts/clock_insertion.tcl``, the trunk's share and the SRAMs'
+       544 +- 20 ps
+   * - K3
+     - The SRAMs were aimed at the register tree through the mean of the
+       column taps, which also held the flops hung a buffer after them, so the
+       SRAMs sat 20 ps before the tree at the tree stage (run ninth_pass).
+     - moderate
+     - The SRAMs alone are aimed at the register tree.
+     - ``scripts/clock_insertion.tcl``
+   * - K4
+     - With the core tree built by script, the tree builder was given the rx
+       and ring nets by name and did not descend into the rx clock gates, so
+       33 receive buffer registers hung on a gate alone and read 358 ps of
+       slew at SS.
+     - serious
+     - Each gate's output in the rx and ring domains is given to the builder
+       as a net of its own.
+     - sign-off slew check of the partition

@@ -57,6 +57,12 @@ export TNS_END_PERCENT = 100
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+# Hold at FF read 2.7 ps short in sign-off where the finish stage's Vt swaps saw 0.5 ps to spare
+# (run tenth_pass, first route), on a scan input and a short path between two gates' registers,
+# so the routed database is repaired for hold with room, in the router's session.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
+export ECO_SLEW_MARGIN = 20
+export ECO_HOLD_MARGIN = 8
 
 # finish
 # slew and setup misses left after routing take SLVT twins, near hold misses slower twins, and

@@ -258,8 +258,9 @@ estimate_parasitics -placement
 # register tree trim
 # Most of the top's registers are free, so the aim is the late end of the leaves, which the
 # gated ones can reach. A tap that drives one bank's read gate alone came 30 ps early at its
-# least size in the partition's range, so the top's taps may be as small as a BUFx2.
-trim_core_tree [$block findInst core_tree_root] 0.9 BUFx2
+# least size in the partition's range, so the top's taps may be as small as a BUFx2, and the
+# free groups, which stayed 20 ps before the gated ones on LVT cells, may take RVT twins.
+trim_core_tree [$block findInst core_tree_root] 0.9 BUFx2 1
 estimate_parasitics -placement
 
 # wide leaves
@@ -591,9 +592,12 @@ set channel_loads [get_pins core_clk_trunk/A]
 set column_loads [get_pins core_clk_columns/A]
 set tree_loads [get_pins $tree_root]
 
-# The SRAMs alone are aimed at the register tree. The flops on the column taps come a buffer
-# after them, and with both in one mean the SRAMs came 20 ps before the tree (run ninth_pass).
-set sram_offset 0.0
+# The SRAMs alone are aimed, 15 ps before the register tree and inside the plan's 20 ps, since
+# the fakeram inputs need 50 ps of hold: aimed at the tree, the write data pins of all 16 banks
+# missed hold by up to 60 ps at the tree stage and took over 10,000 hold buffers (run
+# tenth_pass). The flops on the column taps come a buffer after the SRAMs and are left out of
+# the aim, which with both in one mean put the SRAMs 20 ps before the tree (run ninth_pass).
+set sram_offset -15.0
 set counts [dict create register 0 channel 0 column 0 tree 0]
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set added [pad core_clk_register register_loads [list $pad_x [expr { $pad_y - 1.0 }]] {
@@ -717,7 +721,8 @@ repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 
 # setup and hold repair
-repair_timing_helper
+# the bank write data and the scan hops take several thousand hold buffers, beyond the default cap
+repair_timing_helper -max_buffer_percent 40
 source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
 evacuate_macros 2.16 cmp_channel
 detailed_placement

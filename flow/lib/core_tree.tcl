@@ -82,17 +82,18 @@ proc core_tree_point { iterm } {
   return [list $x $y $iterm]
 }
 
-# halves until no part spans more than the reach (width plus height, dbu)
-proc core_tree_compact { points reach } {
+# halves until no part spans more than the reach (width plus height, dbu) or has fewer than the
+# least count
+proc core_tree_compact { points reach { least 1 } } {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
-  if { [llength $points] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+  if { [llength $points] < 2 * $least || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $reach } {
     return [list $points]
   }
   set parts {}
   foreach half [core_tree_split $points 2] {
-    lappend parts {*}[core_tree_compact $half $reach]
+    lappend parts {*}[core_tree_compact $half $reach $least]
   }
   return $parts
 }
@@ -200,9 +201,10 @@ proc build_core_tree { net region root_location depth { tap_share 1.25 } { group
   # free groups
   # A group spans at most group_reach um, or its drive buffer reaches its farthest leaves too
   # late: at the top, registers in the gap over u_chan7 came 35 ps after the rest of their group.
+  # A group keeps at least 16 registers, since a lighter one came 20 ps early at its least sizes.
   set free_groups {}
   foreach part [core_tree_split $free_points [expr { int(ceil([llength $free_points] / 128.0)) }]] {
-    lappend free_groups {*}[core_tree_compact $part [ord::microns_to_dbu $group_reach]]
+    lappend free_groups {*}[core_tree_compact $part [ord::microns_to_dbu $group_reach] 16]
   }
   set index 0
   foreach points $free_groups {
@@ -300,7 +302,7 @@ proc core_tree_fit { inst sizes pins target } {
   set best [$inst getMaster]
   set best_error [expr { abs([core_tree_mean $pins] - $target) }]
   foreach size $sizes {
-    set master [core_tree_master ${size}_ASAP7_75t_L]
+    set master [core_tree_master $size]
     if { $master == [$inst getMaster] } {
       continue
     }
@@ -324,8 +326,8 @@ proc core_tree_spread { label pins } {
 # arrival of its registers nearest the aim, twice over. The aim is the given quantile of the
 # leaves' means (0.5, the median, where gated registers are most), since a leaf that comes late
 # behind a gate cell can only be slowed less. Smaller taps may be allowed where a tap drives
-# few gates. Returns the aim.
-proc trim_core_tree { root { quantile 0.5 } { smallest_tap BUFx6f } } {
+# few gates, and slower RVT twins where free registers must wait for gated ones. Returns the aim.
+proc trim_core_tree { root { quantile 0.5 } { smallest_tap BUFx6f } { slow_twins 0 } } {
   set leaves {}
   set drives {}
   set free_gates {}
@@ -367,6 +369,14 @@ proc trim_core_tree { root { quantile 0.5 } { smallest_tap BUFx6f } } {
     free {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} \
     drive {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} \
     leaf {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}]
+  set sizes [dict map {kind list} $sizes { lmap size $list { string cat $size _ASAP7_75t_L } }]
+
+  # with slow twins, the RVT cells of the three least sizes come first in every list
+  if { $slow_twins } {
+    set sizes [dict map {kind list} $sizes {
+      concat [lmap size [lrange $list 0 2] { string map {_75t_L _75t_R} $size }] $list
+    }]
+  }
   for { set pass 0 } { $pass < 2 } { incr pass } {
     foreach kind {tap free drive} group [list $taps $free_gates $drives] {
       foreach inst $group {

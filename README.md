@@ -78,9 +78,10 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
 
-Results repeat exactly at a fixed thread count. The partition's flow runs on 7 threads and the top's on 8
-(`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of the recorded runs: at
-these counts run seventh_pass matched run sixth_pass's partition byte for byte in its DEF, netlist and views.
+Results repeat exactly at a fixed thread count. The partition's flow runs on 7 threads and the top's on 12
+(`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of run tenth_pass; the top
+ran on 8 threads up to run ninth_pass. At these counts a second build of run tenth_pass's partition matched the first
+byte for byte in its tree-stage database.
 
 `make handoff HANDOFF_RUN=<run>` writes the views for chip integration into `build/handoff/` (`HANDOFF_DIR`) from
 the routed databases in `build/` (`HANDOFF_BUILD`), which `make signoff` builds, so the two are run one after the
