@@ -66,6 +66,43 @@ for { set round 1 } { $round <= 2 && ![eco_clean $misses] } { incr round } {
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
   set_dont_use [get_lib_cells HB*]
+
+  # Repair left the first flop of a partition scan chain, behind its scan input and a hold
+  # buffer, at 0.5 ps where sign-off read 2.7 ps short (run tenth_pass). A hold buffer on a path
+  # still under the margin takes the least delay cell that brings the path to the margin, as
+  # long as the path keeps 50 ps of setup; it moves and is routed again as a resized cell. The
+  # paths are listed first, since a change retimes the design and frees them.
+  set lengthened 0
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if { [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend candidates [list [get_property $path endpoint] $inst]
+        break
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate endpoint inst
+    set master [$inst getMaster]
+    foreach cell {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      if { [get_property $endpoint slack_min] >= $::env(ECO_HOLD_MARGIN) || [get_property $endpoint slack_max] < 50.0 } {
+        break
+      }
+    }
+    if { [get_property $endpoint slack_max] < 50.0 } {
+      $inst swapMaster $master
+    } else {
+      incr lengthened
+    }
+  }
+  utl::info FLW 969 "ECO: $lengthened hold buffers lengthened to delay cells."
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   eco_report "round $round repaired"
 
