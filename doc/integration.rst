@@ -27,21 +27,24 @@ no die wiring may cross the block.
 ===================  =================  ==================  ==========
 outline              die (um)           core (um)           run
 ===================  =================  ==================  ==========
-top ``currant_cmp``  686.502 x 287.28   684.342 x 285.12    ninth_pass
-partition            73.062 x 144.18    70.902 x 142.02     eighth_pass
+top ``currant_cmp``  696.546 x 287.28   694.386 x 285.12    tenth_pass
+partition            74.034 x 145.53    71.874 x 143.37     tenth_pass
 ===================  =================  ==================  ==========
 
-The core is inset 1.08 um from the die on every side at both levels.
+The core is inset 1.08 um from the die on every side at both levels. The
+signed-off block of run ninth_pass had a 686.502 x 287.28 um top on a
+73.062 x 144.18 um partition; the partition grew in run tenth_pass to bring
+its routed utilization to 58%.
 
 The eight partitions stand in a row along the south edge, ``u_chan0`` at the
 west end, all in orientation R0. Because every copy has the same orientation,
 the lane matching built into the partition holds in all eight. The row starts
 10.368 um from the west edge and 4.32 um above the south edge, where a row of
 lane port buffers lies between the pins and the partitions. The pitch is
-84.672 um, which leaves plain channels of 11.61 um between neighbours (run
-ninth_pass).
+85.968 um, which leaves plain channels of 11.934 um between neighbours (run
+tenth_pass).
 
-Above each partition, 13.5 um over the row, stand its two banks. The merged
+Above each partition, 12.15 um over the row, stand its two banks. The merged
 bank ``u_mbankN`` (``fakeram7_64x256``) is mirrored (MY) on the west of the
 column with its pins facing east, and the local bank ``u_lbankN``
 (``fakeram_256x128``) is in R0 on the east with its pins facing west, so both

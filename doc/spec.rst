@@ -724,7 +724,8 @@ The derates narrow the nominal window:
 * centre: (521 + 567) / 2 = 544 ps
 
 The partition builds its own tree to a fixed latency ``Lp`` (planned about
-200 ps) with at most 25 ps spread. The top builds a placed trunk from the
+200 ps, 272.7 ps nominal on the routed partition of run tenth_pass) with at
+most 25 ps spread. The top builds a placed trunk from the
 north-centre pin that reaches each partition pin at ``544 - Lp`` within 7 ps,
 with ``Lp`` taken from the routed partition, and every SRAM and top flip-flop
 at 544 ps within 20 ps. A partition sink therefore lies within
