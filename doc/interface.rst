@@ -277,10 +277,9 @@ A node stores the whole packet and then acts on it:
   The top node passes it on.
 * any other packet has its hop decremented.
 
-The error bit is set for an unmapped address, a rejected write, a broadcast
-read, a broadcast to a register that does not take one, and an access while
-the node's core domain is in reset. The node then sends the packet on. A
-packet cut short (valid low before its sixth byte) is dropped by the node.
+The node sets the error bit as the section Registers gives, and then sends
+the packet on. A packet cut short (valid low before its sixth byte) is dropped
+by the node.
 
 The host sends one packet and waits for it to return at ``ring_out`` before it
 sends the next. A node holds a packet for at most 40 ``ring_clk`` cycles, so a
@@ -292,38 +291,121 @@ write takes effect once or not at all.
 Registers
 ---------
 
-Registers are 32 bits and reset with ``core_rst_n`` only. Hop 0 selects the
-top registers, hops 1 to 8 the channel registers of ``u_chan0`` to
-``u_chan7``.
+Each ring node holds 32-bit registers. The top node ``top_regs`` holds frame
+control, status and the framebuffer settings. Every partition holds a channel
+node ``chan_regs`` with the clear pixel and the channel's counters. A node is
+addressed by the hop count in byte 0 of the packet:
 
-====  ====  =============  =========  ==========  ============================================================
-addr  node  name           access     reset       bits
-====  ====  =============  =========  ==========  ============================================================
-0x00  top   ID             RO         0x0C3A0001  block identifier
-0x04  top   CTRL           WO         0           bit 0 START: starts a frame when idle. Reads 0
-0x08  top   STATUS         RO         0           bit 0 BUSY, bit 1 DONE (set at frame done, cleared by START)
-0x0C  top   FB_BASE_LO     RW         0           ``base[31:6]`` in 31:6, 5:0 read 0
-0x10  top   FB_BASE_HI     RW         0           ``base[39:32]`` in 7:0
-0x14  top   FB_PITCH       RW         0           pitch in bytes, bits 23:6, 5:0 read 0
-0x18  top   FRAME_TILES    RW         0           tiles in the frame, 15:0. A frame of 0 tiles is done at START (STATUS reads 0x2)
-0x1C  top   TILES_WRITTEN  RO         0           tiles of the frame with all their responses, 15:0
-0x20  top   AXI_ERRORS     RW, clear  0           saturating count of non-OKAY responses, 15:0. Any write clears
-0x40  chan  CLEAR_COLOR    RW, bcast  0           clear color
-0x44  chan  CLEAR_DEPTH    RW, bcast  0xFFFFFF    clear depth, 23:0
-0x48  chan  PEER_ERRORS    RO, clear  0           8-bit saturating counts: 7:0 format, 15:8 order, 23:16 overlap. 31:24 reserved, read 0. Any write clears
-0x4C  chan  LOCAL_ERRORS   RO, clear  0           as ``PEER_ERRORS``, for local spans
-0x50  chan  LINK_STATUS    RO, clear  0x00000100  7:0 tile id mismatches (saturating), 8 ``peer_absent``. Any write clears the count
-0x54  chan  TILES_MERGED   RO         0           tiles merged since core reset, 15:0
-====  ====  =============  =========  ==========  ============================================================
+======  =============  ==================================  ============
+hop     node           instance                            offsets
+======  =============  ==================================  ============
+0       ``top_regs``   ``u_top_regs``                      0x00 to 0x20
+N + 1   ``chan_regs``  ``u_chanN``, for N from 0 to 7      0x40 to 0x54
+======  =============  ==================================  ============
 
-A write to a register marked clear is accepted without error, whatever its
-data. A write to any other read-only register returns with the error bit. Of
-the channel
-registers only ``CLEAR_COLOR`` and ``CLEAR_DEPTH`` take a broadcast write.
-Writes to ``FB_BASE_LO``, ``FB_BASE_HI``, ``FB_PITCH`` and ``FRAME_TILES``
-while the block is busy are ignored with the error bit, and so is ``START``.
-The block counts as busy from the cycle in which ``START`` is accepted. A
-``CTRL`` write with bit 0 clear has no effect.
+Registers reset with ``core_rst_n`` only, and a ring reset leaves them as they
+are. The offset is decoded on all 8 bits, so an offset that a node's table
+does not list, including one that is not a multiple of 4, is unmapped at that
+node. Bits that a table does not list read 0 and ignore writes.
+
+======  ============================================================
+access  meaning
+======  ============================================================
+RW      read and write
+RO      read only
+WO      write only, reads 0
+WC      read, and any write clears the field whatever its data
+======  ============================================================
+
+A write to a register that has only RO fields (``ID``, ``STATUS``,
+``TILES_WRITTEN`` and ``TILES_MERGED``) returns with the error bit and
+changes nothing. Every other write to a listed offset is accepted without
+error, unless the rules for a busy block below reject it.
+
+Top node
+~~~~~~~~
+
+======  =================  =====  ===========  ======  ==========  ============================================================
+offset  register           bits   field        access  reset       content
+======  =================  =====  ===========  ======  ==========  ============================================================
+0x00    ``ID``             31:0   ID           RO      0x0C3A0001  block identifier
+0x04    ``CTRL``           0      START        WO      0           1 starts a frame when the block is idle, 0 has no effect
+0x08    ``STATUS``         0      BUSY         RO      0           1 from the cycle in which ``START`` is accepted until the frame is done
+0x08    ``STATUS``         1      DONE         RO      0           set when the frame is done, cleared when ``START`` is accepted
+0x0C    ``FB_BASE_LO``     31:6   BASE_LO      RW      0           framebuffer base, bits 31:6
+0x10    ``FB_BASE_HI``     7:0    BASE_HI      RW      0           framebuffer base, bits 39:32
+0x14    ``FB_PITCH``       23:6   PITCH        RW      0           row pitch in bytes, bits 23:6
+0x18    ``FRAME_TILES``    15:0   TILES        RW      0           tiles in the frame
+0x1C    ``TILES_WRITTEN``  15:0   TILES        RO      0           tiles of the frame with the responses of all their bursts, cleared when ``START`` is accepted
+0x20    ``AXI_ERRORS``     15:0   COUNT        WC      0           write responses other than OKAY, saturating at 0xFFFF
+======  =================  =====  ===========  ======  ==========  ============================================================
+
+The block is busy from the cycle in which ``START`` is accepted until the
+frame is done. A write to ``FB_BASE_LO``, ``FB_BASE_HI``, ``FB_PITCH`` or
+``FRAME_TILES`` while the block is busy is ignored and returns with the error
+bit, and so is a ``CTRL`` write with bit 0 set. A ``CTRL`` write with bit 0
+clear is accepted without effect, busy or not. ``AXI_ERRORS`` is cleared by a
+write at any time.
+
+Channel node
+~~~~~~~~~~~~
+
+The channel node of every partition holds the same registers. The counts in
+``PEER_ERRORS``, ``LOCAL_ERRORS`` and ``LINK_STATUS`` are 8 bits wide and
+saturate at 255.
+
+======  =================  =====  ===========  ======  ==========  ============================================================
+offset  register           bits   field        access  reset       content
+======  =================  =====  ===========  ======  ==========  ============================================================
+0x40    ``CLEAR_COLOR``    31:0   COLOR        RW      0           clear color, premultiplied RGBA8 as a pixel's color
+0x44    ``CLEAR_DEPTH``    23:0   DEPTH        RW      0xFFFFFF    clear depth
+0x48    ``PEER_ERRORS``    7:0    FORMAT       WC      0           format errors of the peer decoder
+0x48    ``PEER_ERRORS``    15:8   ORDER        WC      0           order errors of the peer decoder
+0x48    ``PEER_ERRORS``    23:16  OVERLAP      WC      0           overlap errors of the peer decoder
+0x4C    ``LOCAL_ERRORS``   7:0    FORMAT       WC      0           format errors of the local decoder
+0x4C    ``LOCAL_ERRORS``   15:8   ORDER        WC      0           order errors of the local decoder
+0x4C    ``LOCAL_ERRORS``   23:16  OVERLAP      WC      0           overlap errors of the local decoder
+0x50    ``LINK_STATUS``    7:0    MISMATCHES   WC      0           tiles whose peer tile id differed from the local one
+0x50    ``LINK_STATUS``    8      PEER_ABSENT  RO      1           the channel merges without its peer (specification, section Aligner)
+0x54    ``TILES_MERGED``   15:0   TILES        RO      0           tiles merged since core reset, modulo 65536
+======  =================  =====  ===========  ======  ==========  ============================================================
+
+``LINK_STATUS`` therefore reads 0x00000100 after reset. ``PEER_ABSENT`` is set
+by core reset and by a link reset of the channel, and is cleared when the
+first tile of a frame is paired with the peer's.
+
+Accesses
+~~~~~~~~
+
+Every packet returns with the done bit set, except one whose hop count passes
+the last node.
+
+===================================================================  =====  ============================================================
+access                                                               error  outcome
+===================================================================  =====  ============================================================
+read of a listed offset                                              0      bytes 2 to 5 carry the register
+read of an unlisted offset                                           1      bytes 2 to 5 carry 0
+accepted write                                                       0      RW fields take the data and WC fields clear. Bytes 2 to 5 return unchanged
+write to a register with only RO fields, or to an unlisted offset    1      nothing is written
+write rejected while the block is busy                               1      nothing is written, and the frame in flight is unaffected
+broadcast write to ``CLEAR_COLOR`` or ``CLEAR_DEPTH``                0      written at all eight channel nodes. The top node passes the packet on unchanged
+broadcast write to any other offset                                  1      nothing is written at any node
+broadcast read                                                       1      nothing is read, and bytes 2 to 5 return unchanged
+access to a node whose core domain is in reset                       1      nothing is written, and bytes 2 to 5 return unchanged
+packet with hop 9 to 15                                              0      reaches no node and returns with done clear and its hop lowered by 9
+===================================================================  =====  ============================================================
+
+The error bit of a broadcast is set if any channel node sets it.
+
+Side effects
+~~~~~~~~~~~~
+
+Reads have no side effects, and a write acts only on the fields written, with
+one exception. A ``CTRL`` write with bit 0 set that is accepted starts a
+frame. ``BUSY`` is set, ``DONE`` and ``TILES_WRITTEN`` are cleared, and the
+frame takes its base, pitch and tile count from ``FB_BASE_LO``,
+``FB_BASE_HI``, ``FB_PITCH`` and ``FRAME_TILES``. A frame of 0 tiles is done
+at once, and ``STATUS`` then reads 0x2.
 
 
 Concurrent requests

@@ -464,19 +464,107 @@ def case_review():
     return [simple_frame((0x0020000000, 0x400, 16, (0x80402010, 0x800000)), local, peer)]
 
 
+# the last row becomes one covered span of 16 pixels, which a merge without the peer takes in 8 cycles
+def end_with_covered_row(spans, pixel):
+    def last_pixel(span):
+        if isinstance(span, Run):
+            return span.start + span.length - 1
+        if isinstance(span, Box):
+            return 16 * span.y1 + span.x1
+        return 16 * span.row + 15
+    kept = [span for span in spans if last_pixel(span) < 240]
+    return kept + [Covered(15, 0xFFFF, tuple(pixel() for _ in range(16)))]
+
+
+# a leading covered span gives its first pixel to a run of one, which is a single local word
+def split_leading_covered(spans):
+    if not spans or not isinstance(spans[0], Covered):
+        return spans
+    first = spans[0]
+    x = (first.mask & -first.mask).bit_length() - 1
+    lead = Run(16 * first.row + x, 1, first.pixels[0])
+    rest = first.mask & ~(1 << x)
+    if rest == 0:
+        return [lead, *spans[1:]]
+    return [lead, Covered(first.row, rest, first.pixels[1:]), *spans[1:]]
+
+
+# The last local tile of each channel in the first frame ends with a covered row, and the first one of each
+# channel in the second frame starts with a record of one local word. Where a local decoder runs ahead, the
+# header of the next frame's first tile then reaches the expander just behind the tile end and just ahead of the
+# tile's first entry.
 def case_two_frames():
     rng = random.Random(0x5708)
+    rows = random.Random(0x570D)
     depths = (0x100000, 0x200000)
     frames = []
     registers = (
         (0x0000100000, 0x400, 16, (0x11223344, 0xFFFFFF)),
         (0x0180000000, 0x400, 16, (0xFF000000, 0x400000)),
     )
-    for frame_registers in registers:
+    for f, frame_registers in enumerate(registers):
         local = random_tiles(rng, 16, depths)
         peer = random_tiles(rng, 16, depths)
+        if f == 0:
+            local = local[:CHANNELS] + [end_with_covered_row(spans, lambda: random_pixel(rows, depths))
+                                        for spans in local[CHANNELS:]]
+        else:
+            local = [split_leading_covered(spans) for spans in local[:CHANNELS]] + local[CHANNELS:]
         frames.append(simple_frame(frame_registers, local, peer))
     return frames
+
+
+# One tile per channel. Every channel's sources raise each error counter and a tile id mismatch, and leave
+# pixels uncovered for the clear pixel. Channel 0's peer then sends 260 runs out of order, so that its order
+# count saturates.
+def case_registers():
+    rng = random.Random(0x570B)
+    pixel = lambda: random_pixel(rng)
+    local = []
+    peer = [[] for _ in range(CHANNELS)]
+    for channel in range(CHANNELS):
+        local += [
+            TileHeader(channel, 0, channel == 0),
+            Run(16, 8, pixel()),
+            Raw(run_word(40, 0), (pixel(),)),
+            Run(8, 2, pixel()),
+            Run(20, 10, pixel()),
+            Run(100 + 8 * channel, 20, pixel()),
+            TileEnd(),
+        ]
+        peer[channel] = [
+            TileHeader(channel, 1, True),
+            Run(60, 10, pixel()),
+            Raw(run_word(5, 0), (pixel(),)),
+            Run(30, 4, pixel()),
+            Run(65, 3, pixel()),
+            Box(2 + channel, 8, 9, 10, pixel()),
+            Run(200, 8, pixel()),
+        ]
+        if channel == 0:
+            peer[channel] += [Run(k % 199, 1, pixel()) for k in range(260)]
+        peer[channel] += [TileEnd()]
+    return [make_frame((0x0030000000, 0x400, CHANNELS, (0x90C0A0B0, 0x123456)), local, peer)]
+
+
+# First tiles for the credits' timing. Two boxes a column wide hold a row pending at x 0 and x 1 of every row,
+# so the first covered pixel of each later row releases two box rows at once. The tiles differ in length, so
+# that channels 2 and 3 finish first and drain together while channels 0 and 1 finish, and those two drain as a
+# pair next, bank 0 first. Channels 0 and 1 have a second tile, a full run from both sources, which channel 1
+# merges behind the drain of its bank while the bench holds channel 0's peer words back.
+BOX_ROWS = (13, 14, 12, 12, 16, 16, 16, 16)
+
+
+def case_box_rows():
+    rng = random.Random(0x570C)
+    pixel = lambda: random_pixel(rng)
+    local = [[] for _ in range(CHANNELS)] + [[Run(0, 256, pixel())] for _ in range(2)]
+    peer = []
+    for rows in BOX_ROWS:
+        covered = [Covered(row, 0xFFFC, tuple(pixel() for _ in range(14))) for row in range(rows)]
+        peer.append([Box(0, 0, 0, rows - 1, pixel()), Box(1, 0, 1, rows - 1, pixel()), *covered])
+    peer += [[Run(0, 256, pixel())] for _ in range(2)]
+    return [simple_frame((0x0050000000, 0x400, CHANNELS + 2, (0x40404040, 0xFFFFFF)), local, peer)]
 
 
 # cases whose rows are also written as merged without the peer, for runs that reset a link in mid-frame
@@ -491,6 +579,8 @@ CASES = {
     "malformed": (case_malformed, "every malformed outcome in both sources"),
     "review": (case_review, "offset heads, side-by-side and open boxes, clear pixel"),
     "two_frames": (case_two_frames, "two frames at different bases and clear pixels"),
+    "registers": (case_registers, "every error counter and a tile id mismatch in every channel, a saturated count"),
+    "box_rows": (case_box_rows, "two box rows released ahead of each covered row, a write into a draining pair"),
 }
 
 

@@ -4,6 +4,7 @@ module currant_cmp_tb;
   timeprecision 1ps;
 
   localparam int CHANNELS = 8;
+  localparam real CORE_PERIOD_NS = 1.0;
   localparam real RING_SPEC_NS = 10.0;
 
   // The ring is clocked at 500 MHz instead of the specification's 100 MHz in runs, and parts of runs, that apply
@@ -13,6 +14,7 @@ module currant_cmp_tb;
   localparam real CORE_RESET_NS = 50.0;
   localparam real RING_RESET_NS = 50.0;
   localparam int RX_RESET_CYCLES = 16;
+  localparam int CREDIT_LAG_CYCLES = 7;
 
   // The receive buffer takes words again on the tenth rx_clk edge after rx_rst_n or core_rst_n rises, once the
   // running flag has crossed to core_clk and link_reset back. A word is written two edges after it leaves the
@@ -30,6 +32,11 @@ module currant_cmp_tb;
   // held in that node
   localparam int CHANNEL_SWEEP_FIRST = 9;
   localparam int CHANNEL_SWEEP_LAST = 10;
+
+  // A node has taken a packet, decided, finished its handshake and sent the packet on within 24 ring cycles of
+  // the packet's first byte, and the first channel node within 36.
+  localparam int TOP_NODE_EDGES = 24;
+  localparam int CHANNEL_NODE_EDGES = 36;
 
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h04;
@@ -119,6 +126,8 @@ module currant_cmp_tb;
   int           link_first_words [CHANNELS];
   longint       link_first_ps [CHANNELS];
   longint       link_last_ps [CHANNELS];
+  longint       link_first_lag_ps [CHANNELS];
+  int           link_first_credits [CHANNELS];
   int           link_errors [CHANNELS];
   logic [7:0]   link_reset;
   int           local_accepted;
@@ -127,6 +136,11 @@ module currant_cmp_tb;
   int           axi_errors;
   int           ring_errors;
   int           errors;
+  logic [7:0]   returned_command;
+  logic [31:0]  peer_errors_read [CHANNELS];
+  logic [31:0]  local_errors_read [CHANNELS];
+  logic [31:0]  link_status_read [CHANNELS];
+  logic [31:0]  tiles_merged_read [CHANNELS];
 
   // case data
   logic [39:0]  meta [int];
@@ -139,19 +153,26 @@ module currant_cmp_tb;
 
   assign link_reset = ~rx_rst_n | {8{~core_rst_n}};
 
+  // Every delay of the bench is a constant, because a single delay that Verilator cannot prove nonzero makes it
+  // schedule zero delays everywhere, which took about 40% of the run time in the build of tb/run.sh. The clocks
+  // therefore run at the periods given here, and a run given another period fails.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(core_period / 2.0);
+      #(CORE_PERIOD_NS / 2.0);
       core_clk = ~core_clk;
     end
   end
 
   // ring edges fall between core edges, on the quarter grid of the locked links
   initial begin
-    #(0.25 * core_period);
+    #(CORE_PERIOD_NS / 4.0);
     forever begin
-      #(ring_period / 2.0);
+      if (ring_period == RING_SPEC_NS) begin
+        #(RING_SPEC_NS / 2.0);
+      end else begin
+        #(RING_FAST_NS / 2.0);
+      end
       ring_clk = ~ring_clk;
     end
   end
@@ -249,6 +270,8 @@ module currant_cmp_tb;
       .first_tile_words (link_first_words[c]),
       .first_send_ps (link_first_ps[c]),
       .last_send_ps  (link_last_ps[c]),
+      .first_tile_lag_ps (link_first_lag_ps[c]),
+      .first_tile_credits (link_first_credits[c]),
       .errors        (link_errors[c])
     );
   end
@@ -377,6 +400,7 @@ module currant_cmp_tb;
     logic [7:0]  back;
     command = {write, broadcast, 2'b00, 4'(hop)};
     u_ring.transact(command, address, data, back, read_data, returned);
+    returned_command = back;
     error_bit = back[4];
     if (returned && !back[5] && hop <= 8) begin
       report($sformatf("packet %h to hop %0d address %h returned without done", command, hop, address));
@@ -448,6 +472,14 @@ module currant_cmp_tb;
   task automatic set_ring_period(real period);
     @(negedge ring_clk);
     ring_period = period;
+  endtask
+
+  // Once the node under test has sent a packet on, the ring clock goes to 500 MHz for the rest of the trip, since
+  // the other nodes only pass the packet on.
+  task automatic fast_after_node(int edges);
+    @(posedge ring_in_valid);
+    ring_cycles(edges);
+    set_ring_period(RING_FAST_NS);
   endtask
 
   task automatic pulse_core_reset();
@@ -718,20 +750,19 @@ module currant_cmp_tb;
     logic [31:0] local_sum;
     int          mismatch_sum;
     int          merged_sum;
-    logic [31:0] value;
     peer_sum = '0;
     local_sum = '0;
     mismatch_sum = 0;
     merged_sum = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      read_register(1 + c, PEER_ERRORS, value);
-      peer_sum = add_fields(peer_sum, value);
-      read_register(1 + c, LOCAL_ERRORS, value);
-      local_sum = add_fields(local_sum, value);
-      read_register(1 + c, LINK_STATUS, value);
-      mismatch_sum += int'(value[7:0]);
-      read_register(1 + c, TILES_MERGED, value);
-      merged_sum += int'(value[15:0]);
+      read_register(1 + c, PEER_ERRORS, peer_errors_read[c]);
+      peer_sum = add_fields(peer_sum, peer_errors_read[c]);
+      read_register(1 + c, LOCAL_ERRORS, local_errors_read[c]);
+      local_sum = add_fields(local_sum, local_errors_read[c]);
+      read_register(1 + c, LINK_STATUS, link_status_read[c]);
+      mismatch_sum += int'(link_status_read[c][7:0]);
+      read_register(1 + c, TILES_MERGED, tiles_merged_read[c]);
+      merged_sum += int'(tiles_merged_read[c][15:0]);
     end
     if (peer_sum != frame_meta(frames - 1, 5)[31:0]) begin
       report($sformatf("PEER_ERRORS summed %h, expected %h", peer_sum, frame_meta(frames - 1, 5)));
@@ -1012,11 +1043,51 @@ module currant_cmp_tb;
                        last_pulse - first_pulse + 1));
     end
 
+    // The rest of the frame runs with W stalls. Its link-bound partitions write their next tiles into banks
+    // that still drain, so writes meet words that wait at the SRAM output.
+    stall_percent = 25;
     open_sources();
     wait_done(0, 30000, done);
     wait_fabric_idle();
     check_memory();
     check_counters(int'(frame_meta(0, 2)));
+    stall_percent = 0;
+
+    // With the aligner ready, every credit of a channel's first tile leaves within 7 cycles of its word's capture,
+    // also where two box rows go out ahead of a covered pixel. Banks 0 and 1 then drain as a pair with half the W
+    // beats stalled, while partition 1 writes its next tile into its bank and partition 0 waits for its peer.
+    set_traffic(0, 0, -4, 50, 4, 50);
+    reset_all();
+    load_case("box_rows");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    for (int c = 0; c < CHANNELS; c++) begin
+      link_tile_limit[c] = 0;
+    end
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+    start_frame();
+    open_sources();
+    link_tile_limit[0] = 1;
+    wait (u_fabric.bursts >= 4 * 16);
+    link_tile_limit[0] = 1 << 30;
+    wait_done(0, 30000, done);
+    wait_fabric_idle();
+    check_memory();
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0d credits of the first tile, %0.2f cycles at most after capture", c,
+               link_first_credits[c], real'(link_first_lag_ps[c]) / real'(grid_ps));
+      if (link_first_credits[c] != link_first_words[c]) begin
+        report($sformatf("channel %0d returned %0d credits for the %0d words of its first tile", c,
+                         link_first_credits[c], link_first_words[c]));
+      end
+      if (link_first_lag_ps[c] > longint'(CREDIT_LAG_CYCLES * grid_ps)) begin
+        report($sformatf("channel %0d: a credit left %0.2f cycles after its word was captured, more than %0d", c,
+                         real'(link_first_lag_ps[c]) / real'(grid_ps), CREDIT_LAG_CYCLES));
+      end
+    end
 
     // With test_mode set, core_clk clocks the rx domains, so words on lanes timed to core_clk are received and
     // credited in every channel. The links run on the core clock's own edges, so that test_mode changes without
@@ -1061,14 +1132,33 @@ module currant_cmp_tb;
     end
   endtask
 
-  // registers over the ring
+  // a pattern for each channel node, so that a write reaching the wrong node shows
+  function automatic logic [31:0] channel_pattern(int hop, bit inverted);
+    logic [31:0] pattern;
+    pattern = 32'h3c5aa5c3 ^ (32'h11111111 * hop);
+    return inverted ? ~pattern : pattern;
+  endfunction
+
+  function automatic void expect_counts(int hop, string what, logic [31:0] value);
+    for (int k = 0; k < 3; k++) begin
+      if (value[8*k +: 8] == 8'd0) begin
+        report($sformatf("%s of hop %0d reads %h: count %0d is 0, but the case raises it in every channel", what,
+                         hop, value, k));
+      end
+    end
+    if (value[31:24] != 8'd0) begin
+      report($sformatf("%s of hop %0d reads %h: bits 31:24 are not 0", what, hop, value));
+    end
+  endfunction
+
+  // every register of the map at every node
   task automatic test_registers();
     logic [31:0] value;
-    logic [31:0] unused;
+    logic [31:0] pattern;
     bit          error_bit;
     bit          returned;
     bit          done;
-    int          expected_errors;
+    int          tiles;
 
     set_traffic(10, 10, 16, 20, 20, 50);
     reset_all();
@@ -1094,80 +1184,55 @@ module currant_cmp_tb;
       expect_register(hop, TILES_MERGED, 32'h0, "TILES_MERGED reset");
     end
 
-    // writable bits
-    write_register(0, FB_BASE_LO, 32'hffffffff);
-    expect_register(0, FB_BASE_LO, 32'hffffffc0, "FB_BASE_LO ones");
-    write_register(0, FB_BASE_LO, 32'h5a5a5a5a);
-    expect_register(0, FB_BASE_LO, 32'h5a5a5a40, "FB_BASE_LO pattern");
-    write_register(0, FB_BASE_HI, 32'hffffffff);
-    expect_register(0, FB_BASE_HI, 32'h000000ff, "FB_BASE_HI ones");
-    expect_register(0, FB_BASE_LO, 32'h5a5a5a40, "FB_BASE_LO after a write to FB_BASE_HI");
-    write_register(0, FB_PITCH, 32'hffffffff);
-    expect_register(0, FB_PITCH, 32'h00ffffc0, "FB_PITCH ones");
-    write_register(0, FB_PITCH, 32'h00a5a5a5);
-    expect_register(0, FB_PITCH, 32'h00a5a580, "FB_PITCH pattern");
-    write_register(0, FRAME_TILES, 32'hffffffff);
-    expect_register(0, FRAME_TILES, 32'h0000ffff, "FRAME_TILES ones");
-    write_register(0, AXI_ERRORS, 32'hffffffff);
-    expect_register(0, AXI_ERRORS, 32'h0, "AXI_ERRORS after a write");
-    for (int hop = 1; hop <= CHANNELS; hop++) begin
-      write_register(hop, CLEAR_COLOR, 32'h01020304 * hop);
-      write_register(hop, CLEAR_DEPTH, 32'hff000000 | (32'h00010101 * hop));
-    end
-    for (int hop = 1; hop <= CHANNELS; hop++) begin
-      expect_register(hop, CLEAR_COLOR, 32'h01020304 * hop, "CLEAR_COLOR unicast");
-      expect_register(hop, CLEAR_DEPTH, 32'h00010101 * hop, "CLEAR_DEPTH unicast");
+    // writable bits, each set and cleared by two complementary patterns
+    for (int k = 0; k < 2; k++) begin
+      pattern = k == 0 ? 32'ha5a5a5a5 : 32'h5a5a5a5a;
+      write_register(0, FB_BASE_LO, pattern);
+      write_register(0, FB_BASE_HI, pattern);
+      write_register(0, FB_PITCH, pattern);
+      write_register(0, FRAME_TILES, pattern);
+      expect_register(0, FB_BASE_LO, pattern & 32'hffffffc0, "FB_BASE_LO written");
+      expect_register(0, FB_BASE_HI, pattern & 32'h000000ff, "FB_BASE_HI written");
+      expect_register(0, FB_PITCH, pattern & 32'h00ffffc0, "FB_PITCH written");
+      expect_register(0, FRAME_TILES, pattern & 32'h0000ffff, "FRAME_TILES written");
+      for (int hop = 1; hop <= CHANNELS; hop++) begin
+        write_register(hop, CLEAR_COLOR, channel_pattern(hop, k[0]));
+        write_register(hop, CLEAR_DEPTH, channel_pattern(hop, !k[0]));
+      end
+      for (int hop = 1; hop <= CHANNELS; hop++) begin
+        expect_register(hop, CLEAR_COLOR, channel_pattern(hop, k[0]), "CLEAR_COLOR unicast");
+        expect_register(hop, CLEAR_DEPTH, channel_pattern(hop, !k[0]) & 32'h00ffffff, "CLEAR_DEPTH unicast");
+      end
     end
 
-    // rejected and unmapped accesses
-    write_register(0, ID, 32'h0, 1'b1);
-    write_register(0, STATUS, 32'h3, 1'b1);
-    write_register(0, TILES_WRITTEN, 32'h1, 1'b1);
-    expect_register(0, ID, 32'h0c3a0001, "ID after a rejected write");
-    expect_register(0, STATUS, 32'h0, "STATUS after a rejected write");
+    // unmapped offsets, and an offset of the other kind of node
     read_register(0, 8'h24, value, 1'b1);
+    if (value != 32'h0) begin
+      report($sformatf("read of the unmapped offset 24 at hop 0 returned %h", value));
+    end
     write_register(0, 8'h24, 32'h1, 1'b1);
     read_register(0, CLEAR_COLOR, value, 1'b1);
-    read_register(0, 8'hfc, value, 1'b1);
+    read_register(0, 8'h01, value, 1'b1);
     for (int hop = 1; hop <= CHANNELS; hop++) begin
-      write_register(hop, TILES_MERGED, 32'h1, 1'b1);
       read_register(hop, 8'h58, value, 1'b1);
-      write_register(hop, 8'h58, 32'h1, 1'b1);
-      read_register(hop, ID, value, 1'b1);
-      write_register(hop, PEER_ERRORS, 32'h0);
-      write_register(hop, LOCAL_ERRORS, 32'h0);
-      write_register(hop, LINK_STATUS, 32'h0);
-    end
-    expect_register(8, TILES_MERGED, 32'h0, "TILES_MERGED after a rejected write");
-
-    // a packet past the last node comes back untouched
-    ring_access(1'b0, 1'b0, 9, ID, 32'h0, value, error_bit, returned);
-    if (!returned) begin
-      report("packet to hop 9 did not return");
+      if (value != 32'h0) begin
+        report($sformatf("read of the unmapped offset 58 at hop %0d returned %h", hop, value));
+      end
+      write_register(hop, ID, 32'h1, 1'b1);
     end
 
-    // broadcasts
-    ring_access(1'b0, 1'b1, 0, CLEAR_COLOR, 32'h0, value, error_bit, returned);
-    if (!returned || !error_bit) begin
-      report($sformatf("broadcast read: returned %0d error bit %0d, expected an error", returned, error_bit));
-    end
-    broadcast_write(PEER_ERRORS, 32'h0, 1'b1);
-    broadcast_write(FB_PITCH, 32'h40, 1'b1);
-    expect_register(0, FB_PITCH, 32'h00a5a580, "FB_PITCH after a broadcast");
-
-    // the review case's clear pixel reaches every channel by broadcast
-    load_case("review");
-    u_fabric.clear_memory();
-    broadcast_write(CLEAR_COLOR, frame_meta(0, 3)[31:0]);
-    broadcast_write(CLEAR_DEPTH, frame_meta(0, 4)[31:0]);
-    for (int hop = 1; hop <= CHANNELS; hop++) begin
-      expect_register(hop, CLEAR_COLOR, frame_meta(0, 3)[31:0], "CLEAR_COLOR broadcast");
-      expect_register(hop, CLEAR_DEPTH, {8'h00, frame_meta(0, 4)[23:0]}, "CLEAR_DEPTH broadcast");
+    // a packet past the last node comes back with done clear and its hop lowered by nine
+    ring_access(1'b0, 1'b0, 11, ID, 32'h0, value, error_bit, returned);
+    if (!returned || returned_command != 8'h02) begin
+      report($sformatf("packet to hop 11: returned %0d with command %h, expected 02", returned, returned_command));
     end
 
-    // CTRL with START clear, and an empty frame
+    // CTRL reads 0, and a write without START does nothing
     write_register(0, CTRL, 32'hfffffffe);
+    expect_register(0, CTRL, 32'h0, "CTRL after a write");
     expect_register(0, STATUS, 32'h0, "STATUS after CTRL without START");
+
+    // an empty frame
     write_register(0, FRAME_TILES, 32'h0);
     start_frame();
     expect_register(0, STATUS, 32'h2, "STATUS after an empty frame");
@@ -1175,8 +1240,16 @@ module currant_cmp_tb;
       report($sformatf("an empty frame wrote %0d rows", axi_bursts));
     end
 
-    // writes while busy, with the span source held back
+    // the clear pixel reaches every channel by broadcast
+    load_case("registers");
+    u_fabric.clear_memory();
     configure(0);
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, CLEAR_COLOR, frame_meta(0, 3)[31:0], "CLEAR_COLOR broadcast");
+      expect_register(hop, CLEAR_DEPTH, {8'h00, frame_meta(0, 4)[23:0]}, "CLEAR_DEPTH broadcast");
+    end
+
+    // writes while busy, with the span source held back
     restart_frame = 0;
     open_sources();
     start_frame();
@@ -1189,6 +1262,7 @@ module currant_cmp_tb;
     write_register(0, FB_PITCH, 32'h80, 1'b1);
     write_register(0, FRAME_TILES, 32'h3, 1'b1);
     write_register(0, CTRL, 32'h1, 1'b1);
+    write_register(0, CTRL, 32'h0);
     expect_register(0, FB_BASE_LO, {frame_meta(0, 0)[31:6], 6'd0}, "FB_BASE_LO after a write while busy");
     expect_register(0, FB_BASE_HI, {24'd0, frame_meta(0, 0)[39:32]}, "FB_BASE_HI after a write while busy");
     expect_register(0, FB_PITCH, frame_meta(0, 1)[31:0], "FB_PITCH after a write while busy");
@@ -1199,19 +1273,70 @@ module currant_cmp_tb;
     sources_enabled = 1'b1;
     wait_done(0, 30000, done);
     wait_fabric_idle();
+    error_every = 0;
     check_frame_rows(0, '0);
     check_memory();
-    expected_errors = 16 * int'(frame_meta(0, 2)) / 5;
-    expect_register(0, AXI_ERRORS, 32'(expected_errors), "AXI_ERRORS after error responses");
-    expect_register(0, TILES_WRITTEN, frame_meta(0, 2)[31:0], "TILES_WRITTEN");
-    write_register(0, AXI_ERRORS, 32'h0);
+    tiles = int'(frame_meta(0, 2));
+
+    // read-only registers keep their values against a write
+    write_register(0, STATUS, 32'hfffffffd, 1'b1);
+    expect_register(0, STATUS, 32'h2, "STATUS after a rejected write");
+    write_register(0, TILES_WRITTEN, ~32'(tiles), 1'b1);
+    expect_register(0, TILES_WRITTEN, 32'(tiles), "TILES_WRITTEN after a rejected write");
+    write_register(0, ID, 32'hf3c5fffe, 1'b1);
+    expect_register(0, ID, 32'h0c3a0001, "ID after a rejected write");
+
+    // AXI_ERRORS clears on a write of any data
+    expect_register(0, AXI_ERRORS, 32'(16 * tiles / 5), "AXI_ERRORS after error responses");
+    write_register(0, AXI_ERRORS, 32'h5a5a5a5a);
     expect_register(0, AXI_ERRORS, 32'h0, "AXI_ERRORS after clearing");
-    error_every = 0;
-    for (int hop = 1; hop <= CHANNELS; hop++) begin
-      expect_register(hop, TILES_MERGED, 32'(int'(frame_meta(0, 2)) / CHANNELS + (hop - 1 < int'(frame_meta(0, 2)) % CHANNELS)),
-                      "TILES_MERGED after the frame");
+
+    // broadcasts that no register takes change nothing, which the counters below show
+    ring_access(1'b0, 1'b1, 0, CLEAR_COLOR, 32'h0, value, error_bit, returned);
+    if (!returned || !error_bit) begin
+      report($sformatf("broadcast read: returned %0d error bit %0d, expected an error", returned, error_bit));
     end
-    check_counters(int'(frame_meta(0, 2)));
+    broadcast_write(PEER_ERRORS, 32'h0, 1'b1);
+    broadcast_write(LOCAL_ERRORS, 32'h0, 1'b1);
+    broadcast_write(LINK_STATUS, 32'h0, 1'b1);
+    broadcast_write(TILES_MERGED, 32'h0, 1'b1);
+    broadcast_write(8'h58, 32'h0, 1'b1);
+    broadcast_write(FB_PITCH, 32'h40, 1'b1);
+    expect_register(0, FB_PITCH, frame_meta(0, 1)[31:0], "FB_PITCH after a broadcast");
+
+    // counters of every channel, with channel 0's order count held at 255
+    check_counters(tiles);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_counts(1 + c, "PEER_ERRORS", peer_errors_read[c]);
+      expect_counts(1 + c, "LOCAL_ERRORS", local_errors_read[c]);
+      if (link_status_read[c][31:8] != 24'd0 || link_status_read[c][7:0] == 8'd0) begin
+        report($sformatf("LINK_STATUS of hop %0d reads %h, expected a mismatch count and the peer present", 1 + c,
+                         link_status_read[c]));
+      end
+    end
+    if (peer_errors_read[0][15:8] != 8'hff) begin
+      report($sformatf("PEER_ERRORS of hop 1 reads %h, expected the order count saturated at ff",
+                       peer_errors_read[0]));
+    end
+
+    // each write-clear register cleared alone, and TILES_MERGED against a write
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(1 + c, PEER_ERRORS, 32'hffffffff);
+      expect_register(1 + c, PEER_ERRORS, 32'h0, "PEER_ERRORS after clearing");
+      expect_register(1 + c, LOCAL_ERRORS, local_errors_read[c], "LOCAL_ERRORS after clearing PEER_ERRORS");
+      write_register(1 + c, LINK_STATUS, 32'hffffffff);
+      expect_register(1 + c, LINK_STATUS, 32'h0, "LINK_STATUS after clearing");
+      expect_register(1 + c, LOCAL_ERRORS, local_errors_read[c], "LOCAL_ERRORS after clearing LINK_STATUS");
+      write_register(1 + c, LOCAL_ERRORS, 32'h0);
+      expect_register(1 + c, LOCAL_ERRORS, 32'h0, "LOCAL_ERRORS after clearing");
+      write_register(1 + c, TILES_MERGED, ~tiles_merged_read[c], 1'b1);
+      expect_register(1 + c, TILES_MERGED, tiles_merged_read[c], "TILES_MERGED after a rejected write");
+    end
+
+    // START clears TILES_WRITTEN
+    write_register(0, FRAME_TILES, 32'h0);
+    start_frame();
+    expect_register(0, TILES_WRITTEN, 32'h0, "TILES_WRITTEN after START");
 
     // A frame of one tile drains it alone, then a core reset and another frame of one tile, whose drain is the
     // writer's first after the reset. Its rows must land at the addresses of the new base. Each core reset
@@ -1329,13 +1454,14 @@ module currant_cmp_tb;
     #(1.0);
     fork
       begin
-        #(2.0 * ring_period);
+        #(2.0 * RING_SPEC_NS);
         ring_access(1'b1, 1'b0, 0, address, data, value, error_bit, returned);
       end
       begin
-        #(3.0 * ring_period + real'(k - 1) * core_period);
+        repeat (3 * int'(RING_SPEC_NS / CORE_PERIOD_NS) + k - 1) #(CORE_PERIOD_NS);
         pulse_core_reset();
       end
+      fast_after_node(TOP_NODE_EDGES);
     join
     if (!returned) begin
       report($sformatf("write to %h with a core reset %0d cycles after its first byte did not return", address, k));
@@ -1343,7 +1469,6 @@ module currant_cmp_tb;
 
     // A write seen now was taken after the reset and must have returned without the error bit. The read that
     // checks it needs no particular ring clock.
-    set_ring_period(RING_FAST_NS);
     restart_after_core_reset();
     read_register(0, address == CTRL ? STATUS : address, value);
     set_ring_period(RING_SPEC_NS);
@@ -1377,7 +1502,10 @@ module currant_cmp_tb;
     wait_ring_restart();
 
     if (write_after) begin
-      ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
+      fork
+        ring_access(1'b1, 1'b0, 0, FB_BASE_HI, high_data, value, error_bit, next_returned);
+        fast_after_node(TOP_NODE_EDGES);
+      join
       read_register(0, FB_BASE_HI, value);
       if (next_returned && value != high_data || value != high_data && value != high) begin
         report($sformatf("write of %h in the first ring cycle after reset (returned %0d): FB_BASE_HI %h, before %h",
@@ -1386,11 +1514,15 @@ module currant_cmp_tb;
       high = value;
       read_register(0, FB_PITCH, value);
     end else begin
-      ring_access(1'b0, 1'b0, 0, FB_PITCH, '0, value, error_bit, next_returned);
+      fork
+        ring_access(1'b0, 1'b0, 0, FB_PITCH, '0, value, error_bit, next_returned);
+        fast_after_node(TOP_NODE_EDGES);
+      join
       if (!next_returned) begin
         report($sformatf("read in the first ring cycle after a ring reset %0d cycles into a write did not return", k));
       end
     end
+    set_ring_period(RING_SPEC_NS);
     if (returned && value != data || value != data && value != pitch) begin
       report($sformatf("ring reset %0d cycles into a write of %h (returned %0d): FB_PITCH %h, before %h", k, data,
                        returned, value, pitch));
@@ -1417,12 +1549,16 @@ module currant_cmp_tb;
       end
     join
     wait_ring_restart();
-    ring_access(1'b0, 1'b0, 1, CLEAR_DEPTH, '0, value, error_bit, next_returned);
+    fork
+      ring_access(1'b0, 1'b0, 1, CLEAR_DEPTH, '0, value, error_bit, next_returned);
+      fast_after_node(CHANNEL_NODE_EDGES);
+    join
     if (!next_returned) begin
       report($sformatf("read in the first ring cycle after a ring reset %0d cycles into a channel write did not return",
                        k));
     end
     read_register(1, CLEAR_COLOR, value);
+    set_ring_period(RING_SPEC_NS);
     if (returned && value != data || value != data && value != color) begin
       report($sformatf("ring reset %0d cycles into a write of %h to hop 1 (returned %0d): CLEAR_COLOR %h, before %h",
                        k, data, returned, value, color));
@@ -1557,16 +1693,20 @@ module currant_cmp_tb;
 
     // ring reset in each cycle of a ring handshake, and an access in the first cycle after
     $display("ring reset swept over a ring handshake at %0d ns", $time);
+    set_ring_period(RING_FAST_NS);
     read_register(0, FB_PITCH, pitch);
     read_register(0, FB_BASE_HI, high);
+    set_ring_period(RING_SPEC_NS);
     for (int k = 0; k < 13; k++) begin
       ring_reset_in_handshake(k, k == 5 + seed % 2, pitch, high);
     end
+    set_ring_period(RING_FAST_NS);
     expect_register(0, FRAME_TILES, 32'h0, "FRAME_TILES after ring resets");
 
     // the same over a write to the first channel node, with a read of its other clear register after
     $display("ring reset swept over a channel handshake at %0d ns", $time);
     read_register(1, CLEAR_COLOR, color);
+    set_ring_period(RING_SPEC_NS);
     for (int k = CHANNEL_SWEEP_FIRST; k <= CHANNEL_SWEEP_LAST; k++) begin
       channel_ring_reset_in_handshake(k, color);
     end
@@ -1585,14 +1725,17 @@ module currant_cmp_tb;
       end
     join
     ring_cycles(6);
+    set_ring_period(RING_FAST_NS);
     expect_register(0, FB_PITCH, pitch, "FB_PITCH after a packet sent in ring reset");
 
-    // every domain together in mid-traffic from a random point, then core with ring
+    // Every domain together in mid-traffic from a random point, then core with ring. The ring runs at its 10 ns
+    // from the START of each frame on.
     $display("resets together in mid-traffic at %0d ns", $time);
     set_link_clocks(1'b0);
     configure_after_reset(0);
     beats = u_fabric.aw_count;
     start_frame();
+    set_ring_period(RING_SPEC_NS);
     wait (u_fabric.aw_count > beats + 20);
     core_cycles($urandom_range(200));
     fork
@@ -1607,9 +1750,11 @@ module currant_cmp_tb;
     join
     wait (rx_rst_n == 8'hff);
     restart_after_core_reset();
+    set_ring_period(RING_FAST_NS);
     configure_after_reset(0);
     beats = u_fabric.w1_count;
     start_frame();
+    set_ring_period(RING_SPEC_NS);
     wait (u_fabric.w1_count > beats + 10);
     core_cycles($urandom_range(200));
     fork
@@ -1661,7 +1806,8 @@ module currant_cmp_tb;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     fork
       begin
-        #(real'(limit_ns));
+        repeat (limit_ns / 1000) #(1000.0);
+        repeat (limit_ns % 1000) #(1.0);
         $display("ERROR watchdog: run still going after %0d ns", limit_ns);
         $display("BENCH FAIL watchdog");
         $finish;
@@ -1698,9 +1844,15 @@ module currant_cmp_tb;
     if ($value$plusargs("link_clocks=%s", clocks)) begin
       set_link_clocks(clocks != "drifting");
     end
+    void'($value$plusargs("period_ns=%f", core_period));
     clocks = link_locked ? "locked" : "drifting";
     $display("test %s seed %0d core period %0.3f ns ring period %0.1f ns links %s", test_name, seed, core_period,
              ring_period, clocks);
+    if (core_period != CORE_PERIOD_NS || ring_period != RING_FAST_NS && ring_period != RING_SPEC_NS) begin
+      report($sformatf("the bench runs the core clock at %0.1f ns and the ring at %0.1f or %0.1f ns", CORE_PERIOD_NS,
+                       RING_FAST_NS, RING_SPEC_NS));
+      finish_run();
+    end
 
     case (test_name)
       "random": start_watchdog(70000);

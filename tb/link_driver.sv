@@ -29,6 +29,8 @@ module link_driver #(
   output int           first_tile_words,
   output longint       first_send_ps,
   output longint       last_send_ps,
+  output longint       first_tile_lag_ps,
+  output int           first_tile_credits,
   output int           errors
 );
 
@@ -38,7 +40,6 @@ module link_driver #(
   localparam int CREDITS = 32;
 
   logic [32:0] words [int];
-  real         period;
   int          index;
   int          tile_stop;
   int          consumed;
@@ -50,6 +51,10 @@ module link_driver #(
   int          reset_cycles;
   int          wait_left;
   int          rx_reset_cycles;
+  longint      capture_ps [$];
+  longint      lag_ps;
+  longint      rise_ps;
+  int          cycle_ps;
 
   function automatic void report(string text);
     errors++;
@@ -64,6 +69,35 @@ module link_driver #(
     logic [32:0] w;
     w = words[i];
     return w[32] && w[31:28] == 4'h1 && w[16];
+  endfunction
+
+  // $realtime goes through a variable, since the simulator drops its fraction inside a product
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Every delay here is a constant, so that the simulator needs no support for zero delays. The quarter period
+  // of a locked or a drifting link is one step, and any other wait goes in steps of 250 ps and then 1 ps.
+  task automatic wait_until_ps(longint target);
+    case (target - now_ps())
+      249: #(0.249);
+      250: #(0.250);
+      251: #(0.251);
+      default: begin
+        while (target - now_ps() >= 250) begin
+          #(0.250);
+        end
+        while (now_ps() < target) begin
+          #(0.001);
+        end
+      end
+    endcase
+  endtask
+
+  function automatic longint ceil_div(longint a, longint b);
+    return a >= 0 ? (a + b - 1) / b : -(-a / b);
   endfunction
 
   function automatic int popcount16(logic [15:0] mask);
@@ -132,6 +166,9 @@ module link_driver #(
       due.delete();
       returned = 0;
       pulses_since_restore = 0;
+      capture_ps.delete();
+      first_tile_lag_ps = 0;
+      first_tile_credits = 0;
       if (rx_credit && reset_cycles > 12) begin
         report("credit returned during link reset");
       end
@@ -142,6 +179,14 @@ module link_driver #(
         if (pulses_since_restore >= sent_since_restore) begin
           report($sformatf("credit pulse %0d with only %0d words sent since the link restarted",
                            pulses_since_restore + 1, sent_since_restore));
+        end else if (capture_ps.size() > 0) begin
+
+          // from the word's last capture edge to the core edge that raised its credit
+          lag_ps = now_ps() - longint'(grid_ps / 2) - capture_ps.pop_front();
+          if (pulses_since_restore < first_tile_words) begin
+            first_tile_lag_ps = lag_ps > first_tile_lag_ps ? lag_ps : first_tile_lag_ps;
+            first_tile_credits++;
+          end
         end
         pulses_since_restore++;
         due.push_back(core_cycle + longint'(credit_delay));
@@ -158,8 +203,6 @@ module link_driver #(
 
   // forwarded clock and centre-aligned DDR lanes
   initial begin
-    real    rise;
-    longint now_ps;
     logic   valid;
     logic   first;
     logic [31:0] data;
@@ -173,8 +216,8 @@ module link_driver #(
     pixels = 0;
     errors = 0;
     #(0.1);
-    period = real'(period_ps) / 1000.0;
-    rise = real'(phase_ps) / 1000.0;
+    cycle_ps = period_ps;
+    rise_ps = phase_ps;
     was_reset = 1'b1;
     forever begin
       valid = 1'b0;
@@ -218,11 +261,11 @@ module link_driver #(
           if (first && data[31:28] == 4'h3) begin
             pixels += popcount16(data[15:0]);
           end
-          now_ps = longint'(rise * 1000.0);
           if (first_send_ps < 0) begin
-            first_send_ps = now_ps;
+            first_send_ps = rise_ps;
           end
-          last_send_ps = now_ps;
+          last_send_ps = rise_ps;
+          capture_ps.push_back(rise_ps + cycle_ps / 2);
           index++;
           sent++;
           sent_since_restore++;
@@ -234,23 +277,22 @@ module link_driver #(
         else report("word sent without a credit");
 
       // data changes a quarter period before each edge
-      #(rise - period / 4.0 - $realtime);
+      wait_until_ps(rise_ps - cycle_ps / 4);
       rx_data = data[15:0];
       rx_frame = valid;
-      #(rise - $realtime);
+      wait_until_ps(rise_ps);
       rx_clk = 1'b1;
-      #(rise + period / 4.0 - $realtime);
+      wait_until_ps(rise_ps + cycle_ps / 4);
       rx_data = data[31:16];
       rx_frame = valid ? first : 1'($urandom_range(1));
-      #(rise + period / 2.0 - $realtime);
+      wait_until_ps(rise_ps + cycle_ps / 2);
       rx_clk = 1'b0;
 
       // a locked link keeps its edges on the core clock's quarter grid, and its first locked cycle stretches to it
-      period = real'(period_ps) / 1000.0;
-      rise += period;
+      cycle_ps = period_ps;
+      rise_ps += cycle_ps;
       if (locked) begin
-        rise = real'(phase_ps) / 1000.0 + real'(grid_ps) / 1000.0
-               * $ceil((rise - real'(phase_ps) / 1000.0) / (real'(grid_ps) / 1000.0) - 0.001);
+        rise_ps = phase_ps + grid_ps * ceil_div(rise_ps - phase_ps - 1, grid_ps);
       end
     end
   end
