@@ -9,17 +9,20 @@ hardened once and placed eight times along the south edge.
 
 ![Routed top with its eight partitions, run ninth_pass](runs/currant_cmp_routed.png)
 
-The planned merge width of 4 gave 41,316 cells in the partition, so it is set to 2, the accepted width nearest the planned 24,000 (run merge_width_trial). The partition is still 24% over its estimate and the top 40% over its own, because the open-box tables, run queues and receive buffer are flip-flops.
+The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
+committed RTL synthesizes to 29,831 cells in the partition and 18,980 at the top; the specification's planned size
+was corrected to these counts, because the open-box tables, run queues and receive buffer are flip-flops.
 
-Both levels have given SIGNOFF PASS, but the design is not signed off: it is signed off only when one
-`make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass, and three of those
-checks still miss. The partition `cmp_channel` gave SIGNOFF PASS on 26 checks in run eighth_pass, where one call
-of `make -k -j2 signoff` from a clean checkout at `fb4e136` built both levels to GDS. The top `currant_cmp`, which
-places the bank ports beside the merged banks, was built by `make top-final` with the flow of `86726ca` on that
-partition and gave SIGNOFF PASS on 29 checks in run ninth_pass. The figures below come from those two commits and
-are recorded in `runs/signoff.csv`. A whole `make -k -j2 signoff` call has not been run at `86726ca`. The own
-checks miss on the flat `core_clk` insertion window and skew, on the partition's clock spread and on its
-utilization, and every open item stands in `signoff/pending`.
+The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
+and the project's own checks pass. In run tenth_pass the partition `cmp_channel` was grown to 58% of its routed
+area (74.034 x 145.53 um) and given a `core_clk` tree built by script; built with `make channel-views` at `1f75a35`,
+it routes at 55.4% utilization with its registers spread 19.9 ps nominal against the plan's 25 (45.3 ps before),
+and its sign-off is recorded in runs/tenth_pass.rst. The top of the committed flow, on that partition, has reached
+only the tree stage: its register tree, now also built by script, spreads 33.5 ps there (82 ps before), the
+partition pins come 3.7 ps from their aim and the SRAMs 14 ps before the registers, as aimed. The last routed and
+signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the 73.062 x 144.18 um partition of
+run eighth_pass); its figures stand in the table below where a row names it, and its flat `core_clk` window and
+skew still miss (`signoff/pending`). No whole `make -k -j2 signoff` call has been run at the current commit.
 
 The RTL is ready to freeze at `ba35348`, its last change; nothing in `rtl/` has changed since (see the
 specification, RTL status).
@@ -50,16 +53,16 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighth_pass, ninth_pass, `scripts/reset_release.py` |
 | scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | ninth_pass, `scripts/scan_shift.py` |
 | partition utilization | 58% | 59.0% routed (miss) | eighth_pass (sign-off's figure) |
-| channels between partitions | at most 12 um | 11.6 um | ninth_pass |
+| channels between partitions | at most 12 um | 11.934 um (11.6 um in ninth_pass) | tenth_pass floorplan |
 | SLVT share | at most 28% | 11.7% partition, 8.4% top | ninth_pass |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.28% (eighth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers) | ninth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
-| partition cells at synthesis | about 24,000 planned | 29,831 at MERGE_WIDTH 2 | fourth_pass |
-| top cells at first synthesis | about 14,000 planned | 19,691 with 24 macros | trial_netlist |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 28 of 30 and 18 of 20 in the partition, 30 of 30 and 18 of 20 at the top | `make bench` at `e4d2620` |
+| partition cells at synthesis | the specification's corrected size, 29,831 (24,000 planned) | 29,831 at MERGE_WIDTH 2 | fourth_pass, tenth_pass |
+| top cells at synthesis | the specification's corrected size, 18,980 (14,000 planned) | 18,980, with 16 SRAMs and 8 partitions besides | tenth_pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | `signoff run --only bench,coverage,mutants` on the bench of `b8650fe` |
 
 ## Using the repository
 
@@ -117,12 +120,17 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Top clocks: the flat `core_clk` insertion window (436.3 to 623.1 ps against 495 to 595 ps, 171.6 ps of skew
-  against 100, run ninth_pass); the SRAMs arrive about 70 ps early. The partition's `core_clk` sinks spread 45.3 ps against the plan's 25.
-- The top's port skew is 43.0 ps at FF against the limit of 50 (run ninth_pass, at
-  `u_output_writer.near_data_0[124]`). It read 65.9 ps in run eighth_pass's variant c before the clock trunk was
-  spaced from the buses, so small changes of routing can still use up the 7 ps left.
-- Mutant survivors that no test reaches: a depth bit that no port reads back, two long counters, a throughput-only
-  term in the peer decoder, a tile-start flag lost only in a back-to-back case, and one bank's compare in the writer.
-  The bench's runs take about 44 s against the 40 s that sign-off recommends.
-- Partition utilization is 59.0% against 58%, and the partition has 29,831 cells against the planned 24,000.
+- The top of the committed flow has not been routed. Its flat `core_clk` insertion window and skew are measured
+  only on run ninth_pass's top (436.3 to 623.1 ps against 495 to 595 ps, 171.6 ps of skew against 100), which had
+  the stock register tree and the old partition. At the tree stage of run tenth_pass the new register tree spreads
+  33.5 ps, of which 16.3 ps after its sizing; the rest comes from the step that gives far registers a buffer of
+  their own.
+- No whole `make -k -j2 signoff` call from a clean checkout has been run at the current commit, so the release
+  (1.0) has not been made.
+- Two mutant survivors in the partition have no test that can catch them. One inverts bit 20 of the merged depth
+  (`select_near[52]` in `merge_lane`); the depth goes only into the merged bank, and the output writer reads only
+  the color bits, so no port of the block shows it. The other holds bit 14 of `TILES_MERGED` at 0, which shows only
+  after a partition has merged 16,384 tiles, about 4.2 million core cycles at the writer's 32 cycles a tile, while
+  sign-off gives the whole bench 40 s.
+- The bench checks the core clock at 1.0 ns and the ring at 2 or 10 ns only: its delays are constants, which made
+  its own build 40% faster, and a run given another period fails.
