@@ -914,7 +914,9 @@ clock phases and frequency offsets, the local span port with gaps, an AXI slave
 with stalls and delayed responses, and the ring. It compares the memory with
 the expected rows at ``DONE``. The ring runs at 500 MHz, slower than the core,
 in runs that apply no core or ring reset, and at its 10 ns in the resets runs
-and in the power run (``+ring_ns``). The links are locked to the core period on
+and in the power run (``+ring_ns``); in the resets runs it goes to 500 MHz once
+the node under test has passed a packet on. The bench's delays are constants,
+so it runs with the core at 1.0 ns and the ring at 2 or 10 ns only. The links are locked to the core period on
 a quarter-period grid, except in random_1 and the resets runs, which keep
 links 0.4% fast and slow.
 
@@ -926,8 +928,8 @@ covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
 covered_local  local covered tiles, merge rate above one pixel per cycle
 random         mixed random traffic, two seeds
 resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on
-credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses
-registers      every register, rejected writes while busy, a broadcast clear pixel followed by uncovered pixels in every channel
+credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses; every credit of a channel's first tile leaves within 7 cycles of its word's capture, also where two box rows go out ahead of a covered pixel (case box_rows); banks 0 and 1 drain as a pair with half the W beats stalled while partition 1 writes its next tile
+registers      every register of the map at every node: reset value, writable bits, read-only and write-clear behaviour, unmapped offsets, a packet past the last node, broadcasts that no register takes, rejected writes while busy, and a broadcast clear pixel followed by uncovered pixels in every channel (case registers)
 malformed      every row of the table in Malformed input, with the expected counters
 review         offset heads (peer run 0 to 15, local box x 4 to 11 on rows 0 and 1), side-by-side boxes, five open boxes
 two_frames     two frames to different framebuffers, memory checked at each ``DONE``

@@ -46,11 +46,15 @@ ninth_pass, ring NDR        currant_cmp  global route, stopped     n/a        n/
 ninth_pass, double width    currant_cmp  detailed route, stopped   n/a        n/a          n/a    0        n/a   see record
 ninth_pass, first finish    currant_cmp  GDS, partial sign-off     -0.1       -0.1         met    0        0     see record
 ninth_pass                  currant_cmp  GDS, sign-off run (PASS)  +22.3      0            +8.8   0        0     5,078
+tenth_pass                  cmp_channel  detailed placement        +43.1      0            n/a    n/a      n/a   5,135
+tenth_pass, first route     cmp_channel  GDS, sign-off run (FAIL)  +19.2      0            -2.7   0        0     see record
+tenth_pass                  cmp_channel  GDS, sign-off run         SIGNOFF    0            SIGNOFF 0       0     5,708
+tenth_pass                  currant_cmp  tree stage, stopped       n/a        n/a          n/a    n/a      n/a   see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
 ``currant_cmp_place.rst``, then ``trial_netlist.rst``, ``first_pass.rst``, ``second_pass.rst``, ``overlapped_drain.rst`` (the testbench on the
-changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst`` and ``ninth_pass.rst``. From first_pass
+changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst`` and ``tenth_pass.rst``. From first_pass
 on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
 markers, except for the fifth_pass repair trial, whose figure is sign-off's DRC markers in its sampled windows
 (the router reported none), for sixth_pass variant b, whose figures are the flow's own after its second

@@ -104,3 +104,55 @@ reaches it::
 
   [INFO FLW-0969] ECO: 1 hold buffers lengthened to delay cells.
   [INFO FLW-0990] ECO round 1 repaired: setup -14.5 ps, hold 8.0 ps, 0 slew and capacitance misses.
+
+Top tree stage
+--------------
+
+The top's register tree is built by the same script over the box of its own
+registers: an H-tree of four levels to 16 taps (13 kept), the 9 clock gates,
+and free groups of about 128 registers that span at most 80 um. Judged at the
+tree stage (in-flow figures, derated at SS):
+
+==================================================================  ================
+register tree                                                       registers (ps)
+==================================================================  ================
+built, groups by count only, taps with a share of gates               368.9 to 472.9
+groups within 80 um, taps with a share                                402.1 to 502.0
+groups within 80 um, each gate on its nearest tap                     382.2 to 411.0
+free groups of at least 16 registers, RVT twins, taps down to BUFx2   405.0 to 421.3
+==================================================================  ================
+
+A share of gates per tap, which evened out the partition, sent the top's free
+groups, most of which lie in the band's middle, to far taps. Registers in the
+gap over ``u_chan7`` came 35 ps late behind a drive buffer 100 um away until
+groups were held within 80 um, and groups of one to four registers left over
+by that cut came 20 ps early at their least sizes until a group kept at least
+16. The gated groups of the bank read registers came 20 ps after the free ones
+until the free groups could take RVT twins.
+
+The trunk and the SRAMs are placed by the tree stage from the placement
+estimate, which read the trunk and the column taps about 55 ps late against
+the routed top of run ninth_pass, because their long horizontal nets are
+routed on M6 at double spacing: 13.2 ohm/um and 0.129 fF/um with vias,
+against the M5 figures of 19.3 ohm/um and 0.172 fF/um that the estimate used.
+The estimate now takes those figures for horizontal clock wires. Aimed at the
+register tree, the SRAMs' write data pins then missed hold by up to 60 ps at
+the tree stage and took more than 10,000 hold buffers (the stage stopped at
+the repair's cap), so the SRAMs are aimed 15 ps before the tree. The tree
+stage's report on the partition of this run (``clock_trunk.rpt``)::
+
+  sinks                    plan   mean    min    max spread
+  partitions              271.3  267.6  267.2  267.9    0.7
+  register tree           544.0  547.6  534.5  568.0   33.5
+  SRAMs                   544.0  530.5  530.0  531.0    1.1
+
+The register tree read 33.5 ps there against 16.3 ps right after its
+sizing. Read on a database written just before the padding (a trial on this
+partition's first views), the step that gives registers far from their
+buffer one of their own had taken the clock gates on the taps for far
+registers and put 1,281 gated registers a stage later, up to 438.3 ps against
+420.3 ps for the rest (404.7 ps the earliest). The step now leaves the
+register tree's own nets alone. The top has not been built with that change.
+
+The top's build was stopped in its tree stage, since its detailed route takes
+about two hours and could not have been signed off in the time left.

@@ -368,11 +368,16 @@ proc sink_groups { sinks reach } {
   lappend groups $group
   return $groups
 }
+
+# The register tree's own nets are left out: its leaves span at most 30 um by construction, and
+# its taps drive clock gates, which this step took for far registers and put a stage behind the
+# rest, 18 ps late (run tenth_pass).
 set hung 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { [$net getSigType] != "CLOCK" || $driver == "NULL" || [$net isSpecial] ||
-       ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+       ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+       [string match core_tree_* [[$driver getInst] getName]] } {
     continue
   }
   set far_sinks {}
