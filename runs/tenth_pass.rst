@@ -152,7 +152,17 @@ partition's first views), the step that gives registers far from their
 buffer one of their own had taken the clock gates on the taps for far
 registers and put 1,281 gated registers a stage later, up to 438.3 ps against
 420.3 ps for the rest (404.7 ps the earliest). The step now leaves the
-register tree's own nets alone. The top has not been built with that change.
+register tree's own nets alone. The tree stage then read, on the partition of
+this run (flow of ``f0798f8``)::
+
+  sinks                    plan   mean    min    max spread
+  partitions              271.3  272.3  272.0  272.7    0.7
+  register tree           544.0  546.3  539.7  556.0   16.3
+  SRAMs                   544.0  532.1  531.5  532.6    1.1
+
+so at the tree stage the trunk brings the partition pins within 1.0 ps of
+``544 - Lp``, the top's registers lie within 544 +- 20 ps and the SRAMs 11.9 ps
+before 544, all as the plan asks. That stage was stopped in its hold repair.
 
 The top's build was stopped in its tree stage, since its detailed route takes
 about two hours and could not have been signed off in the time left.
