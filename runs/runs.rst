@@ -48,7 +48,7 @@ ninth_pass, first finish    currant_cmp  GDS, partial sign-off     -0.1       -0
 ninth_pass                  currant_cmp  GDS, sign-off run (PASS)  +22.3      0            +8.8   0        0     5,078
 tenth_pass                  cmp_channel  detailed placement        +43.1      0            n/a    n/a      n/a   5,135
 tenth_pass, first route     cmp_channel  GDS, sign-off run (FAIL)  +19.2      0            -2.7   0        0     see record
-tenth_pass                  cmp_channel  GDS, sign-off run         SIGNOFF    0            SIGNOFF 0       0     5,708
+tenth_pass                  cmp_channel  GDS, sign-off run (PASS)  +10.8      0            +5.8   0        0     5,661
 tenth_pass                  currant_cmp  tree stage, stopped       n/a        n/a          n/a    n/a      n/a   see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 

@@ -105,6 +105,43 @@ reaches it::
   [INFO FLW-0969] ECO: 1 hold buffers lengthened to delay cells.
   [INFO FLW-0990] ECO round 1 repaired: setup -14.5 ps, hold 8.0 ps, 0 slew and capacitance misses.
 
+Partition results
+-----------------
+
+The route stage, run again with the repair, gave a database whose finish
+stage read::
+
+  [INFO FLW-0996] Vt ECO after lane centring: setup 10.8 ps, hold 8.0 ps, 0 slew and capacitance misses.
+
+and ``signoff run --record -j 4 signoff/cmp_channel.toml``, run by
+``make -k -j2 signoff`` in a checkout of ``1f75a35`` outside the project's
+folder (so its lock check had nothing to compare)::
+
+  PASS  slack        30 of 30 items passed, 172 s
+  SIGNOFF PASS cmp_channel: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+===========================  ===============================  ===============================
+partition, sign-off          eighth_pass                      tenth_pass
+===========================  ===============================  ===============================
+die                          73.062 x 144.18 um               74.034 x 145.53 um (10,774 um2)
+setup, func, SS              +19.8 ps                         +10.8 ps (an ICG enable)
+hold, func, FF               +5.4 ps                          +5.8 ps (``scan_in[2]``)
+hold, shift, FF              met                              +8.0 ps
+clock pin slew, TT           met                              47.1 ps, worst of 8,145 pins
+IR, VDD / VSS                0.28% / not recorded             0.20% / 0.21%
+cell area                    5,892.1 um2                      5,661.0 um2
+utilization, own script      59.0%                            55.4%
+core_clk spread, nominal     45.3 ps                          19.9 ps (262.4 to 282.3 ps)
+Lp                           266.7 ps                         273.9 ps
+power                        5.86 mW                          5.12 mW
+verdict                      SIGNOFF PASS, 26 passed          SIGNOFF PASS, 26 passed
+===========================  ===============================  ===============================
+
+The partition's ``runs/signoff.csv`` rows are this run's; the top's rows are
+still run ninth_pass's. The routed utilization ends below 58% because the new
+tree and the lighter hold repair left 280 um2 fewer cells than run
+sixth_pass, from which the outline was sized.
+
 Top tree stage
 --------------
 
@@ -166,3 +203,22 @@ before 544, all as the plan asks. That stage was stopped in its hold repair.
 
 The top's build was stopped in its tree stage, since its detailed route takes
 about two hours and could not have been signed off in the time left.
+
+Not run
+-------
+
+The top of this run was not routed, so the flat checks (timing, insertion
+window and skew, lane skew, scan shift, reset release, latency and
+four-state reset) were not run on it, and no ``make handoff`` or
+``signoff run --release`` was made. No whole ``make -k -j2 signoff`` call from
+a clean checkout was run. ``runs/lane_skew.rst`` still comes from run
+ninth_pass.
+
+CI
+--
+
+A clean clone of ``b8650fe`` passed ``.ci/run`` with an empty ``HOME`` in
+877 s (14.6 minutes), with the bench and its mutants at both levels, the
+partition's placed checks and the floorplan check on the new outline. The
+later commits change records, documents and the top's tree stage, which CI
+does not run.

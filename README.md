@@ -17,7 +17,7 @@ The design is not signed off. It is signed off only when one `make signoff` run 
 and the project's own checks pass. In run tenth_pass the partition `cmp_channel` was grown to 58% of its routed
 area (74.034 x 145.53 um) and given a `core_clk` tree built by script; built with `make channel-views` at `1f75a35`,
 it routes at 55.4% utilization with its registers spread 19.9 ps nominal against the plan's 25 (45.3 ps before),
-and its sign-off is recorded in runs/tenth_pass.rst. The top of the committed flow, on that partition, has reached
+and gave SIGNOFF PASS on 26 checks (setup +10.8 ps at SS, hold +5.8 ps at FF). The top of the committed flow, on that partition, has reached
 only the tree stage: there its register tree, now also built by script, spreads 16.3 ps (82 ps before) within
 544 +- 20 ps, the partition pins come 1.0 ps from their aim and the SRAMs 11.9 ps before 544. The last routed and
 signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the 73.062 x 144.18 um partition of
@@ -34,28 +34,28 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +19.8 ps, routed | sixth_pass; the same partition in eighth_pass |
-| partition hold, func and shift | WNS >= 0 | func +5.4 ps at FF; shift +23.7 ps at SS | sixth_pass; the same partition in eighth_pass |
-| placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps, partition +1.7 ps, TNS 0 at both | ninth_pass (the partition of eighth_pass) |
+| partition setup, func, SS | WNS >= 0 | +10.8 ps, routed | tenth_pass |
+| partition hold, func and shift | WNS >= 0 | func +5.8 ps at FF; shift +8.0 ps at FF | tenth_pass |
+| placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
 | top setup, func, SS | WNS >= 0 | +22.3 ps | ninth_pass |
 | top hold, func and shift | WNS >= 0 | +11.1 ps at SS and +8.8 ps at FF in both modes | ninth_pass |
-| slew, capacitance | Liberty and SDC limits | met at both levels | eighth_pass, ninth_pass |
-| clock-pin slew, TT | at most 60 ps | partition met; top 49.4 ps, worst of 4,317 pins | eighth_pass, ninth_pass |
+| slew, capacitance | Liberty and SDC limits | met at both levels | tenth_pass (partition), ninth_pass (top) |
+| clock-pin slew, TT | at most 60 ps | partition 47.1 ps, worst of 8,145 pins; top 49.4 ps, worst of 4,317 pins | tenth_pass, ninth_pass |
 | port skew, core_clk | at most 50 ps | top 43.0 ps at FF, worst of 605 port registers | ninth_pass |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | eighth_pass, ninth_pass |
+| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | tenth_pass (partition), ninth_pass (top) |
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | func setup +20.2 ps at SS (+31.7 ps across the partition boundary); func hold +8.3 ps at SS and +1.5 ps at FF; shift hold +13.0 ps at SS and +8.7 ps at FF; capture hold +11.1 ps at SS and +1.5 ps at FF (FF hold figures rest on the SRAM estimates) | ninth_pass, `scripts/flat_timing.tcl` |
 | per-lane skew, eight placed instances | at most 50 ps | at most 3.7 ps at SS and 2.6 ps at FF, all 8 instances | ninth_pass, `scripts/lane_skew.tcl` |
 | rx_clk insertion, late derate | at most 350 ps | at most 283.5 ps at SS | ninth_pass, `scripts/lane_skew.tcl` |
 | core_clk insertion, flat, derated | 495 to 595 ps | 436.3 to 623.1 ps (miss; SRAM pins are estimates) | ninth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 171.6 ps (miss); partition spread 45.3 ps against the plan's 25 | ninth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 171.6 ps (miss, ninth_pass); the routed partition alone now spreads 19.9 ps nominal against the plan's 25 (45.3 ps before), Lp 273.9 ps | ninth_pass, tenth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | 9 | ninth_pass, `scripts/latency_probe.py` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | ninth_pass, `scripts/reset_xprop.py` |
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighth_pass, ninth_pass, `scripts/reset_release.py` |
 | scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | ninth_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 59.0% routed (miss) | eighth_pass (sign-off's figure) |
+| partition utilization | 58% | 55.4% routed, cells and taps over the core (sign-off's cell area 5,661 um2, 54.9%); die 10,774 um2 against the 10,800 um2 limit | tenth_pass, `scripts/floorplan_figures.tcl` |
 | channels between partitions | at most 12 um | 11.934 um (11.6 um in ninth_pass) | tenth_pass floorplan |
-| SLVT share | at most 28% | 11.7% partition, 8.4% top | ninth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.28% (eighth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers) | ninth_pass |
+| SLVT share | at most 28% | 12.2% partition, 8.4% top | tenth_pass, ninth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.20% VDD and 0.21% VSS (tenth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers, ninth_pass) | tenth_pass, ninth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
