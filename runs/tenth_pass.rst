@@ -21,8 +21,9 @@ limit of 10,800 um2 is 71.874 x 143.37 um (10,305 um2, die 74.034 x 145.53 um,
 (200,104 um2, limit 202,000 um2). The floorplan check passed on the placed
 partition (981 checks, placed utilization 49.5%).
 
-With more room the partition's detailed route took 1,193 s with no
-violation, against 3,420 s in run eighth_pass.
+With more room the partition's route stage took 1,223 s with no violation
+(the first route, without the repair below), against 3,421 s in run
+eighth_pass.
 
 Partition clock tree
 --------------------
@@ -138,9 +139,10 @@ verdict                      SIGNOFF PASS, 26 passed          SIGNOFF PASS, 26 p
 ===========================  ===============================  ===============================
 
 The partition's ``runs/signoff.csv`` rows are this run's; the top's rows are
-still run ninth_pass's. The routed utilization ends below 58% because the new
-tree and the lighter hold repair left 280 um2 fewer cells than run
-sixth_pass, from which the outline was sized.
+still run ninth_pass's. The routed utilization ends below 58% because the
+routed partition holds 5,709 um2 of cells and taps against the 5,941 um2 of
+run sixth_pass, from which the outline was sized; the cells were not broken
+down by kind.
 
 Top tree stage
 --------------
