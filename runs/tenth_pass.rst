@@ -202,6 +202,9 @@ this run (flow of ``f0798f8``)::
 so at the tree stage the trunk brings the partition pins within 1.0 ps of
 ``544 - Lp``, the top's registers lie within 544 +- 20 ps and the SRAMs 11.9 ps
 before 544, all as the plan asks. That stage was stopped in its hold repair.
+In a later build of the same commit the tree stage's hold repair found 3,079
+endpoints short and inserted 8,286 hold buffers (5,958 in run ninth_pass,
+where the SRAMs came about 20 ps before the registers).
 
 The top's build was stopped in its tree stage, since its detailed route takes
 about two hours and could not have been signed off in the time left.
@@ -221,6 +224,6 @@ CI
 
 A clean clone of ``b8650fe`` passed ``.ci/run`` with an empty ``HOME`` in
 877 s (14.6 minutes), with the bench and its mutants at both levels, the
-partition's placed checks and the floorplan check on the new outline. The
-later commits change records, documents and the top's tree stage, which CI
-does not run.
+partition's placed checks and the floorplan check on the new outline, and a
+clean clone of ``ee1a61a`` in 812 s (13.5 minutes). The later commits change
+only this record.
