@@ -204,7 +204,10 @@ so at the tree stage the trunk brings the partition pins within 1.0 ps of
 before 544, all as the plan asks. That stage was stopped in its hold repair.
 In a later build of the same commit the tree stage's hold repair found 3,079
 endpoints short and inserted 8,286 hold buffers (5,958 in run ninth_pass,
-where the SRAMs came about 20 ps before the registers).
+where the SRAMs came about 20 ps before the registers), and left setup at
++1.3 ps and hold at +15.0 ps in the flow's own reading. Global routing of that
+build ended with no overflow after 14 extra iterations (1,018,990 um of
+wire); its detailed route had not started when this record was written.
 
 The top's build was stopped in its tree stage, since its detailed route takes
 about two hours and could not have been signed off in the time left.
