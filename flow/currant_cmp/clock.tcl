@@ -732,6 +732,36 @@ source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
 evacuate_macros 2.16 cmp_channel
 detailed_placement
 check_placement -verbose
+
+# register tree spacing
+# The register tree above its leaves takes the trunk rule too, after the repairs, which buffer
+# some of its nets. The tree stage estimates every horizontal clock wire at the spaced figures,
+# and without the rule the routed H-tree read 98 ps slower at SS than its estimate along one path
+# (run tenth_pass's top), so that ring hops in shift missed hold by 34 ps and an input port timed
+# against a partition register missed flat hold by 43.8 ps.
+set tree_spaced 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getNonDefaultRule] != "NULL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set driver_name [[$driver getInst] getName]
+  set in_tree [expr { [string match core_tree_* $driver_name] && ![string match *_leaf* $driver_name] }]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match core_tree_* [[$iterm getInst] getName]] } {
+      set in_tree 1
+    }
+  }
+  if { $in_tree } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr tree_spaced
+  }
+}
+utl::info FLW 979 "Register tree nets at double spacing: $tree_spaced."
+
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -109,4 +109,7 @@ endif
 # routed repair, in the router's session
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# Sign-off read the local span inputs' hold at FF 8.7 ps below the flow's routed figure (run
+# tenth_pass's top), for the reason given under finish, and their paths hold only RVT buffers,
+# which the Vt swaps cannot slow. The routed repair keeps 12 ps.
+export ECO_HOLD_MARGIN = 12
