@@ -271,6 +271,9 @@ estimate_parasitics -placement
 # from it than half the span. At the centre of mass a lone pin at the edge of a half was left
 # 22.6 um from the buffer, behind four pins beside it, and read 66.0 ps of slew at TT (run
 # seventh_pass). Sinks in two groups farther apart than a leaf's reach are parted at the gap.
+# The builder moves the ring flip-flops onto a copy of the ring root buffer (clone_*) before it
+# counts the sinks, and builds no tree under the copy: 27 of them read up to 80 ps of slew at TT
+# (run tenth_pass's top), so the copy is split like a leaf.
 proc middle { sinks } {
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
@@ -287,7 +290,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
       continue
     }
     set leaf [$driver getInst]
-    if { ![regexp {^clkbuf_} [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]] } {
+    if { ![regexp {^(clkbuf_|clone_)} [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]] } {
       continue
     }
     set sinks {}
