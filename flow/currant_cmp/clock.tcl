@@ -271,9 +271,6 @@ estimate_parasitics -placement
 # from it than half the span. At the centre of mass a lone pin at the edge of a half was left
 # 22.6 um from the buffer, behind four pins beside it, and read 66.0 ps of slew at TT (run
 # seventh_pass). Sinks in two groups farther apart than a leaf's reach are parted at the gap.
-# The builder moves the ring flip-flops onto a copy of the ring root buffer (clone_*) before it
-# counts the sinks, and builds no tree under the copy: 27 of them read up to 80 ps of slew at TT
-# (run tenth_pass's top), so the copy is split like a leaf.
 proc middle { sinks } {
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
@@ -290,7 +287,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
       continue
     }
     set leaf [$driver getInst]
-    if { ![regexp {^(clkbuf_|clone_)} [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]] } {
+    if { ![regexp {^clkbuf_} [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]] } {
       continue
     }
     set sinks {}
@@ -416,6 +413,54 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 976 "Registers far from their buffer given one of their own: $hung."
+
+# crowded leaves
+# The builder moves the ring flip-flops onto a copy of the ring root buffer before it counts the
+# sinks, and it builds no tree under the copy. The step above then hung 49 of them on one
+# BUFx6f, and 27 read up to 80 ps of slew at TT (run tenth_pass's top). A buffer with more than
+# 16 register pins keeps the first 16 along its longer side, and each further group of up to 16
+# gets a buffer of its kind beside it on the same input.
+set parted 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" || [$net isSpecial] ||
+       ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+       [string match core_tree_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV|ICG|HB)} [$master getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if { [llength $sinks] <= 16 } {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
+  for { set first 16 } { $first < [llength $sorted] } { incr first 16 } {
+    set group [lrange $sorted $first [expr { $first + 15 }]]
+    lassign [middle $group] centre_x centre_y
+    set output [new_buffer [$leaf getName]_part[expr { $first / 16 }] [[$leaf getMaster] getName] \
+      $centre_x $centre_y $input]
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+      incr parted
+    }
+  }
+}
+utl::info FLW 964 "Registers parted from crowded clock buffers: $parted."
 estimate_parasitics -placement
 
 # the clock gate above a flop, through buffers, if any
