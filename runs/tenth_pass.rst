@@ -212,15 +212,86 @@ wire); its detailed route had not started when this record was written.
 The top's build was stopped in its tree stage, since its detailed route takes
 about two hours and could not have been signed off in the time left.
 
+Top, routed
+-----------
+
+The top of ``ee1a61a`` (the flow of this run) was then built from synthesis
+in the same checkout at twelve threads, on this run's partition views, in
+2 h 10 min, and signed off there with ``--record``. The checkout lies outside
+the project's folder, so the lock check had nothing to compare. The route
+stage and the finish stage read::
+
+  [INFO FLW-0990] ECO before: setup -46.5 ps, hold -36.6 ps, 88 slew and capacitance misses.
+  [INFO FLW-0990] ECO round 1 routed: setup -28.7 ps, hold 4.0 ps, 0 slew and capacitance misses.
+  [INFO FLW-0990] ECO round 2 routed: setup -23.2 ps, hold 4.8 ps, 0 slew and capacitance misses.
+  [INFO FLW-0996] Vt ECO after: setup 5.8 ps, hold 4.8 ps, 21 slew and capacitance misses.
+
+Sign-off failed on two checks::
+
+  FAIL  slack        32 of 36 items passed
+        fail hold/func/FF: -0.003899 ns (at least 0), ls_data[39] to u_span_distributor.skid_data[39]$_DFFE_PP_/D; 48 of 12865 endpoints miss
+        fail hold/shift/SS: -0.029487 ns (at least 0), u_top_regs.u_ring_node.packet[1][13]$_DFFE_PP_/QN to u_top_regs.u_ring_node.request_data[13]$_SDFFE_PP0P_/D; 25 of 12742 endpoints miss
+        fail hold/shift/FF: -0.034402 ns (at least 0), u_top_regs.u_ring_node.packet[2][12]$_DFFE_PP_/QN to u_top_regs.u_ring_node.request_data[28]$_SDFFE_PP0P_/D; 134 of 12742 endpoints miss
+  FAIL  clocks       11 of 13 items passed
+        fail slew/func/TT: 80.484 ps (at most 60), u_top_regs.u_ring_node.packet[1][7]$_DFFE_PP_/CLK; 27 of 4317 pins over
+
+The project's clock insertion check on the routed top (SS, flat, with the
+derates) read::
+
+  group    sinks  late_max  early_min  nominal_mean  nominal_spread
+  top      4238   681.1     530.5      614.6         78.3
+  u_chan0  6927   577.4     485.8      541.5         19.9
+  u_chan5  6927   589.1     496.3      552.6         19.9
+  srams    16     568.6     482.3      526.0         25.1
+
+  FAIL core_clk insertion, latest sink: 681.1 ps, limit <= 595 ps (includes SRAM pins, estimate)
+  FAIL core_clk insertion, earliest sink: 482.3 ps, limit >= 495 ps (includes SRAM pins, estimate)
+  FAIL core_clk spread after CPPR: 189.4 ps, limit <= 100 ps (includes SRAM pins, estimate)
+
+and flat timing missed hold at SS by 43.8 ps in ``func`` (``ls_data[126]``,
+timed against a partition register) and by 29.5 ps in ``shift``.
+
+The partitions came within 1.6 ps of their aim (u_chan5 at 552.6 ps against
+551), but the top's registers landed 70 ps late on average and spread over
+78.3 ps nominal, against 546.3 ps and 16.3 ps at the tree stage. Stage by
+stage from ``core_tree_h`` to ``core_tree_h0110`` at SS (late), the H-tree
+read 350.2 ps routed against 252.2 ps at the tree stage, most of it on its
+long nets (``core_tree_h01`` 76.1 against 44.6 ps). The register tree's nets carried no
+routing rule: the tree stage estimates horizontal clock wire at the trunk's
+double-spacing figures, which only the trunk nets (``core_clk_*``) were given.
+The same lateness explains the hold misses. In ``shift`` the ring flip-flops
+reach the ring node's core_clk registers through the test leg, which the
+estimate had balanced, so a ring register launching into a late core
+register missed by 34 ps. The local span inputs are timed from a register
+near the mean arrival, which a late tree moves away from the capture
+registers; in flat timing that reference was a partition register.
+
+The clock-pin slew misses are the 75 ring flip-flops of ``u_top_regs``. The
+tree builder moved them onto a copy of the ring root buffer
+(``clone_1_ring_clock_root7471``) before it counted the sinks, built a tree
+for the two that were left, and none under the copy; the far-register step
+then hung 49 of them on one BUFx6f.
+
+The input hold at FF (-3.9 ps) also has a second cause. The flow's routed
+repair left those paths at +4.8 ps in its own reading, 8.7 ps above
+sign-off's. Sign-off picks the register that the ports are timed from on the
+routed top, and the flow earlier (as found in runs seventh_pass and
+ninth_pass); this run did not measure how far apart the two are. The paths
+hold only RVT buffers, which the finish stage's Vt swaps cannot slow.
+
+The fixes, in the next run (twelfth_pass): the register tree's nets above the
+leaves take the trunk's rule, a clock buffer with more than 16 register pins
+is parted into groups of 16, and the routed repair keeps 12 ps of hold
+instead of 5. This counts as the first attempt at the flat insertion window
+and skew with the tree built by script.
+
 Not run
 -------
 
-The top of this run was not routed, so the flat checks (timing, insertion
-window and skew, lane skew, scan shift, reset release, latency and
-four-state reset) were not run on it, and no ``make handoff`` or
-``signoff run --release`` was made. No whole ``make -k -j2 signoff`` call from
-a clean checkout was run. ``runs/lane_skew.rst`` still comes from run
-ninth_pass.
+No ``make handoff`` or ``signoff run --release`` was made on this run's top,
+and ``runs/lane_skew.rst`` still comes from run ninth_pass. A whole
+``make -k -j2 signoff`` from a clean checkout is recorded in
+``eleventh_pass.rst``.
 
 CI
 --
