@@ -279,7 +279,7 @@ routed top, and the flow earlier (as found in runs seventh_pass and
 ninth_pass); this run did not measure how far apart the two are. The paths
 hold only RVT buffers, which the finish stage's Vt swaps cannot slow.
 
-The fixes, in the next run (twelfth_pass): the register tree's nets above the
+The fixes, at ``1b41317`` and ``6be6e2c``: the register tree's nets above the
 leaves take the trunk's rule, a clock buffer with more than 16 register pins
 is parted into groups of 16, and the routed repair keeps 12 ps of hold
 instead of 5. This counts as the first attempt at the flat insertion window

@@ -14,15 +14,16 @@ committed RTL synthesizes to 29,831 cells in the partition and 18,980 at the top
 was corrected to these counts, because the open-box tables, run queues and receive buffer are flip-flops.
 
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
-and the project's own checks pass. In run tenth_pass the partition `cmp_channel` was grown to 58% of its routed
-area (74.034 x 145.53 um) and given a `core_clk` tree built by script; built with `make channel-views` at `1f75a35`,
-it routes at 55.4% utilization with its registers spread 19.9 ps nominal against the plan's 25 (45.3 ps before),
-and gave SIGNOFF PASS on 26 checks (setup +10.8 ps at SS, hold +5.8 ps at FF). The top of the committed flow, on that partition, has reached
-only the tree stage: there its register tree, now also built by script, spreads 16.3 ps (82 ps before) within
-544 +- 20 ps, the partition pins come 1.0 ps from their aim and the SRAMs 11.9 ps before 544. The last routed and
-signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the 73.062 x 144.18 um partition of
-run eighth_pass); its figures stand in the table below where a row names it, and its flat `core_clk` window and
-skew still miss (`signoff/pending`). No whole `make -k -j2 signoff` call has been run at the current commit.
+and the project's own checks pass. The partition `cmp_channel` (74.034 x 145.53 um, with a `core_clk` tree built by
+script) gave SIGNOFF PASS on 28 checks, lock and record included, in run eleventh_pass, the first whole
+`make -k -j2 signoff` from a clean checkout (`a441a8d`): setup +10.8 ps at SS, hold +5.8 ps at FF, 55.4% routed
+utilization, registers spread 19.9 ps nominal against the plan's 25. The top of that flow, routed in run tenth_pass,
+failed sign-off on hold in `shift` (-34.4 ps at FF) and at the local span inputs (-3.9 ps at FF), and on clock-pin
+slew of 27 ring flip-flops (80.5 ps at TT); its flat `core_clk` window read 482.3 to 681.1 ps with 189.4 ps of skew
+after CPPR, because the register tree's nets routed without the spacing rule that the tree stage assumed, 98 ps
+slower on the H-tree. The flow now gives those nets the rule and parts crowded clock buffers (`6be6e2c`); its top has
+not yet been signed off. The last signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the older
+73.062 x 144.18 um partition); its figures stand in the table below where a row names it.
 
 The RTL is ready to freeze at `ba35348`, its last change; nothing in `rtl/` has changed since (see the
 specification, RTL status).
@@ -99,7 +100,7 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone passed it in 16.9 minutes.
+`make ci`; a clean clone of `ee1a61a` passed it in 13.5 minutes (run tenth_pass).
 
 ## Layout of the repository
 
@@ -120,12 +121,11 @@ Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl f
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- The top of the committed flow has not been routed. Its flat `core_clk` insertion window and skew are measured
-  only on run ninth_pass's top (436.3 to 623.1 ps against 495 to 595 ps, 171.6 ps of skew against 100), which had
-  the stock register tree and the old partition. At the tree stage of run tenth_pass the new register tree
-  spreads 16.3 ps, and the partition pins and SRAMs sit where the plan puts them.
-- No whole `make -k -j2 signoff` call from a clean checkout has been run at the current commit, so the release
-  (1.0) has not been made.
+- The flat `core_clk` insertion window and skew miss: 482.3 to 681.1 ps against 495 to 595 ps and 189.4 ps of
+  skew against 100 on run tenth_pass's routed top, the first attempt with the register tree built by script.
+  That top also failed sign-off on hold and on ring clock-pin slew (see run tenth_pass).
+- The one whole `make -k -j2 signoff` call from a clean checkout (run eleventh_pass, `a441a8d`) passed at the
+  partition and was stopped at the top, whose flow has changed since; the release (1.0) has not been made.
 - Two mutant survivors in the partition have no test that can catch them. One inverts bit 20 of the merged depth
   (`select_near[52]` in `merge_lane`); the depth goes only into the merged bank, and the output writer reads only
   the color bits, so no port of the block shows it. The other holds bit 14 of `TILES_MERGED` at 0, which shows only
