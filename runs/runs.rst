@@ -50,8 +50,9 @@ tenth_pass                  cmp_channel  detailed placement        +43.1      0 
 tenth_pass, first route     cmp_channel  GDS, sign-off run (FAIL)  +19.2      0            -2.7   0        0     see record
 tenth_pass                  cmp_channel  GDS, sign-off run (PASS)  +10.8      0            +5.8   0        0     5,661
 tenth_pass                  currant_cmp  global route              +1.3       n/a          +15.0  0        n/a   see record
+tenth_pass, routed top      currant_cmp  GDS, sign-off run (FAIL)  +20.6      0            -34.4  0        0     5,160
 eleventh_pass               cmp_channel  GDS, sign-off run (PASS)  +10.8      0            +5.8   0        0     5,661
-eleventh_pass               currant_cmp  detailed route, stopped   n/a        n/a          n/a    0        n/a   see record
+eleventh_pass               currant_cmp  detailed route, stopped   n/a        n/a          n/a    n/a      n/a   see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and

@@ -235,6 +235,14 @@ Sign-off failed on two checks::
   FAIL  clocks       11 of 13 items passed
         fail slew/func/TT: 80.484 ps (at most 60), u_top_regs.u_ring_node.packet[1][7]$_DFFE_PP_/CLK; 27 of 4317 pins over
 
+Setup passed at +20.6 ps at SS, with 5,160 um2 of cells. Two more checks
+did not pass for reasons outside the design: the IR check stopped on
+``power.sources: ['M9', 42.251, 34.64] lies on no wire of VDD``, because the
+bump list in the top's sign-off configuration was still that of run
+ninth_pass's outline (written again by ``scripts/bumps.py`` at ``7baef9f``),
+and ``levels`` failed because the partition's own sign-off had not been run
+in that checkout.
+
 The project's clock insertion check on the routed top (SS, flat, with the
 derates) read::
 
