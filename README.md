@@ -7,7 +7,7 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run ninth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run twelfth_pass (not signed off)](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
 committed RTL synthesizes to 29,831 cells in the partition and 18,980 at the top; the specification's planned size
