@@ -65,8 +65,17 @@ was not measured. The worst ring flip-flop still sits on the builder's copy
 of the ring root buffer (``clone_1_ring_clock_root7471``, BUFx6f, 21 loads
 in a box of 12.0 x 5.5 um): the parting step moved 41 registers off the
 crowded buffers but left 16 on each, and 16 ring flip-flops still read more
-than 60 ps. The checks that had not finished when this record was written
-are listed under Not checked.
+than 60 ps.
+
+DRC passed on its sampled windows, and so did LVS, equivalence, the bench,
+coverage, mutants and gate-level simulation; the top holds 5,177 um2 of
+cells. ``levels`` failed (``cmp_channel: no run of its own has judged this
+GDS``): each ``make top-final`` call merges the partition's GDS again, and
+the two calls of this run wrote it anew after run eleventh_pass's partition
+sign-off had judged it. In one ``make signoff`` call the merge runs once.
+The verdict::
+
+  SIGNOFF FAIL currant_cmp (not signed off): 25 passed; failed: electrical, levels; open: slack, clocks
 
 Clock insertion
 ---------------
@@ -112,12 +121,15 @@ hold +16.0 ps at SS and +3.1 ps at FF in ``func``, +11.3 ps at SS in
 ``shift``, but -25.0 ps at FF in ``shift`` and the capture cycle, on a path
 across the partition boundary that the top's sign-off, which times the
 partition by its Liberty view, does not see. Latency, four-state reset,
-reset release and scan shift passed as in run tenth_pass.
+reset release and scan shift passed as in run tenth_pass. Lane skew passed
+in all eight instances (at most 20.3 ps at SS and 13.3 ps at FF, rx_clk
+insertion at most 307.9 ps at SS), and the floorplan figures passed (SLVT
+8.6% at the top).
 
 Not checked
 -----------
 
 No ``make handoff`` or ``signoff run --release`` was made, and
-``runs/lane_skew.rst`` was not generated again. The flat FF insertion
-figures, the lane skew and the floorplan figures of this top, and sign-off's
-DRC, were still running when this record was written.
+``runs/lane_skew.rst`` was not generated again. Sign-off's figures were
+recorded in the run's checkout only; ``runs/signoff.csv`` still holds run
+ninth_pass's top rows.

@@ -136,5 +136,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
   the color bits, so no port of the block shows it. The other holds bit 14 of `TILES_MERGED` at 0, which shows only
   after a partition has merged 16,384 tiles, about 4.2 million core cycles at the writer's 32 cycles a tile, while
   sign-off gives the whole bench 40 s.
+- Each `make top-final` call merges the partition's GDS again, so a top built by more than one make call fails
+  sign-off's `levels` check until the partition's sign-off is run again (run twelfth_pass); one `make signoff`
+  call merges it once.
 - The bench checks the core clock at 1.0 ns and the ring at 2 or 10 ns only: its delays are constants, which made
   its own build 40% faster, and a run given another period fails.
