@@ -10,11 +10,14 @@ fabric port and register host as set out below. Port budgets, the coding of
 link words, records and ring packets, and the register map are given in the
 interface specification.
 
-Every measured figure names the run that made it. Run ninth_pass built the top
-on the partition of run eighth_pass. Both levels passed the sign-off command in
-those runs, but the block is not signed off, because three of the project's
-own checks still miss, among them the ``core_clk`` insertion window and skew
-(see Core clock).
+Every measured figure names the run that made it. The partition of run
+tenth_pass passed the sign-off command, again from a clean checkout in run
+eleventh_pass. Run twelfth_pass built the top of the present flow on it, and
+that top does not yet pass: it misses setup by 11.1 ps and some slew limits,
+and the ``core_clk`` insertion window and skew miss (see Core clock). The
+last top that passed the sign-off command is run ninth_pass's, on the
+partition of run eighth_pass, and figures that only it gives name it. The
+block is not signed off.
 
 
 Placement
@@ -171,11 +174,11 @@ derates, unless a row says otherwise.
 ===============================================  ====================  ===================================  ==========================
 figure                                           target                measured                             run
 ===============================================  ====================  ===================================  ==========================
-insertion, all sinks, derated                    495 to 595 ps         436.3 to 623.1 ps (estimate)         ninth_pass
-skew after CPPR, all sinks                       at most 100 ps        171.6 ps (estimate)                  ninth_pass
-SRAM clock pins, nominal                         544 ps                about 70 ps early (estimate)         ninth_pass
-partition's own latency ``Lp``, nominal          planned about 200 ps  266.7 ps                             sixth_pass, the same partition in eighth_pass
-partition spread, nominal                        25 ps (plan)          45.3 ps alone, 44.4 ps in each copy  ninth_pass
+insertion, all sinks, derated                    495 to 595 ps         489.1 to 656.5 ps (estimate)         twelfth_pass
+skew after CPPR, all sinks                       at most 100 ps        161.3 ps (estimate)                  twelfth_pass
+SRAM clock pins, nominal                         544 ps                523.6 to 568.7 ps (estimate)         twelfth_pass
+partition's own latency ``Lp``, nominal          planned about 200 ps  272.7 ps                             tenth_pass
+partition spread, nominal                        25 ps (plan)          19.9 ps alone and in each copy       tenth_pass, twelfth_pass
 port registers from their mean arrival, FF       at most 50 ps         43.0 ps                              ninth_pass
 ===============================================  ====================  ===================================  ==========================
 
@@ -199,12 +202,12 @@ its pins inward. The die must therefore match each lane and the forwarded clock
 of a channel from the link bump to the block pin, so that the window holds at
 every pin.
 
-=========================================================  ===============  ========================================  ==========
+=========================================================  ===============  ========================================  ============
 figure                                                     target           measured                                  run
-=========================================================  ===============  ========================================  ==========
-``rx_clk`` insertion to every rx flip-flop, SS, late       at most 350 ps   at most 283.5 ps                          ninth_pass
-spread of data minus clock arrival over the 17 lanes       at most 50 ps    at most 3.7 ps at SS and 2.6 ps at FF     ninth_pass
-=========================================================  ===============  ========================================  ==========
+=========================================================  ===============  ========================================  ============
+``rx_clk`` insertion to every rx flip-flop, SS, late       at most 350 ps   at most 307.9 ps                          twelfth_pass
+spread of data minus clock arrival over the 17 lanes       at most 50 ps    at most 20.3 ps at SS and 13.3 ps at FF   twelfth_pass
+=========================================================  ===============  ========================================  ============
 
 Both figures hold in all eight placed instances (``scripts/lane_skew.tcl``).
 
