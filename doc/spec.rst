@@ -774,6 +774,28 @@ stage read the trunk and the SRAM column taps about 55 ps later than the
 routed top, because their long horizontal nets are routed on M6 at double
 spacing (13.2 ohm/um and 0.129 fF/um with vias, run ninth_pass).
 
+Routed clock wire still differs from any estimate where global routing takes
+a net round crowded tiles: in run twelfth_pass one trunk leg ran a 160 um
+detour through the band over the partition row and one half of the top's
+register tree came 48 ps after the other. The top's tree is therefore aimed
+again around detailed routing, in the router's session, nominal at SS, in two
+rounds:
+
+#. ahead of the router, on the global routes, drivers whose clock pins read
+   more than 75 ps of slew at SS are sized up, and a tree buffer that its net
+   reaches more than 20 ps after the net's nearest load gets a driver of its
+   own beside it;
+#. after the router, on the extracted delays, the branches under each net are
+   brought from the leaves up to the latest mean that every branch can reach,
+   by pads ahead of the early branches and by swapping the tree stage's pads on
+   the late ones to faster buffers, where a partition pin counts with ``Lp``
+   added; the shared padding then takes the mean to 544 ps. These pads are
+   routed with the first round of the timing repair.
+
+Only pads can make a branch later, so the trunk, which carries no padding,
+sets the latest aim, and the window's centre is reached only as far as the
+shared padding allows.
+
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 

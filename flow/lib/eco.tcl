@@ -1,8 +1,9 @@
 # Sourced after detailed routing, in the router's own session, where a second detailed_route
-# routes only the nets that the repair changed; from a new session the router took every net as
-# new and routed the block again over its own wires. The tree stage repairs with placement
-# estimates, which draw long nets straight across the partitions and macros, so the routed
-# database is extracted here and repaired at both corners with what the router made.
+# routes only the nets that the repair changed. From a new session the router found no access
+# point on a pin that the repair had not touched (DRT-1231) and left 657 spacing faults on M1 and
+# M2 after three passes (run thirteenth_pass, second attempt). The tree stage repairs with
+# placement estimates, which draw long nets straight across the partitions and macros, so the
+# routed database is extracted here and repaired at both corners with what the router made.
 proc eco_report { label } {
   set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   utl::info FLW 990 [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses." $label \
@@ -35,9 +36,20 @@ set_propagated_clock [all_clocks]
 eco_extract $::env(RESULTS_DIR)/5_2_route.spef
 set misses [eco_report before]
 
+if { ![info exists ::all_args] } {
+  utl::error FLW 992 "ECO: the clock trim and the repair need new wires, and the router's session is not open."
+}
+
+# clock trim on routed wire
+# The branches are balanced on the extracted result, and the pads are routed with the first
+# round of the repair below, which sees them on estimated wire. Drivers and detours were mended
+# on the global routes ahead of the router (route_trim.tcl).
+source $::env(FLOW_SCRIPTS)/lib/clock_trim.tcl
+trim_step 2
+set misses [eco_report trimmed]
+
 # SLVT drivers
 source $::env(FLOW_SCRIPTS)/lib/vt.tcl
-source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
 set swapped [swap_slew_drivers]
 utl::info FLW 991 "ECO: $swapped slew drivers on SLVT."
 set misses [eco_report swapped]
@@ -46,9 +58,6 @@ set misses [eco_report swapped]
 # These need new wires, which only the router's own session routes alone. The repair sees the
 # nets that it changes without wire until the router has drawn them, so it repeats on the
 # extracted result.
-if { ![info exists ::all_args] } {
-  utl::error FLW 992 "ECO: buffers are needed, and the router's session is not open."
-}
 proc eco_clean { misses } {
   return [expr { $misses == 0 && [sta::worst_slack_cmd min] >= 0.0 && [sta::worst_slack_cmd max] >= 0.0 }]
 }
@@ -56,7 +65,8 @@ proc eco_clean { misses } {
 # Two rounds: on run eighth_pass's first top the third round's setup repair stopped on signal 11
 # at its first move, after the second round's route, and took the stage down with it. What the
 # second round leaves is mended by the finish stage's Vt swaps (flow/lib/vt_eco.tcl).
-for { set round 1 } { $round <= 2 && ![eco_clean $misses] } { incr round } {
+# The first round always routes, since the trim's pads are not yet routed.
+for { set round 1 } { $round <= 2 && ($round == 1 || ![eco_clean $misses]) } { incr round } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -107,27 +117,19 @@ for { set round 1 } { $round <= 2 && ![eco_clean $misses] } { incr round } {
   eco_report "round $round repaired"
 
   # only new and resized cells move
-  set changed 0
-  set locked {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
-      incr changed
-    } elseif { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend changed $name
     }
   }
-  evacuate_macros 2.16 cmp_channel
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  place_only $changed
+  set changed [llength $changed]
   global_connect
   global_route -end_incremental
   utl::info FLW 993 "ECO round $round: $changed cells new or resized."
-  if { $changed == 0 } {
+  if { $changed == 0 && $round > 1 } {
     break
   }
   detailed_route {*}$::all_args
@@ -135,3 +137,9 @@ for { set round 1 } { $round <= 2 && ![eco_clean $misses] } { incr round } {
   eco_extract $::env(RESULTS_DIR)/5_2_route.spef
   set misses [eco_report "round $round routed"]
 }
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+trim_report after
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -73,3 +73,24 @@ proc evacuate_macros { halo { partitions {} } } {
   }
   utl::info FLW 990 "Cells moved out of macros: $moved, $over of them over a partition."
 }
+
+# Only the named cells move: the rest are held while they are put on legal sites.
+proc place_only { names } {
+  set moving [dict create]
+  foreach name $names {
+    dict set moving $name 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $moving [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  evacuate_macros 2.16 cmp_channel
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}

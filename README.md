@@ -73,7 +73,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make ci` | the test command, which `.ci/run` calls as `make -k -j6 --output-sync=target ci`: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the partition's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
-| `make top-final` | the top to routed GDS on the partition's views, with the repair after routing in the router's session, into `build/currant_cmp/` |
+| `make top-final` | the top to routed GDS on the partition's views, with the clock trim around detailed routing and the repair after it in the router's session, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
 | `make -k -j2 signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict, and `-j2` runs the partition's sign-off beside the top's flow (each flow step runs alone) |
 | `make latency-check xprop-check scan-check reset-check` | the project's netlist and simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain, core reset release on one edge |
