@@ -33,14 +33,26 @@ top-cts: top-place
 	$(top_orfs) cts
 	$(call shift_hold,currant_cmp,$(top_views))
 
+# clock trim on the global routes, once for each new global route, in a session of its own
+# (flow/lib/route_trim.tcl)
+top_route_trim = results=build/currant_cmp/results; \
+  if [ ! $$results/5_1_grt.trim -nt $$results/5_1_grt.odb ]; then \
+    $(call openroad_run,currant_cmp,$(FLOW_SCRIPTS)/lib/route_trim.tcl,5_1_grt_trim) $(top_views) && \
+    touch $$results/5_1_grt.trim; \
+  fi
+
 top-route: top-cts
 	$(top_orfs) cts
 	$(call shift_hold,currant_cmp,$(top_views))
+	$(top_orfs) grt
+	$(top_route_trim)
 	$(top_orfs) route
 
 top-final: top-route
 	$(top_orfs) cts
 	$(call shift_hold,currant_cmp,$(top_views))
+	$(top_orfs) grt
+	$(top_route_trim)
 	$(top_orfs) finish
 
 top-check: top-place

@@ -106,8 +106,8 @@ else
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 endif
 
-# clock trim on global routes, then the routed repair in the router's session
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/route_trim.tcl
+# routed repair, in the router's session (the clock trim on the global routes ahead of it is a
+# step of flow/top.mk)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export ECO_SLEW_MARGIN = 10
 # Sign-off read the local span inputs' hold at FF 8.7 ps below the flow's routed figure (run

@@ -136,6 +136,11 @@ for { set round 1 } { $round <= 2 && ($round == 1 || ![eco_clean $misses]) } { i
 
   eco_extract $::env(RESULTS_DIR)/5_2_route.spef
   set misses [eco_report "round $round routed"]
+
+  # the trimmed clock, routed and extracted, as a database of its own for the window check
+  if { $round == 1 } {
+    write_db $::env(RESULTS_DIR)/5_2_route_trimmed.odb
+  }
 }
 
 set_timing_derate -early 1.0
