@@ -125,7 +125,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - The flat `core_clk` insertion window and skew miss after two attempts with the register tree built by script:
   482.3 to 681.1 ps and 189.4 ps of skew (run tenth_pass), then 489.1 to 656.5 ps and 161.3 ps (run twelfth_pass),
   against 495 to 595 ps and 100 ps. The tree stage aims on estimated clock wire, and the routed trunk and tree
-  come late; a third attempt has to aim on routed clock wire.
+  come late. The third attempt aims the tree again on the global routes and on the extracted delays
+  (`flow/lib/clock_trim.tcl`, run thirteenth_pass); it has not yet been measured flat.
 - The top of the committed flow (run twelfth_pass) misses setup by 11.1 ps on two endpoints, signal slew on 9 pins
   and clock-pin slew on 16 ring flip-flops, and flat hold by 25.0 ps at FF in `shift` across the partition
   boundary. Each stands in `signoff/pending` with its figure.
