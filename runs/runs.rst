@@ -54,6 +54,7 @@ tenth_pass, routed top      currant_cmp  GDS, sign-off run (FAIL)  +20.6      0 
 eleventh_pass               cmp_channel  GDS, sign-off run (PASS)  +10.8      0            +5.8   0        0     5,661
 eleventh_pass               currant_cmp  detailed route, stopped   n/a        n/a          n/a    n/a      n/a   see record
 twelfth_pass                currant_cmp  GDS, sign-off run (FAIL)  -11.1      -12.4        +1.0   0        0     5,177
+thirteenth_pass             currant_cmp  routed repair, round 1    -59.5      n/a          -5.7   0        0     see record
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and

@@ -77,13 +77,62 @@ the partitions came later than in the first try::
   [INFO FLW-1005] Clock trim at core_clk_trunk_1_1_out, aim 565.4 ps: core_clk_trunk_2_2_near0 +24.1.
   [INFO FLW-1004] Clock trim round 2: 14 pads in, 1 quickened, mean 555.9 ps expected.
 
-State when this record was written
-----------------------------------
+Routed repair and the flat window
+---------------------------------
 
-The fourth try's first repair round had reached setup +1.1 ps and hold
--24.4 ps before routing, on 373 new or resized cells, and the router's first
-pass over them left 4,787 faults; the route was still running. The trimmed
-clock, routed and extracted, is saved as ``5_2_route_trimmed.odb`` for the
-project's window check. No flat window figure, sign-off run or other own check
-of this top was reached, so run twelfth_pass's figures still stand in
-``signoff/pending``, and the attempt is not yet judged.
+The first repair round, which also routed the second trim round's pads, read::
+
+  [INFO FLW-0990] ECO round 1 repaired: setup 1.1 ps, hold -24.4 ps, 18 slew and capacitance misses.
+  [INFO FLW-0993] ECO round 1: 373 cells new or resized.
+  [INFO FLW-0990] ECO round 1 routed: setup -59.5 ps, hold -5.7 ps, 10 slew and capacitance misses.
+  [INFO FLW-0990] ECO round 2 repaired: setup 0.7 ps, hold 3.1 ps, 8 slew and capacitance misses.
+
+The router's first pass over the round's cells left 4,787 faults, and its
+later passes took them to none. The routed repair saved the database after that
+round as ``5_2_route_trimmed.odb``. Its netlist and an extraction in a session of
+its own were read by ``scripts/clock_insertion.tcl`` (the repair does not move
+the clock cells, which are held). At SS, flat, with the derates::
+
+  group    sinks  late_max  early_min  nominal_mean  nominal_spread
+  top      4238   595.5     493.0      549.4         31.4
+  u_chan0  6927   587.2     492.7      550.8         19.9
+  u_chan5  6927   596.9     501.6      560.1         19.9
+  srams    16     587.5     510.7      555.4         8.9
+
+  FAIL core_clk insertion, latest sink: 596.9 ps, limit <= 595 ps (includes SRAM pins, estimate)
+  FAIL core_clk insertion, earliest sink: 492.7 ps, limit >= 495 ps (includes SRAM pins, estimate)
+  PASS core_clk spread after CPPR: 98.4 ps, limit <= 100 ps (includes SRAM pins, estimate)
+
+==========================================  ==================  ==================  ==================
+figure (SS)                                 tenth_pass          twelfth_pass        thirteenth_pass
+==========================================  ==================  ==================  ==================
+flat window, derated                        482.3 to 681.1 ps   489.1 to 656.5 ps   492.7 to 596.9 ps
+spread after CPPR                           189.4 ps            161.3 ps            98.4 ps
+top registers, nominal mean and spread      614.6, 78.3 ps      579.5, 68.5 ps      549.4, 31.4 ps
+partition pins plus Lp, nominal means       541.5 to 552.6 ps   565.2 to 616.8 ps   550.8 to 560.1 ps
+SRAMs, nominal mean                         526.0 ps            540.6 ps            555.4 ps
+==========================================  ==================  ==================  ==================
+
+The spread after CPPR passes for the first time. The window misses by 1.9 ps
+at its late end and 2.3 ps at its early end. The trunk still lands the
+partitions 0 to 9 ps after the plan's 551 ps, and ``u_chan5`` is the latest.
+Its leg, now driven from beside it, still comes last. The earliest sinks are
+top registers and ``u_chan0``. The top's registers spread 31.4 ps nominal,
+against the plan's 40 ps for a top sink, with their latest at 567.1 ps against
+564 ps. At FF, for information, the spread after CPPR reads 106.5 ps,
+because the top's registers arrive about 40 ps before the partitions there.
+
+This is the third well-founded attempt, and it misses the window by 2.3 ps.
+The figure stands in ``signoff/pending`` with this cause. The trunk, which
+carries no padding, sets the latest aim, and of the shared padding one pad
+could be swapped to a faster buffer.
+
+Not checked
+-----------
+
+The route stage was still finishing its second repair round when this record
+was written. Its finish stage, sign-off and the other own checks (flat timing,
+lane skew, latency, scan, reset) were not run on this top. Hold in ``shift``
+on hops from the top's registers to the ring flip-flops, which the trim moved
+apart, is not yet known. No clean ``make signoff`` call has been made on
+``67d4313``.

@@ -48,8 +48,8 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | func setup +20.2 ps at SS (+31.7 ps across the partition boundary); func hold +8.3 ps at SS and +1.5 ps at FF; shift hold +13.0 ps at SS and +8.7 ps at FF; capture hold +11.1 ps at SS and +1.5 ps at FF (FF hold figures rest on the SRAM estimates) | ninth_pass, `scripts/flat_timing.tcl` |
 | per-lane skew, eight placed instances | at most 50 ps | at most 20.3 ps at SS and 13.3 ps at FF, all 8 instances | tenth_pass (routed top), `scripts/lane_skew.tcl` |
 | rx_clk insertion, late derate | at most 350 ps | at most 307.9 ps at SS | tenth_pass (routed top), `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 489.1 to 656.5 ps (miss; 482.3 to 681.1 ps in tenth_pass; SRAM pins are estimates) | twelfth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 161.3 ps (miss; 189.4 ps in tenth_pass); the partition alone spreads 19.9 ps nominal against the plan's 25 | twelfth_pass, tenth_pass, `scripts/clock_insertion.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | 492.7 to 596.9 ps (miss; 489.1 to 656.5 ps in twelfth_pass; SRAM pins are estimates) | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 98.4 ps (161.3 ps in twelfth_pass); the partition alone spreads 19.9 ps nominal against the plan's 25 | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | 9 | ninth_pass, `scripts/latency_probe.py` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | ninth_pass, `scripts/reset_xprop.py` |
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighth_pass, ninth_pass, `scripts/reset_release.py` |
@@ -126,7 +126,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
   482.3 to 681.1 ps and 189.4 ps of skew (run tenth_pass), then 489.1 to 656.5 ps and 161.3 ps (run twelfth_pass),
   against 495 to 595 ps and 100 ps. The tree stage aims on estimated clock wire, and the routed trunk and tree
   come late. The third attempt aims the tree again on the global routes and on the extracted delays
-  (`flow/lib/clock_trim.tcl`, run thirteenth_pass); it has not yet been measured flat.
+  (`flow/lib/clock_trim.tcl`, run thirteenth_pass): 492.7 to 596.9 ps and 98.4 ps after CPPR, so the skew
+  passes and the window misses by 2.3 ps. That top has not yet been through its finish stage or sign-off.
 - The top of the committed flow (run twelfth_pass) misses setup by 11.1 ps on two endpoints, signal slew on 9 pins
   and clock-pin slew on 16 ring flip-flops, and flat hold by 25.0 ps at FF in `shift` across the partition
   boundary. Each stands in `signoff/pending` with its figure.
