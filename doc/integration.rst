@@ -243,13 +243,15 @@ channel whose ``rx_clk_N`` is stopped during a core reset must therefore have
 ``rx_rst_n_N`` held until that clock has run for 16 cycles.
 
 While a domain is in reset its ports take no transfer. ``ls_ready``,
-``axi_awvalid`` and ``axi_wvalid`` are 0 while core reset is asserted inside
-the block and in the first cycle after it, ``axi_bready`` is 0 in reset, and
-``ring_out_valid`` is 0 during ring reset. The core logic leaves reset on the
-4th rising edge of ``core_clk`` after ``core_rst_n`` is released, on the same
-edge at the top and in every partition. The ring logic leaves reset on the 4th
-rising edge of ``ring_clk`` after ``ring_rst_n`` is released, and the ring
-host sends its first byte no earlier than the 5th.
+``axi_awvalid`` and ``axi_wvalid`` are 0 as sampled from the 6th rising edge of
+``core_clk`` after ``core_rst_n`` falls through the 5th after it rises.
+``axi_bready`` is 0 as sampled over the same edges and 1 from the 6th after the
+rise. Local words taken before the 6th edge after the fall are abandoned with
+the frame. ``ring_out_valid`` is 0 during ring reset. The core logic leaves
+reset on the 4th rising edge of ``core_clk`` after ``core_rst_n`` is released,
+on the same edge at the top and in every partition. The ring logic leaves reset
+on the 4th rising edge of ``ring_clk`` after ``ring_rst_n`` is released, and
+the ring host sends its first byte no earlier than the 5th.
 
 At power-up the clocks are started, every reset is held for its minimum
 length, and the resets are released. The ring host then writes the registers,
@@ -352,13 +354,14 @@ hop     node
 1 to 8  channel registers of ``u_chan0`` to ``u_chan7``
 ======  ================================================
 
-Each node that a packet passes decrements its hop count, and the node that
-finds it at 0 performs the access and sets the done bit. A broadcast packet is
-performed by every channel node. The host sends one packet and waits for it
-to return at ``ring_out`` before it sends the next. A packet that has not
-returned within 360 ``ring_clk`` cycles has been lost, and one that returns
-with done clear reached no node. A packet that meets a node whose core domain
-is in reset returns with the error bit and writes nothing.
+Each node that a packet passes before it is performed decrements its hop count,
+and the node that finds it at 0 performs the access and sets the done bit. A
+broadcast packet keeps its hop count and is performed by every channel node.
+The host sends one packet and waits for it to return at ``ring_out`` before it
+sends the next. A packet that has not returned within 360 ``ring_clk`` cycles
+has been lost, and one that returns with done clear reached no node. A packet
+that meets a node whose core domain is in reset returns with the error bit and
+writes nothing.
 
 The packet coding is given in the interface specification, section Register
 ring, and the register map in its section Registers.

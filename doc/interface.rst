@@ -150,10 +150,12 @@ A record on the link is its header word, then:
 Records
 -------
 
-Every tile of the frame is sent by each source, empty or not, as a
-TILE_HEADER, its spans in order of first pixel without overlap, and a
-TILE_END. The header word is 32 bits and has the same coding on the link and
-in local words. Bits 31:28 give the type, and any other type value is
+Every tile of the frame is sent by each source, empty or not, as a TILE_HEADER,
+its spans in order of first pixel without overlap, and a TILE_END. A span must
+also start after the last set pixel of every earlier covered span and after the
+first row of every earlier box, or it is an overlap (specification, section
+Malformed input). The header word is 32 bits and has the same coding on the
+link and in local words. Bits 31:28 give the type, and any other type value is
 malformed.
 
 ===========  ====  ===================  ============================================================
@@ -206,8 +208,11 @@ Local span port
 ``ls_valid``, ``ls_ready`` and ``ls_data`` form a valid and ready handshake. A
 word is transferred on every cycle in which both ``ls_valid`` and ``ls_ready``
 are 1, and ``ls_data`` must hold while ``ls_valid`` waits. ``ls_ready`` is
-registered. It is 0 while the target local bank is full, while core reset is
-asserted inside the block and in the first cycle after.
+registered, and it is 0 while the target local bank is full.
+
+Around a core reset, ``ls_ready`` is 0 as sampled from the 6th rising edge of
+``core_clk`` after ``core_rst_n`` falls through the 5th after it rises. Local
+words taken before the 6th edge after the fall are abandoned with the frame.
 
 The raster back end sends the tiles of a frame in order, starting with a
 TILE_HEADER that has ``frame_first`` set, and exactly ``FRAME_TILES`` tiles
@@ -227,7 +232,7 @@ Each tile row of 16 pixels is one burst:
 =======  ============================================================
 field    value
 =======  ============================================================
-awaddr   ``fb_base + (16*tile_y + row)*fb_pitch + 64*tile_x``, 40 bits, 64-byte aligned
+awaddr   ``fb_base + (16*tile_y + row)*fb_pitch + 64*tile_x`` modulo 2^40, 40 bits, 64-byte aligned
 awlen    1 (2 beats)
 awsize   5 (32 bytes)
 awburst  INCR
@@ -237,19 +242,20 @@ beat 1   pixels x 8 to 15, pixel x at ``wdata[32*(x-8) +: 32]``, ``wlast`` 1
 =======  ============================================================
 
 The color of each pixel is written as merged, premultiplied RGBA8. When two
-tiles drain together their rows alternate (A row r, B row r, A row r + 1 and
-so on). The W beats follow the order of their AW, and the W beats of a burst
-are presented only after its AW handshake. At most 16 bursts are
-outstanding (AW sent, response not yet received). The order of bursts across
-tiles is free.
+tiles drain together their rows alternate (A row r, B row r, A row r + 1 and so
+on). The rows of a tile are written in increasing order. The W beats follow the
+order of their AW, and the W beats of a burst are presented only after its AW
+handshake. At most 16 bursts are outstanding (AW sent, response not yet
+received). The order of bursts across tiles is free.
 
-``axi_bready`` is 1 outside reset. A response other than OKAY is counted in
-``AXI_ERRORS``, and the tile and frame still complete.
+A response other than OKAY is counted in ``AXI_ERRORS``, and the tile and
+frame still complete.
 
 ``core_rst_n`` is the interface's ARESETn. The fabric's port is reset with it,
-and writes in flight are lost. ``axi_awvalid`` and ``axi_wvalid`` are 0 while
-core reset is asserted inside the block and in the first cycle after, and
-``axi_bready`` is 0 in reset.
+and writes in flight are lost. ``axi_awvalid`` and ``axi_wvalid`` are 0 as
+sampled from the 6th rising edge of ``core_clk`` after ``core_rst_n`` falls
+through the 5th after it rises. ``axi_bready`` is 0 as sampled over the same
+edges and 1 from the 6th after the rise.
 
 
 Register ring
@@ -275,6 +281,7 @@ A node stores the whole packet and then acts on it:
   read's data replaces bytes 2 to 5, and done is set.
 * a broadcast packet is performed by every channel node, and each sets done.
   The top node passes it on.
+* a packet with done set that is not a broadcast passes unchanged.
 * any other packet has its hop decremented.
 
 The node sets the error bit as the section Registers gives, and then sends
@@ -346,6 +353,10 @@ frame is done. A write to ``FB_BASE_LO``, ``FB_BASE_HI``, ``FB_PITCH`` or
 bit, and so is a ``CTRL`` write with bit 0 set. A ``CTRL`` write with bit 0
 clear is accepted without effect, busy or not. ``AXI_ERRORS`` is cleared by a
 write at any time.
+
+The write response that completes a tile shows in ``TILES_WRITTEN``, and the
+frame's last response in ``STATUS``, within 3 core cycles of the edge at which
+it is taken.
 
 Channel node
 ~~~~~~~~~~~~

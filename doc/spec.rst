@@ -123,9 +123,12 @@ end. The expander turns them into run-queue entries in increasing pixel order:
 
 * a run becomes one run entry.
 * a covered mask becomes group entries of 1 to ``MERGE_WIDTH`` consecutive
-  covered pixels, each pixel with its own value. The peer decoder may hand over
-  smaller groups than the split of each run of set bits into groups of
-  ``MERGE_WIDTH``, and the merged pixels do not depend on the split.
+  covered pixels, each pixel with its own value. The local decoder splits each
+  run of set bits into groups of ``MERGE_WIDTH`` from its lowest pixel. The
+  peer decoder forms the same groups but may hand a group over as smaller
+  entries, which it keeps or drops together. A group dropped for overlap is
+  dropped whole, with any of its pixels that overlap nothing, so the merged
+  pixels depend on the groups and not on the peer's entries.
 * a box is expanded row by row, one run entry for columns x0 to x1 of each row
   y0 to y1, every row carrying the box's value.
 
@@ -168,28 +171,33 @@ Every case below pulses one error counter of the decoder concerned
 (``PEER_ERRORS`` or ``LOCAL_ERRORS`` in the interface specification, section
 Registers). The rest of the tile is decoded normally.
 
-=================================================================  ========  ============================================================
-case                                                               counter   outcome
-=================================================================  ========  ============================================================
-unknown record type                                                format    peer: words dropped up to the next record-start word. Local: that one word dropped
-record-start flag on a word where a pixel word was due (peer)      format    COVERED: the pixels whose depth word has arrived are kept and the rest dropped. RUN and BOX: dropped whole. The new word starts a record
-COVERED with mask 0                                                format    span dropped, its words consumed
-RUN with length 0 or ending past pixel 255                         format    span dropped, its words consumed
-BOX with x0 > x1 or y0 > y1                                        format    span dropped, its words consumed
-span or tile end before any tile header                            format    dropped
-tile header inside a tile                                          format    pending box rows and a ``last`` entry close the open tile, then the new tile starts
-span whose first pixel is below the previous span's first pixel    order     span dropped whole
-run, group or box row starting at or below the last pixel emitted  overlap   that run or group dropped whole. A box is closed, so this row and its later rows are dropped
-new box whose x0 entry is busy                                     overlap   box dropped whole
-=================================================================  ========  ============================================================
+===========================================================================================================  ========  ============================================================
+case                                                                                                         counter   outcome
+===========================================================================================================  ========  ============================================================
+unknown record type                                                                                          format    peer: words dropped up to the next record-start word. Local: that one word dropped
+record-start flag on a word where a pixel word was due (peer)                                                format    COVERED: the pixels whose depth word has arrived are kept and the rest dropped. RUN and BOX: dropped whole. The new word starts a record
+word without the record-start flag where no record expects one (peer)                                        format    dropped, one error for each run of such words
+COVERED with mask 0                                                                                          format    span dropped, its words consumed
+RUN with length 0 or ending past pixel 255                                                                   format    span dropped, its words consumed
+BOX with x0 > x1 or y0 > y1                                                                                  format    span dropped, its words consumed
+span or tile end outside a tile (before the first tile header, or between a tile end and the next header)    format    dropped
+tile header inside a tile                                                                                    format    pending box rows and a ``last`` entry close the open tile, then the new tile starts
+span whose first pixel is below the previous span's first pixel                                              order     span dropped whole
+run, group or box row starting at or below the last pixel emitted                                            overlap   that run or group dropped whole. A box is closed, so this row and its later rows are dropped
+new box whose x0 entry is busy                                                                               overlap   box dropped whole
+===========================================================================================================  ========  ============================================================
 
-A record cut short counts one format error. A span that starts between the
+A record cut short counts one format error. The previous span is the last
+earlier span of the tile that passed the format checks and was not dropped for
+order, so a span dropped for overlap counts. A COVERED record cut short counts
+only once one of its pixels has arrived. A span that starts between the
 first and the last set pixel of an earlier covered span is an overlap, because
 its pixels would come after pixels already emitted. For the same reason a span
 that starts within the first row of an earlier box, at the box's first pixel
 included, is an overlap and the box is kept, because that row is emitted when
 the box is decoded. Header bits that the coding gives as zero are ignored and
-raise no error.
+raise no error. While the peer decoder waits for a frame-first tile header
+after a core or link reset, it drops words without counting them.
 
 
 Partition units
@@ -440,14 +448,26 @@ Decode includes the span expander's input register. A link word that leaves
 the receive buffer at cycle t has its run-queue entry at the queue head at
 cycle t + 4.
 
-The limit applies to covered pixels, runs and the first row of every box. A
-later row of a box is held until the expander decodes the first span of the
-tile that starts after the row's first pixel, or the tile end, because until
-then a later span could still start before it. Its latency is therefore counted from the
-last word of that span or tile end, not from the box's own words. The rows
-that a span releases in this way go out ahead of it at one entry per cycle, so
-the span's first entry is one cycle later for each of them, up to 16 when
-every entry of the table holds a row below it.
+The limit is met by covered pixels, runs and the first row of every box when
+no box row is pending below them and the receive buffer is empty when their
+word is written, and the latency probe measures 9 cycles there. It is not met
+in two other legal cases, which stand as misses:
+
+* a later row of a box waits in the open-box table until the expander decodes
+  the first span of the tile that starts after the row's first pixel, or the
+  tile end, because until then a later span could still start before it. Its
+  latency is counted from the last word of that span or tile end. Ahead of
+  that span's first entry the expander emits every pending row below it, later
+  rows of the same box included, at one entry per cycle, so the entry is one
+  cycle later for each row released. A span releases at most 224 rows and a
+  tile end 240. Sixteen boxes of two rows released by one covered pixel give 25
+  cycles, and a tile of 16 boxes of one column and 16 rows gives 248 cycles for
+  the last row that its tile end releases.
+* a word written while earlier words still wait in the receive buffer is one
+  cycle later for each of them, up to 31, because the decoder reads at most one
+  word per cycle, the rate of a link that sends back to back. A peer clock
+  0.1% faster than ``core_clk`` on a full link gives 17 cycles without box
+  rows, and the box tile above sent back to back behind another gives 273.
 
 The credit count equals the buffer depth of 32 words, so the link runs at full
 rate while the credit round trip takes at most 32 cycles. A credit leaves the
@@ -565,10 +585,11 @@ Peer-absent ends at the first tile of the next frame, where the aligner waits
 for the peer (see Aligner). The die's link controller restores the 32 credits
 and restarts the peer at that tile.
 
-No port accepts a transfer while the logic behind it is in reset. ``ls_ready``
-and every AXI valid are 0 while core reset is asserted inside the block and in
-the first cycle after. ``ring_out_valid`` is 0 during ring reset. No rx word is
-written to the buffer during an rx or link reset.
+No port accepts a transfer while the logic behind it is in reset. The edges
+over which ``ls_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
+0 around a core reset are given in the interface specification, sections Local
+span port and AXI4 write port. ``ring_out_valid`` is 0 during ring reset. No rx
+word is written to the buffer during an rx or link reset.
 
 
 Floorplan
@@ -947,7 +968,7 @@ run            covers
 =============  ============================================================
 workload       sustained run-length traffic, ``FIGURE drain_px_per_cycle`` at least 7.6, activity for power
 covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
-covered_local  local covered tiles, merge rate above one pixel per cycle
+covered_local  local covered tiles whose words are in the local bank before the merge starts, merge rate above one pixel per cycle. A tile whose words stream in while it merges is bound to half a local word per cycle, because the single-port local bank takes each word twice (the distributor's write and the partition's read). For 16 full covered rows in 146 words that is about 0.88 pixel per cycle
 random         mixed random traffic, two seeds
 resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on
 credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses; every credit of a channel's first tile leaves within 7 cycles of its word's capture, also where two box rows go out ahead of a covered pixel (case box_rows); banks 0 and 1 drain as a pair with half the W beats stalled while partition 1 writes its next tile

@@ -50,7 +50,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | rx_clk insertion, late derate | at most 350 ps | at most 307.9 ps at SS | tenth_pass (routed top), `scripts/lane_skew.tcl` |
 | core_clk insertion, flat, derated | 495 to 595 ps | 492.7 to 596.9 ps (miss; 489.1 to 656.5 ps in twelfth_pass; SRAM pins are estimates) | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
 | core_clk skew after CPPR, flat | at most 100 ps | 98.4 ps (161.3 ps in twelfth_pass); the partition alone spreads 19.9 ps nominal against the plan's 25 | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | 9 | ninth_pass, `scripts/latency_probe.py` |
+| capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the RTL of `6da9c26`, `scripts/latency_probe.py` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | ninth_pass, `scripts/reset_xprop.py` |
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighth_pass, ninth_pass, `scripts/reset_release.py` |
 | scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | ninth_pass, `scripts/scan_shift.py` |
@@ -59,7 +59,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | SLVT share | at most 28% | 12.2% partition, 8.4% top | tenth_pass, ninth_pass |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.20% VDD and 0.21% VSS (tenth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers, ninth_pass) | tenth_pass, ninth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
-| merge rate on local covered tiles | above 1 pixel per cycle | 1.53 | second_pass (bench covered_local) |
+| merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
 | partition cells at synthesis | the specification's corrected size, 29,831 (24,000 planned) | 29,831 at MERGE_WIDTH 2 | fourth_pass, tenth_pass |
