@@ -109,6 +109,7 @@ endif
 # routed repair, in the router's session (the clock trim on the global routes ahead of it is a
 # step of flow/top.mk)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
+export CLOCK_TRIM = 1
 export ECO_SLEW_MARGIN = 10
 # Sign-off read the local span inputs' hold at FF 8.7 ps below the flow's routed figure (run
 # tenth_pass's top), for the reason given under finish, and their paths hold only RVT buffers,

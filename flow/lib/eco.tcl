@@ -40,13 +40,17 @@ if { ![info exists ::all_args] } {
   utl::error FLW 992 "ECO: the clock trim and the repair need new wires, and the router's session is not open."
 }
 
-# clock trim on routed wire
+# clock trim on routed wire, top only
 # The branches are balanced on the extracted result, and the pads are routed with the first
 # round of the repair below, which sees them on estimated wire. Drivers and detours were mended
-# on the global routes ahead of the router (route_trim.tcl).
-source $::env(FLOW_SCRIPTS)/lib/clock_trim.tcl
-trim_step 2
-set misses [eco_report trimmed]
+# on the global routes ahead of the router (route_trim.tcl). The partition's tree is built and
+# balanced by its own clock stage, so it is not trimmed.
+set trim [expr { [info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) }]
+if { $trim } {
+  source $::env(FLOW_SCRIPTS)/lib/clock_trim.tcl
+  trim_step 2
+  set misses [eco_report trimmed]
+}
 
 # SLVT drivers
 source $::env(FLOW_SCRIPTS)/lib/vt.tcl
@@ -65,8 +69,8 @@ proc eco_clean { misses } {
 # Two rounds: on run eighth_pass's first top the third round's setup repair stopped on signal 11
 # at its first move, after the second round's route, and took the stage down with it. What the
 # second round leaves is mended by the finish stage's Vt swaps (flow/lib/vt_eco.tcl).
-# The first round always routes, since the trim's pads are not yet routed.
-for { set round 1 } { $round <= 2 && ($round == 1 || ![eco_clean $misses]) } { incr round } {
+# With the trim, the first round always routes, since the trim's pads are not yet routed.
+for { set round 1 } { $round <= 2 && (($trim && $round == 1) || ![eco_clean $misses]) } { incr round } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -129,7 +133,7 @@ for { set round 1 } { $round <= 2 && ($round == 1 || ![eco_clean $misses]) } { i
   global_connect
   global_route -end_incremental
   utl::info FLW 993 "ECO round $round: $changed cells new or resized."
-  if { $changed == 0 && $round > 1 } {
+  if { $changed == 0 && !($trim && $round == 1) } {
     break
   }
   detailed_route {*}$::all_args
@@ -138,13 +142,15 @@ for { set round 1 } { $round <= 2 && ($round == 1 || ![eco_clean $misses]) } { i
   set misses [eco_report "round $round routed"]
 
   # the trimmed clock, routed and extracted, as a database of its own for the window check
-  if { $round == 1 } {
+  if { $trim && $round == 1 } {
     write_db $::env(RESULTS_DIR)/5_2_route_trimmed.odb
   }
 }
 
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-trim_report after
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+if { $trim } {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  trim_report after
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
