@@ -54,6 +54,7 @@ if { $trim } {
 
 # SLVT drivers
 source $::env(FLOW_SCRIPTS)/lib/vt.tcl
+source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
 set swapped [swap_slew_drivers]
 utl::info FLW 991 "ECO: $swapped slew drivers on SLVT."
 set misses [eco_report swapped]
