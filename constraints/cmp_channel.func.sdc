@@ -80,12 +80,12 @@ set_input_delay {*}$rx_clock_fall -clock_fall -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$rx_clock_fall -clock_fall -max 300 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_clock_fall -clock_fall -min 0 [get_ports {scan_out[0]}]
 
-# the link reset is asynchronous at the pin and synchronized in the rx_clk domain
+# the link reset is asynchronous at the pin and synchronized in both the rx_clk and the core_clk domain
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
-# rx_clk to core_clk: the Gray write pointer and the rx reset copy, each through cmp_sync
+# rx_clk to core_clk: the Gray write pointer and the cleared flag, each through cmp_sync
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 

@@ -69,6 +69,7 @@
       "rtl/models/fakeram7_64x256.sv",
       "tb/axi_slave.sv",
       "tb/link_driver.sv",
+      "tb/link_reset_tests.sv",
       "tb/ring_host.sv",
       "tb/span_source.sv",
       "tb/currant_cmp_tb.sv"
@@ -89,7 +90,8 @@
       "+test=credits",
       "+test=registers",
       "+test=malformed",
-      "+test=review"
+      "+test=review",
+      "+test=link_resets +verilator+rand+reset+1"
     ],
     "instance": "dut.u_chan0"
   },

@@ -137,6 +137,7 @@
     "files": [
       "tb/axi_slave.sv",
       "tb/link_driver.sv",
+      "tb/link_reset_tests.sv",
       "tb/ring_host.sv",
       "tb/span_source.sv",
       "tb/currant_cmp_tb.sv"
@@ -157,7 +158,8 @@
       "+test=credits",
       "+test=registers",
       "+test=malformed",
-      "+test=review"
+      "+test=review",
+      "+test=link_resets +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -238,9 +238,13 @@ credit while it lasts, and makes the channel peer-absent. The tile in flight
 and the rest of the frame complete on that channel with local pixels and the
 clear pixel.
 
-The write side of a receive buffer resets only on its own forwarded clock. A
-channel whose ``rx_clk_N`` is stopped during a core reset must therefore have
-``rx_rst_n_N`` held until that clock has run for 16 cycles.
+The write side of a receive buffer resets only on its own forwarded clock.
+While ``rx_clk_N`` is stopped, the channel stays in link reset after the
+resets end, reads no word and returns no credit, whether ``rx_rst_n_N`` is
+held or not. After power-up, ``rx_rst_n_N`` must be held until ``rx_clk_N``
+has run for 16 cycles, because the receive flip-flops have no defined state
+before. Released earlier, the channel may read and credit words that were
+never sent.
 
 While a domain is in reset its ports take no transfer. ``ls_ready``,
 ``axi_awvalid`` and ``axi_wvalid`` are 0 as sampled from the 6th rising edge of
@@ -280,17 +284,27 @@ transmitter, the link and the peer together must take at most 25 cycles.
 After a link reset (``core_rst_n`` or ``rx_rst_n_N``) the link controller must:
 
 * restore the peer's 32 credits for the channel.
-* send again no earlier than the 8th rising edge of ``rx_clk_N`` after the
-  reset is released. The receive buffer takes words again from the 10th edge,
-  once the buffer's running flag has crossed to ``core_clk`` and the link reset
-  has come back, and a word is written two edges after it leaves the link.
-* restart the peer at the first tile of the next frame, a TILE_HEADER with
-  ``frame_first`` set.
+* send again no earlier than the 12th rising edge of ``rx_clk_N`` after the
+  reset is released, or after ``rx_clk_N`` starts again if it was stopped
+  then. The receive buffer takes words again by the 14th edge, once the
+  buffer's cleared flag has crossed to ``core_clk`` and the end of the link
+  reset has crossed back, and a word is written two edges after it leaves the
+  link. Both edges allow one cycle at every synchronizer on the way and an
+  ``rx_clk_N`` within 1% of ``core_clk``.
+* restart the peer at the first tile of the earliest frame whose frame-first
+  TILE_HEADER has not been credited on that channel since the last core
+  reset, a TILE_HEADER with ``frame_first`` set. Credits return in word order,
+  one for each word read, and none returns while the link reset lasts inside
+  the block, so the controller counts every pulse that arrives before it
+  releases the reset.
 
 Until the peer restarts, the channel merges its local tiles alone and
-``LINK_STATUS`` bit 8 reads 1, as it does after a core reset. At the first tile
-of the next frame the channel waits for the peer, so a peer that does not
-restart holds the frame.
+``LINK_STATUS`` bit 8 reads 1, as it does after a core reset. A local frame
+whose peer header was credited before the link reset is merged without the
+peer to its end. At the first tile of the frame at which the controller
+restarts, the channel waits for the peer, so a peer that does not restart
+holds the frame. The tile header carries no frame number, so the block and the
+controller agree on that frame only through the credits.
 
 
 Frames

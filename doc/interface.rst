@@ -355,7 +355,7 @@ clear is accepted without effect, busy or not. ``AXI_ERRORS`` is cleared by a
 write at any time.
 
 The write response that completes a tile shows in ``TILES_WRITTEN``, and the
-frame's last response in ``STATUS``, within 3 core cycles of the edge at which
+frame's last response in ``STATUS``, within 2 core cycles of the edge at which
 it is taken.
 
 Channel node
@@ -428,7 +428,7 @@ requests                                              outcome
 partition read and distributor write, one local bank  the read takes the port, and the write retries in a later cycle
 partition write and writer read, one merged bank      the write takes the port. The writer sends no read to a bank in the cycle after its ``mb_wr_next``, and reads again a word that a write has replaced at the SRAM output before the writer took it. A word is written only after the writer has taken the old word of that address
 two ``tile_done`` in one cycle                        both banks enter the drain queue, and their order is free
-``CLEAR_*`` write during a frame                      applies to tiles that start after the write completes. Software writes it between frames
+``CLEAR_*`` write during a frame                      applies to tiles granted after the write completes. A tile granted before it uses the old value in every pixel. Software writes it between frames
 base, pitch or tile count write while busy            rejected with the error bit, and the latched frame is unaffected
 ``START`` while busy                                  rejected with the error bit
 counter clear and counted event in one cycle          the event is counted after the clear

@@ -22,14 +22,24 @@ integration notes.
 RTL status
 ----------
 
-The RTL is ready to freeze at commit ``ba35348``, the writer's registered
-bank selection, which is its last change. At that RTL the bench passes at both
-levels with every line and branch covered, and both levels, built from a clean
-checkout, pass sign-off with timing met in both modes at every corner (run
-eighth_pass). The one placed-timing miss left, the merged banks' port
-multiplexers at the top, is a matter of placement that the tree stage's repair
-closes. A later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at commit ``ba35348``, the writer's registered bank
+selection, and has changed once since, for five defects seen at the ports.
+Each change has a run of the bench that fails without it:
+
+* the channel takes its clear pixel once per tile, at ``tile_grant``
+  (Pixels and merge rule).
+* ``rx_rst_n`` holds the link reset through its own ``core_clk``
+  synchronizer, and the read side waits for the write side's cleared flag, so
+  a stopped ``rx_clk`` cannot release stale words or credits (Resets).
+* the aligner matches the peer's restart to the local frame by frame counts,
+  so a link reset before a frame-first tile is paired neither hangs the frame
+  nor pairs tiles of two frames (Aligner).
+* the span distributor counts local tiles by their headers, so a stray or
+  missing tile end moves no later tile to another channel (Top units).
+* ``STATUS`` reads ``BUSY`` and ``DONE`` from the scheduler's flip-flops,
+  which change on one edge (interface specification, section Registers).
+
+A later RTL change needs a reason from a report, a review or a failing test.
 
 
 Levels
@@ -66,19 +76,21 @@ Planned size
 ~~~~~~~~~~~~
 
 The plan estimated about 24,000 cells for the partition and 14,000 for the
-top. The committed RTL synthesizes to 29,831 cells in the partition (runs
-third_pass and tenth_pass) and 18,980 in the top (run tenth_pass), so the
-planned size is corrected to these counts. The estimate left out that the
+top. The committed RTL synthesizes to 29,905 cells in the partition and
+19,052 in the top (run fifteenth_pass, 74 and 72 cells more than before the
+repairs of the RTL status above), so the planned size is corrected to these
+counts. The estimate left out that the
 open-box tables of both decoders, the run queues and the 32-entry receive
-buffer are built from flip-flops, 8,139 of them in the partition, and that the
+buffer are built from flip-flops, 8,213 of them in the partition, and that the
 top's output writer registers the read data of all eight merged banks. A
 smaller merge width is not accepted, so the partition cannot be brought
 nearer the estimate without dropping function. Cell counts exclude fill, tap
 cells, the 16 SRAMs and the eight partitions.
 
 The package ``cmp_pkg`` holds the constants and types that units have in
-common: ``MERGE_WIDTH`` (2), ``BOX_ENTRIES`` (16), ``RUN_QUEUE_DEPTH`` (4), the
-pixel type ``pixel_t``, the record type codes and the run-queue entry
+common: ``MERGE_WIDTH`` (2), ``BOX_ENTRIES`` (16), ``RUN_QUEUE_DEPTH`` (4),
+``FRAME_LEAD`` (8) and ``FRAME_BITS`` (4) of the peer frame count, the pixel
+type ``pixel_t``, the record type codes and the run-queue entry
 ``run_entry_t``.
 
 
@@ -98,7 +110,7 @@ merged pixel is:
   and the depth is the near depth.
 * one covered: that pixel, unchanged.
 * neither covered: the clear pixel of the channel (``CLEAR_COLOR``,
-  ``CLEAR_DEPTH``).
+  ``CLEAR_DEPTH``), as the channel copies it at the tile's ``tile_grant``.
 
 The division rounds to nearest. A tie cannot occur because 255 is odd. For
 ``0 <= x <= 65025`` the hardware computes ``round(x / 255)`` as
@@ -199,6 +211,16 @@ the box is decoded. Header bits that the coding gives as zero are ignored and
 raise no error. While the peer decoder waits for a frame-first tile header
 after a core or link reset, it drops words without counting them.
 
+On the local port the distributor keeps tile k of a frame in channel
+``k mod 8`` in each of these cases. A span or tile end outside a tile reaches
+the channel of the last tile header, or channel 0 after a core reset, and is
+counted and dropped there. A tile header that comes while a tile is open
+(a missing tile end) makes the distributor close the open tile in its own
+channel with a TILE_END and count one format error there, and the header
+starts the next tile in the next channel. The frame then completes, except
+when the missing end is that of the frame's last tile, which
+closes only at the next frame's first tile header.
+
 
 Partition units
 ---------------
@@ -276,13 +298,33 @@ differ. Then ``c`` returns to 0 and ``may_merge`` is cleared.
 
 ``peer_absent`` is set by ``link_reset``, which flushes the peer queue at the
 same time, and after a core reset. It is cleared only at a tile boundary
-(``c`` = 0, with or without ``may_merge``). When local ``head0`` is valid with
-``first`` = 1 there, the aligner waits until peer ``head0`` is valid. Its
-``first`` is then 1, because after a flush the peer decoder pushes only from a
-frame-first tile on, so ``peer_absent`` clears and the two tiles are paired. A
-frame-first local tile is never merged without the peer. A head with
-``stop < c`` cannot occur, because the decoders guarantee order, and an
-assertion checks it.
+(``c`` = 0, with or without ``may_merge``), where the two streams are matched
+by frame number. The aligner counts the local frame-first tiles that it has
+finished (L). The peer decoder counts the frame-first TILE_HEADER words that
+it reads from the receive buffer (H), in the cycle of their credit and whether
+or not a flush then drops them. Both counts start at 0 after a core reset, and
+a link reset leaves them. At the first frame-first header after a flush the
+decoder records H as the restart frame R.
+
+When local ``head0`` is valid with ``first`` = 1 at ``c`` = 0 while
+``peer_absent`` is set, the peer's tile of that frame is due if the decoder
+has restarted and R = L, or has not restarted and H = L. While it is due, the
+aligner waits until peer ``head0`` is valid, which is then that frame's
+first tile, because after a flush the decoder pushes only from a frame-first
+tile on. ``peer_absent`` clears and the two tiles are paired. Otherwise the
+peer's header of that frame was credited before the link reset and lost, so
+every tile of the local frame is merged without the peer, and the peer entries
+of a later frame stay in the peer queue until their local frame comes. A
+frame-first local tile is therefore merged without the peer only when its
+peer tile can no longer come.
+
+H exceeds L by at most 8 (``FRAME_LEAD``) without link resets, one frame for
+each place that can hold a header ahead of the aligner: the peer queue's 4
+entries, the expander's output, head and skid registers and the decoder's item
+register. Each link reset can lose up to 8 credited headers, so the decoder
+reads no word while H - L is 8. The counts are 4 bits wide and never wrap,
+and an assertion checks the lead. A head with ``stop < c`` cannot occur,
+because the decoders guarantee order, and an assertion checks it.
 
 Merge array and bank packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +358,7 @@ Top units
 ================  ============================================================
 unit              function
 ================  ============================================================
-span_distributor  takes ``ls_*`` words, finds tile ends from record lengths, writes tile k of the frame into local bank ``k mod 8``
+span_distributor  takes ``ls_*`` words, finds tile headers from record lengths, writes tile k of the frame into local bank ``k mod 8``
 tile_scheduler    bank state per channel (free, merging, full, draining), grants, drain queue, frame count and status
 output_writer     drains full merged banks to AXI4, two at once
 top_regs          ring node at hop 0 and the top registers
@@ -327,13 +369,20 @@ cmp_merged_bank   wrapper of ``fakeram7_64x256``, instances ``u_mbank0`` .. ``u_
 
 The distributor registers ``ls_ready`` and has a skid buffer. It writes each
 local bank as a ring buffer at its write pointer (``lb_wr_ptr``, 8-bit address
-and wrap bit). Its target channel returns to 0 at a tile header with
-``frame_first`` and after a core reset. The raster back end marks only tile 0
+and wrap bit). It counts tiles by their headers. A tile header goes to the
+channel after that of the previous tile header, or to channel 0 when it has
+``frame_first`` or is the first after a core reset. Every other word goes to
+the channel of the last tile header. When a tile header arrives while a tile
+is open, the distributor first writes two TILE_END words into the open tile's
+bank, in two cycles in which it takes no word. The first closes the tile, and
+the local decoder counts the second, which lies outside a tile, as one format
+error. The raster back end marks only tile 0
 of a frame, so the distributor sets ``frame_first`` on the first tile header
 that each channel receives in a frame (tiles 0 to 7 in banks 0 to 7) and
 clears it on every other tile header. It stalls while the target bank is full
-(write pointer minus read pointer equals 256) and retries a write in a cycle
-when the partition's read takes the bank port.
+(write pointer minus read pointer equals 256), for an inserted TILE_END as for
+any word, and retries a write in a cycle when the partition's read takes the
+bank port.
 
 The scheduler starts a frame on ``CTRL.START`` when idle and latches
 ``FB_BASE``, ``FB_PITCH`` and ``FRAME_TILES`` then. Channel c is granted tiles
@@ -488,8 +537,9 @@ clock                         period        source            domain
 ``ring_clk``                  10.0 ns       ring host         ring shift and forward logic
 ============================  ============  ================  ==============================================
 
-All clocks are mutually asynchronous, and each rx clock is asynchronous to the
-others. Crossings use only the synchronizer wrapper ``cmp_sync``, the
+Each ``rx_clk_N`` is within 1% of the ``core_clk`` frequency, the range over
+which the link restart edges of the integration notes hold. All clocks are
+mutually asynchronous, and each rx clock is asynchronous to the others. Crossings use only the synchronizer wrapper ``cmp_sync``, the
 Gray-pointer elastic buffer, and a request and acknowledge handshake with held
 data. Every crossing is constrained by ``set_max_delay -ignore_clock_latency``
 of one destination period with the hold check removed. No clock groups are
@@ -563,12 +613,23 @@ reset           minimum at the port            clears
 ==============  =============================  ============================================================
 ``core_rst_n``  50 ns (5 ``ring_clk`` cycles)  4 core stages to every flip-flop, and its 2-stage copies in the ring and rx domains
 ``ring_rst_n``  50 ns                          4 ring stages to every ring flip-flop, and its copy in the core domain
-``rx_rst_n``    16 ``rx_clk`` cycles           3 rx stages, the core copy (``link_reset``), and the Gray pointers carried back to empty through both pointer synchronizers
+``rx_rst_n``    16 ``rx_clk`` cycles           3 rx stages, the core copy (``link_reset``), and the Gray pointers carried back to empty through both pointer synchronizers, in about 8 of the 16 cycles
 ==============  =============================  ============================================================
 
-Each length assumes that all clocks are running. A clock that is stopped during a
-reset leaves its side of the crossings in its old state, which is why the
-integration notes require the rx clocks to run through a core reset.
+Each length assumes that all clocks are running. A stopped ``rx_clk`` leaves
+the write side of its receive buffer in its old state, so the read side does
+not take the write side's word for it. ``rx_rst_n`` also reaches ``core_clk``
+through a 2-stage synchronizer of its own, and ``link_reset`` is held while
+that copy or core reset is asserted. After both end, ``link_reset`` stays
+until the core side sees the write side cleared. The write side raises a
+cleared flag on each edge at which its link reset empties the buffer and drops
+it on the first edge that may write, and the flag crosses to ``core_clk``
+through a synchronizer held at 0 while either reset lasts. A flag frozen at 1
+by a stopped clock therefore stands for an empty buffer, and one frozen at 0
+keeps the channel in link reset, with no read and no credit, until the clock
+runs. The receive flip-flops have no defined state before ``rx_clk`` first
+runs, so after power-up ``rx_rst_n`` must be held until ``rx_clk`` has run 16
+cycles.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
@@ -581,9 +642,11 @@ ring   The ring packet in flight is dropped, so a register write takes effect on
 rx N   A link reset on channel N only. Its receive buffer is emptied at both ends, no credit is returned while it lasts, and the peer decoder and peer queue are flushed. The aligner of channel N goes peer-absent. The tile in flight and the rest of the frame complete on that channel with local pixels and the clear pixel, and the peer's words are dropped until its next frame-first tile. Other channels and domains are unaffected.
 =====  ============================================================
 
-Peer-absent ends at the first tile of the next frame, where the aligner waits
-for the peer (see Aligner). The die's link controller restores the 32 credits
-and restarts the peer at that tile.
+Peer-absent ends at the first frame whose peer tile is due, where the aligner
+waits for the peer (see Aligner). The die's link controller restores the 32
+credits and restarts the peer at the first tile of the earliest frame whose
+frame-first TILE_HEADER it has not had credited on that channel since the last
+core reset, which is the frame the aligner takes as due.
 
 No port accepts a transfer while the logic behind it is in reset. The edges
 over which ``ls_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
@@ -968,14 +1031,14 @@ run            covers
 =============  ============================================================
 workload       sustained run-length traffic, ``FIGURE drain_px_per_cycle`` at least 7.6, activity for power
 covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
-covered_local  local covered tiles whose words are in the local bank before the merge starts, merge rate above one pixel per cycle. A tile whose words stream in while it merges is bound to half a local word per cycle, because the single-port local bank takes each word twice (the distributor's write and the partition's read). For 16 full covered rows in 146 words that is about 0.88 pixel per cycle
+covered_local  local covered tiles whose words are in the local bank before the merge starts, merge rate above one pixel per cycle. A tile whose words stream in while it merges is bound to half a local word per cycle, because the single-port local bank takes each word twice (the distributor's write and the partition's read). For 16 full covered rows in 146 words that is about 0.88 pixel per cycle. Then case full_bank, whose peer 5 is held until bank 5 holds 256 unread words as the next tile header for it arrives, so the distributor must stall there while bank 0 is not full
 random         mixed random traffic, two seeds
-resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on
+resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on. The link then restarts at the earliest frame whose frame-first header it has not had credited, every frame before that one is merged without the peer on the channel, and that frame pairs
 credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses; every credit of a channel's first tile leaves within 7 cycles of its word's capture, also where two box rows go out ahead of a covered pixel (case box_rows); banks 0 and 1 drain as a pair with half the W beats stalled while partition 1 writes its next tile
-registers      every register of the map at every node: reset value, writable bits, read-only and write-clear behaviour, unmapped offsets, a packet past the last node, broadcasts that no register takes, rejected writes while busy, and a broadcast clear pixel followed by uncovered pixels in every channel (case registers)
-malformed      every row of the table in Malformed input, with the expected counters
-review         offset heads (peer run 0 to 15, local box x 4 to 11 on rows 0 and 1), side-by-side boxes, five open boxes
-two_frames     two frames to different framebuffers, memory checked at each ``DONE``
+registers      every register of the map at every node: reset value, writable bits, read-only and write-clear behaviour, unmapped offsets, a packet past the last node, broadcasts that no register takes, rejected writes while busy, and a broadcast clear pixel followed by uncovered pixels in every channel (case registers). From reset, a ``CLEAR_COLOR`` write to channel 3's node in mid-frame while its peer sends about one word in ten link cycles, after which each of the channel's tiles takes one clear color in all its uncovered pixels, the old one where granted before the write and the new one where granted after it (case clear_write). From reset again, a ``STATUS`` read swept in one-cycle steps over the frame's last write response, which the fabric holds, returns 0x1 or 0x2 in every round
+malformed      every row of the table in Malformed input, with the expected counters. From reset, a local tile end ahead of the first tile header and one behind tile 2's end (case stray_end), and from reset again tile 2's end left out (case missing_end), each checked by its rows, the summed counters, each channel's format count and ``DONE``
+review         offset heads (peer run 0 to 15, local box x 4 to 11 on rows 0 and 1), side-by-side boxes, five open boxes, and two frames to different framebuffers with the memory checked at each ``DONE`` (case two_frames)
+link_resets    with ``rx_clk`` of channel 2 stopped and ``rx_rst_n`` held, at power-up with every flip-flop starting at 1 and through a core reset after four words were credited, no credit, no peer error and the frame-first tile held until the clock runs. Link resets of channel 3 after its frame-first header was credited and before it was sent, and of channel 4 after its header of the next frame was credited, each with the frames merged without the peer and paired as the restart frame of the link controller gives them
 =============  ============================================================
 
 Assertions in the testbench check that the AXI protocol holds after every

@@ -259,13 +259,17 @@ class SpanExpander:
         self.last_emitted = -1
 
     def header(self, tile_x, tile_y, frame_first):
-        if self.open is not None:
-            self.counters.format += 1
-            self.close()
+        self.cut()
         self.open = Tile(tile_id(tile_x, tile_y), frame_first, [])
         self.boxes = []
         self.previous_first = -1
         self.last_emitted = -1
+
+    # a tile closed by the next tile's header counts one format error
+    def cut(self):
+        if self.open is not None:
+            self.counters.format += 1
+            self.close()
 
     def end(self):
         if self.open is None:
@@ -490,6 +494,9 @@ class LocalDecoder:
         self.count = 0
         self.pixels = []
 
+    def cut(self):
+        self.expander.cut()
+
     def push(self, word):
         if len(self.pixels) < self.count:
             self.pixels.append(slot_pixel(word))
@@ -527,31 +534,43 @@ class SpanDistributor:
 
     def __init__(self):
         self.target = 0
+        self.next = 0
+        self.open = False
         self.remaining = 0
         self.first_due = [False] * CHANNELS
 
-    # the first TILE_HEADER that each channel receives after a frame-first header is written with
-    # frame_first set, so that every channel sees the start of the frame in its own tile stream
+    # Tiles are counted by their headers, so tile k of a frame reaches channel k mod 8 whatever tile ends the
+    # stream holds. A header that finds the last tile still open first closes it in its own channel, given here as
+    # a None word. Tile ends and spans go to the channel of the last header.
     def push(self, word):
         if self.remaining:
             self.remaining -= 1
-            return self.target, word
+            return [(self.target, word)]
 
         header = word & 0xFFFFFFFF
         kind = header >> 28
-        channel = self.target
         self.remaining = local_record_words(header) - 1
+        delivered = []
         if kind == REC_TILE_HEADER:
+            if self.open:
+                delivered.append((self.target, None))
+            channel = self.next
             if header >> 16 & 1:
                 channel = 0
                 self.first_due = [True] * CHANNELS
+
+            # the first TILE_HEADER that each channel receives after a frame-first header is written with
+            # frame_first set, so that every channel sees the start of the frame in its own tile stream
             if self.first_due[channel]:
                 word |= 1 << 16
                 self.first_due[channel] = False
-        self.target = channel
-        if kind == REC_TILE_END:
-            self.target = (channel + 1) % CHANNELS
-        return channel, word
+            self.target = channel
+            self.next = (channel + 1) % CHANNELS
+            self.open = True
+        elif kind == REC_TILE_END:
+            self.open = False
+        delivered.append((self.target, word))
+        return delivered
 
 
 class Channel:
@@ -653,8 +672,11 @@ class Compositor:
 
     def send_local(self, words):
         for word in words:
-            channel, stored = self.distributor.push(word)
-            self.channels[channel].local.push(stored)
+            for channel, stored in self.distributor.push(word):
+                if stored is None:
+                    self.channels[channel].local.cut()
+                else:
+                    self.channels[channel].local.push(stored)
 
     def send_peer(self, channel, words):
         for record_start, word in words:

@@ -399,7 +399,7 @@ def case_malformed():
     # where a color word was due. Each local tile ends with a covered span out of order whose first two pixels
     # form one group across two words. Every peer tile ends with a covered span whose first pixel is out of order
     # and whose last group would fit after the previous span, and every local tile but the last is followed by a
-    # span outside any tile, which reaches the next channel.
+    # span outside any tile, which stays in the channel of that tile.
     stray = random.Random(0x570A)
     stray_pixel = lambda: random_pixel(stray)
     for channel in range(CHANNELS):
@@ -567,8 +567,73 @@ def case_box_rows():
     return [simple_frame((0x0050000000, 0x400, CHANNELS + 2, (0x40404040, 0xFFFFFF)), local, peer)]
 
 
+# Sparse tiles leave most pixels to the clear pixel. The bench writes the second clear color to one channel in
+# mid-frame, so each of that channel's tiles must match the rows of one of the two colors. The peer tiles are
+# short runs spread over the tile, so that a slow link paces the whole merge.
+def case_clear_write():
+    rng = random.Random(0x570E)
+    pixel = lambda: random_pixel(rng)
+    local = [legal_spans(rng, ("run", "box", "covered"), rng.randint(1, 4), 12, 3, pixel) for _ in range(40)]
+    peer = [legal_spans(rng, ("run",), rng.randint(12, 20), 3, 1, pixel) for _ in range(40)]
+    return [simple_frame((0x0060000000, 0x400, 40, (0x40302010, 0xFFFFFF)), local, peer)]
+
+
+def sparse_tiles(rng, tiles):
+    pixel = lambda: random_pixel(rng)
+    return [legal_spans(rng, ("run", "box", "covered"), rng.randint(1, 5), 24, 4, pixel) for _ in range(tiles)]
+
+
+# a tile end ahead of the first tile header, and a second one right behind tile 2's end
+def case_stray_end():
+    rng = random.Random(0x570F)
+    local = sparse_tiles(rng, 16)
+    records = [TileEnd(), *local_stream(local)]
+    third = records.index(TileHeader(3, 0))
+    records.insert(third, TileEnd())
+    return [make_frame((0x0070000000, 0x400, 16, DEFAULT_CLEAR), records, peer_streams(sparse_tiles(rng, 16)))]
+
+
+# tile 2's end left out, so tile 3's header closes it
+def case_missing_end():
+    rng = random.Random(0x5710)
+    local = sparse_tiles(rng, 24)
+    records = local_stream(local)
+    third = records.index(TileHeader(3, 0))
+    del records[third - 1]
+    return [make_frame((0x0078000000, 0x400, 24, DEFAULT_CLEAR), records, peer_streams(sparse_tiles(rng, 24)))]
+
+
+# Channel 5's peer stays silent until the bench releases it, and meanwhile the channel reads 17 words of tile 5
+# ahead into its reader and decoder. Tile 13 is cut to 127 words, so that bank 5 holds exactly 256 unread words
+# when tile 21's header comes. The tiles of bank 0 stay short, so that bank 0 is never full.
+FULL_CHANNEL = 5
+READ_AHEAD = 17
+
+
+def tile_words(spans):
+    return len(encode_local([TileHeader(0, 0), *spans, TileEnd()]))
+
+
+def case_full_bank():
+    rng = random.Random(0x5711)
+    depths = (0x000400, 0x7FFFFF, 0xFFFFFE)
+    pixel = lambda: random_pixel(rng, depths)
+    local = sparse_tiles(rng, 3 * CHANNELS)
+    local[FULL_CHANNEL] = full_covered_tile(pixel)
+    cut_row = Covered(13, 0x3FFF, tuple(pixel() for _ in range(14)))
+    local[FULL_CHANNEL + CHANNELS] = full_covered_tile(pixel)[:13] + [cut_row]
+    local[FULL_CHANNEL + 2 * CHANNELS] = full_covered_tile(pixel)
+    assert tile_words(local[FULL_CHANNEL]) + tile_words(local[FULL_CHANNEL + CHANNELS]) == 256 + READ_AHEAD
+    assert sum(tile_words(local[k]) for k in range(0, 3 * CHANNELS, CHANNELS)) < 256
+    peer = [legal_spans(rng, ("run",), rng.randint(1, 6), 80, 1, pixel) for _ in range(3 * CHANNELS)]
+    return [simple_frame((0x0088000000, 0x400, 3 * CHANNELS, (0x30201008, 0xFFFFFF)), local, peer)]
+
+
 # cases whose rows are also written as merged without the peer, for runs that reset a link in mid-frame
 ALONE = ("two_frames",)
+
+# cases whose rows are also written with a second clear color
+SECOND_CLEAR = {"clear_write": 0xC0A08060}
 
 CASES = {
     "workload": (case_workload, "sustained run-length traffic for the drain rate"),
@@ -581,6 +646,10 @@ CASES = {
     "two_frames": (case_two_frames, "two frames at different bases and clear pixels"),
     "registers": (case_registers, "every error counter and a tile id mismatch in every channel, a saturated count"),
     "box_rows": (case_box_rows, "two box rows released ahead of each covered row, a write into a draining pair"),
+    "clear_write": (case_clear_write, "sparse tiles for a clear color written in mid-frame"),
+    "stray_end": (case_stray_end, "local tile ends ahead of the first tile header and behind a tile end"),
+    "missing_end": (case_missing_end, "a local tile end left out"),
+    "full_bank": (case_full_bank, "a local bank full when its next tile header comes, the bank of tile 0 not full"),
 }
 
 
@@ -600,7 +669,7 @@ def row_lines(rows):
     return lines
 
 
-def write_case(folder, frames, alone=False):
+def write_case(folder, frames, alone=False, second_clear=None):
     folder.mkdir(parents=True, exist_ok=True)
     results, rows = run_case(frames)
 
@@ -630,6 +699,10 @@ def write_case(folder, frames, alone=False):
     if alone:
         silent = [dataclasses.replace(frame, peer_words=[[] for _ in range(CHANNELS)]) for frame in frames]
         write_lines(folder / "alone.hex", row_lines(run_case(silent)[1]), 138)
+
+    if second_clear is not None:
+        cleared = [dataclasses.replace(frame, clear_color=second_clear) for frame in frames]
+        write_lines(folder / "second.hex", row_lines(run_case(cleared)[1]), 138)
 
     return {
         "tiles": sum(frame.frame_tiles for frame in frames),
@@ -666,6 +739,7 @@ file              digits  content
 ``peerN.hex``     9       ``{record_start, word[31:0]}`` of every valid link word of channel N, in send order
 ``expect.hex``    138     ``{address[39:0], color[511:0]}`` of every tile row written, sorted by address
 ``alone.hex``     138     as ``expect.hex``, with every tile merged without its peer (only some cases)
+``second.hex``    138     as ``expect.hex``, with a second ``CLEAR_COLOR`` (only some cases)
 ================  ======  ================================================================================
 
 Lines of ``meta.hex`` are the number of local words, the number of peer words of channels 0 to 7, the number
@@ -713,7 +787,7 @@ def main():
 
     summary = {}
     for name, (build, _) in CASES.items():
-        summary[name] = write_case(arguments.output / name, build(), name in ALONE)
+        summary[name] = write_case(arguments.output / name, build(), name in ALONE, SECOND_CLEAR.get(name))
     write_readme(arguments.output / "README.rst", summary)
 
     for name, sizes in summary.items():

@@ -260,10 +260,65 @@ class Channels(unittest.TestCase):
         distributor = model.SpanDistributor()
         headers = []
         for word in model.encode_local(records):
-            channel, stored = distributor.push(word)
-            if stored >> 28 == model.REC_TILE_HEADER:
-                headers.append((channel, stored >> 16 & 1))
+            for channel, stored in distributor.push(word):
+                if stored >> 28 == model.REC_TILE_HEADER:
+                    headers.append((channel, stored >> 16 & 1))
         self.assertEqual(headers, [(k % 8, int(k < 8)) for k in range(10)])
+
+    def routed(self, records):
+        distributor = model.SpanDistributor()
+        return [delivered for word in model.encode_local(records) for delivered in distributor.push(word)]
+
+    def test_stray_tile_end_stays_in_channel(self):
+        records = [TileEnd()]
+        for k in range(4):
+            records += [TileHeader(k, 0, k == 0), Run(0, 4, self.pixel), TileEnd()]
+            if k == 1:
+                records += [TileEnd()]
+        routed = self.routed(records)
+        self.assertEqual(routed[0], (0, model.tile_end_word()))
+        headers = [channel for channel, word in routed if word >> 28 == model.REC_TILE_HEADER]
+        self.assertEqual(headers, [0, 1, 2, 3])
+        ends = [channel for channel, word in routed if word >> 28 == model.REC_TILE_END]
+        self.assertEqual(ends, [0, 0, 1, 1, 2, 3])
+
+    def test_missing_tile_end_closed_in_old_channel(self):
+        records = []
+        for k in range(10):
+            records += [TileHeader(k, 0, k == 0), Run(0, 4, self.pixel)]
+            if k != 2:
+                records += [TileEnd()]
+        routed = self.routed(records)
+        self.assertIn((2, None), routed)
+        self.assertEqual(routed.index((2, None)) + 1, routed.index((3, model.tile_header_word(3, 0, True))))
+        headers = [channel for channel, word in routed if word is not None and word >> 28 == model.REC_TILE_HEADER]
+        self.assertEqual(headers, [k % 8 for k in range(10)])
+
+    def test_tile_ends_counted_and_frame_completes(self):
+        frame = model.Frame(
+            0x0100000000,
+            0x400,
+            16,
+            CLEAR.color,
+            CLEAR.depth,
+            [],
+            [[] for _ in range(8)],
+        )
+        records = [TileEnd()]
+        for k in range(16):
+            records += [TileHeader(k, 0, k == 0), Run(k, 4, self.pixel)]
+            if k != 5:
+                records += [TileEnd()]
+            if k == 2:
+                records += [TileEnd()]
+        frame.local_words = model.encode_local(records)
+        compositor = model.Compositor()
+        result = compositor.run_frame(frame)
+        self.assertEqual([tile for tile, _ in result.tiles], [c + 8 * n for c in range(8) for n in range(2)])
+        formats = [channel.local.counters.format for channel in compositor.channels]
+        self.assertEqual(formats, [1, 0, 1, 0, 0, 1, 0, 0])
+        for tile, pixels in result.tiles:
+            self.assertEqual(pixels[tile:tile + 4], [self.pixel] * 4)
 
     def test_peer_absent_until_both_first(self):
         channel = model.Channel()

@@ -165,18 +165,19 @@ reason = "the host sends a packet only after the previous one has come back roun
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_chan_regs.u_ring_node.acknowledge", "u_chan_regs.u_ring_node.request_ring", "u_rx_fifo.write_gray"]
-reason = "ring request and acknowledge of the register handshake, and the Gray write pointer of the elastic buffer, each through a cmp_sync"
+gated_by = ["u_rx_fifo.link_waiting", "u_rx_fifo.u_rx_cleared_sync.stages[0]"]
+reason = "ring request and acknowledge of the register handshake, and the Gray write pointer of the elastic buffer, each through a cmp_sync. The pointer's synchronizer is cleared by the link reset, which after both resets end is held until the write side's cleared flag has crossed"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset_sync.stage1"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_core_sync.stage1"]
 modes = ["func"]
-reason = "the link reset pin, asserted asynchronously and synchronized in the rx_clk domain"
+reason = "the link reset pin, asserted asynchronously and synchronized in the rx_clk domain, and in the core_clk domain so that a stopped rx_clk cannot hide it from the read side"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_chan_regs.u_ring_node.core_running", "u_chan_regs.u_ring_node.ring_running", "u_rx_fifo.link_reset_held", "u_rx_fifo.rx_running"]
+from = ["u_chan_regs.u_ring_node.core_running", "u_chan_regs.u_ring_node.ring_running", "u_rx_fifo.link_reset_held", "u_rx_fifo.rx_cleared"]
 modes = ["func"]
 reason = "each end of a crossing takes its own synchronized copy of the other domain's reset"
 

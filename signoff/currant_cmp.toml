@@ -133,7 +133,7 @@ reason = "read data held in the core side until the synchronized acknowledge ret
 scheme = "other"
 from = ["rx_rst_n_*"]
 to = ["u_chan*.rx_rst_n"]
-reason = "each link reset pin goes straight to its partition's rx_rst_n and reaches no top register. The partition synchronizes it in its rx_clk domain, and its own run checks that crossing"
+reason = "each link reset pin goes straight to its partition's rx_rst_n and reaches no top register. The partition synchronizes it in its rx_clk and core_clk domains, and its own run checks those crossings"
 
 [[crossing]]
 scheme = "other"

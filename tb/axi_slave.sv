@@ -35,6 +35,9 @@ module axi_slave (
   longint       row_w_cycle [logic [39:0]];
   localparam int OUTSTANDING = 16;
 
+  // responses past this count are held until the bench raises it
+  int           response_limit = 1 << 30;
+
   logic [39:0]  announced [$];
   logic [511:0] written [$];
   logic [255:0] beat_data [2];
@@ -188,7 +191,7 @@ module axi_slave (
       axi_wready = $urandom_range(99) >= stall_percent
                    && (announced.size() > 0 || $urandom_range(99) < early_w_percent);
       if (b_take || !axi_bvalid) begin
-        axi_bvalid = response_due.size() > 0 && response_due[0] <= core_cycle;
+        axi_bvalid = response_due.size() > 0 && response_due[0] <= core_cycle && b_count < response_limit;
         axi_bresp = response_code.size() > 0 ? response_code[0] : OKAY;
       end
     end

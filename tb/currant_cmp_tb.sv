@@ -38,6 +38,17 @@ module currant_cmp_tb;
   localparam int TOP_NODE_EDGES = 24;
   localparam int CHANNEL_NODE_EDGES = 36;
 
+  // channel whose clear color changes in mid-frame
+  localparam int CLEAR_CHANNEL = 3;
+
+  // channel whose local bank is full when its next tile header comes, as in case full_bank
+  localparam int FULL_CHANNEL = 5;
+
+  // delays from a STATUS read's first byte to the release of the frame's last write response, in core cycles, at
+  // the 500 MHz ring clock; the read meets the end of the frame at a delay of about 13
+  localparam int STATUS_SWEEP_FIRST = 2;
+  localparam int STATUS_SWEEP_LAST = 25;
+
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h04;
   localparam logic [7:0] STATUS = 8'h08;
@@ -98,6 +109,7 @@ module currant_cmp_tb;
 
   // bench controls
   string        test_name;
+  logic         test_chosen = 1'b0;
   string        case_name;
   int           seed;
   logic [511:0] case_dir;
@@ -109,6 +121,10 @@ module currant_cmp_tb;
   logic         junk_in_reset;
   int           junk_lead;
   int           link_tile_limit [CHANNELS];
+  int           link_sent_limit [CHANNELS];
+  logic [7:0]   link_stopped = '0;
+  logic [7:0]   link_follow_credits = '0;
+  int           link_uncredited [CHANNELS];
   logic [7:0]   link_resume;
   int           link_idle [CHANNELS];
   int           credit_delay [CHANNELS];
@@ -147,6 +163,9 @@ module currant_cmp_tb;
   logic [551:0] expect_lines [int];
   logic [511:0] expect_row [logic [39:0]];
   logic [511:0] alone_row [logic [39:0]];
+  logic [511:0] second_row [logic [39:0]];
+  int           clear_peer_next [int];
+  longint       clear_peer_end [int];
   int           row_tile [logic [39:0]];
   int           frames;
   int           tiles_done;
@@ -243,6 +262,7 @@ module currant_cmp_tb;
   for (genvar c = 0; c < CHANNELS; c++) begin : g_link
     link_driver #(.CHANNEL(c)) u_link (
       .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
       .period_ps     (period_ps[c]),
       .phase_ps      (phase_ps[c]),
       .locked        (link_locked),
@@ -255,6 +275,9 @@ module currant_cmp_tb;
       .resume        (link_resume[c]),
       .enable        (sources_enabled),
       .tile_limit    (link_tile_limit[c]),
+      .sent_limit    (link_sent_limit[c]),
+      .stopped       (link_stopped[c]),
+      .follow_credits (link_follow_credits[c]),
       .idle_percent  (link_idle[c]),
       .credit_delay  (credit_delay[c]),
       .restart_wait  (restart_wait),
@@ -272,9 +295,12 @@ module currant_cmp_tb;
       .last_send_ps  (link_last_ps[c]),
       .first_tile_lag_ps (link_first_lag_ps[c]),
       .first_tile_credits (link_first_credits[c]),
-      .errors        (link_errors[c])
+      .errors        (link_errors[c]),
+      .uncredited_frame (link_uncredited[c])
     );
   end
+
+  link_reset_tests u_link_reset_tests ();
 
   currant_cmp dut (
     .core_clk       (core_clk),
@@ -611,6 +637,7 @@ module currant_cmp_tb;
     local_limit = 1 << 30;
     for (int c = 0; c < CHANNELS; c++) begin
       link_tile_limit[c] = 1 << 30;
+      link_sent_limit[c] = 1 << 30;
     end
   endtask
 
@@ -949,6 +976,66 @@ module currant_cmp_tb;
     wait_fabric_idle();
     check_memory();
     check_counters(int'(frame_meta(0, 2)));
+
+    check_full_bank();
+  endtask
+
+  // Channel FULL_CHANNEL's peer stays silent, so that its bank fills with two covered tiles and the next tile
+  // header for it finds the bank full, while bank 0 is far from full. A header written into the full bank would
+  // overwrite an unread word, so the stream must stop at that header until the peer is released.
+  task automatic check_full_bank();
+    bit          done;
+    int          header;
+    int          last;
+    int          quiet;
+    int          waited;
+    logic [31:0] value;
+    set_traffic(0, 0, -20, 0, 0, 100);
+    reset_all();
+    load_case("full_bank");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    link_tile_limit[FULL_CHANNEL] = 0;
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+    start_frame();
+
+    // stream stopped
+    last = -1;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300 && waited < 10000) begin
+      core_cycles(1);
+      waited++;
+      quiet = local_accepted == last ? quiet + 1 : 0;
+      last = local_accepted;
+    end
+
+    // The header waits at the head of the distributor and the word behind it in the skid buffer. A stop
+    // elsewhere means the bank was not full when the header came, so the run would not test the stall.
+    header = u_local.tile_index(FULL_CHANNEL + 2 * CHANNELS);
+    $display("bank %0d: local stream stopped at word %0d, tile %0d's header is word %0d", FULL_CHANNEL,
+             local_accepted, FULL_CHANNEL + 2 * CHANNELS, header);
+    if (local_accepted != header + 2) begin
+      report($sformatf("local stream stopped after %0d words, expected %0d with tile %0d's header held at bank %0d",
+                       local_accepted, header + 2, FULL_CHANNEL + 2 * CHANNELS, FULL_CHANNEL));
+    end
+
+    open_sources();
+    wait_done(0, 30000, done);
+    if (!done) begin
+      finish_run();
+    end
+    wait_fabric_idle();
+    read_register(0, TILES_WRITTEN, value);
+    if (value[15:0] != frame_meta(0, 2)[15:0]) begin
+      report($sformatf("TILES_WRITTEN %0d, expected %0d", value[15:0], frame_meta(0, 2)));
+    end
+    check_frame_rows(0, '0);
+    check_memory();
+    expect_register(1 + FULL_CHANNEL, LOCAL_ERRORS, 32'h0, "LOCAL_ERRORS of the channel of the full bank");
   endtask
 
   task automatic test_random();
@@ -963,6 +1050,7 @@ module currant_cmp_tb;
   task automatic test_malformed();
     set_traffic(15, 15, 16, 20, 20, 50);
     play_case("malformed", 30000);
+    test_tile_ends();
   endtask
 
   task automatic test_review();
@@ -1205,6 +1293,18 @@ module currant_cmp_tb;
       end
     end
 
+    // CLEAR_DEPTH against every other write a channel node accepts, with every data bit inverted
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      write_register(hop, CLEAR_COLOR, channel_pattern(hop, 1'b1));
+      write_register(hop, PEER_ERRORS, channel_pattern(hop, 1'b1));
+      write_register(hop, LOCAL_ERRORS, channel_pattern(hop, 1'b1));
+      write_register(hop, LINK_STATUS, channel_pattern(hop, 1'b1));
+    end
+    broadcast_write(CLEAR_COLOR, 32'h0f1e2d3c);
+    for (int hop = 1; hop <= CHANNELS; hop++) begin
+      expect_register(hop, CLEAR_DEPTH, channel_pattern(hop, 1'b0) & 32'h00ffffff, "CLEAR_DEPTH after other writes");
+    end
+
     // unmapped offsets, and an offset of the other kind of node
     read_register(0, 8'h24, value, 1'b1);
     if (value != 32'h0) begin
@@ -1357,6 +1457,10 @@ module currant_cmp_tb;
     wait_done(0, 30000, done);
     wait_fabric_idle();
     check_first_tile(0);
+
+    // a clear pixel written in mid-frame, and STATUS at the end of a frame, each from reset
+    test_clear_write();
+    test_status_sweep();
   endtask
 
   // waits for a word of link c to leave, then for k more rx cycles
@@ -1578,6 +1682,8 @@ module currant_cmp_tb;
     logic [31:0] pitch;
     logic [31:0] high;
     logic [31:0] color;
+    int          restart;
+    int          waited;
 
     if (!$value$plusargs("rx_channel=%d", channel)) begin
       channel = 0;
@@ -1585,6 +1691,7 @@ module currant_cmp_tb;
     set_link_clocks(1'b0);
     junk_in_reset = 1'b1;
     set_traffic(10, 10, 16, 20, 16, 50);
+    link_follow_credits = '1;
     reset_all();
     load_case("two_frames");
     load_alone("two_frames");
@@ -1596,11 +1703,11 @@ module currant_cmp_tb;
     sources_enabled = 1'b1;
 
     // Rx reset in each cycle of a buffer transfer, from the middle of the channel's first tile, so that the tile is
-    // merged with the peer up to some pixel and without it from there. The link restarts at the next frame.
+    // merged with the peer up to some pixel and without it from there. The link restarts at the earliest frame
+    // whose frame-first header it has not had credited, and sends the case again as the frames after it.
     $display("rx reset of channel %0d, swept over a buffer transfer, at %0d ns", channel, $time);
     configure(0);
     start_frame();
-    restart_frame = 1;
 
     // the link across the row resumes mid-record after its reset
     other = (channel + CHANNELS / 2) % CHANNELS;
@@ -1621,13 +1728,34 @@ module currant_cmp_tb;
       core_cycles(300);
     end
     pulse_rx_reset(channel);
+    restart = link_uncredited[channel];
+    $display("link %0d restarts at frame %0d after its last reset", channel, restart);
     wait_done(0, 40000, done);
     wait_fabric_idle();
     check_frame_rows(0, 8'(1) << channel | 8'(1) << other);
     check_alone_rows(0, channel);
     check_alone_rows(0, other);
     link_resume[other] = 1'b0;
-    run_frame(1, '0, 40000);
+
+    // Frames before the restart frame lost their peer headers on the channel and are merged without the peer
+    // there. The restart frame pairs. Frame f is the case's frame f mod 2.
+    for (int f = 1; f <= restart; f++) begin
+      if (f % frames == 0) begin
+        waited = 0;
+        while (!u_local.rewind(0) && waited < 40000) begin
+          core_cycles(10);
+          waited += 10;
+        end
+      end
+      $display("frame %0d, the case's frame %0d, with channel %0d %0s", f, f % frames, channel,
+               f < restart ? "merged without its peer" : "paired");
+      run_frame(f % frames, f < restart ? 8'(1) << channel : '0, 40000);
+      if (f < restart) begin
+        u_link_reset_tests.check_alone_tiles(f % frames, channel);
+      end
+    end
+    expect_register(1 + channel, LINK_STATUS, 32'h0, "LINK_STATUS after the link's restart frame");
+    link_follow_credits = '0;
 
     // Core reset with the fabric, at each step of a burst, one cycle later in runs of even seed. The links lock
     // here, because a core reset alone does not cross them.
@@ -1782,6 +1910,276 @@ module currant_cmp_tb;
     check_memory();
   endtask
 
+  // peer tile ends of the clear write's channel
+  always @(negedge core_clk) begin
+    if (clear_peer_next.exists(clear_peer_end.num())
+        && link_sent[CLEAR_CHANNEL] >= clear_peer_next[clear_peer_end.num()]) begin
+      clear_peer_end[clear_peer_end.num()] = u_fabric.core_cycle;
+    end
+  end
+
+  // rows with the second clear color
+  task automatic load_second(string name);
+    logic [551:0] lines [int];
+    second_row.delete();
+    $readmemh({"tests/cases/", name, "/second.hex"}, lines);
+    if (lines.num() != expect_row.num()) begin
+      report($sformatf("case %s: second.hex holds %0d lines, expect.hex %0d", name, lines.num(), expect_row.num()));
+      finish_run();
+    end
+    foreach (lines[i]) begin
+      second_row[lines[i][551:512]] = lines[i][511:0];
+    end
+  endtask
+
+  // the second color, taken from the first pixel that the two clear colors change
+  function automatic logic [31:0] second_color();
+    foreach (expect_row[address]) begin
+      for (int x = 0; x < 16; x++) begin
+        if (expect_row[address][32*x +: 32] !== second_row[address][32*x +: 32]) begin
+          return second_row[address][32*x +: 32];
+        end
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic longint first_aw(int f, int k);
+    longint first;
+    logic [39:0] address;
+    first = -1;
+    for (int r = 0; r < 16; r++) begin
+      address = row_address(f, u_local.tile_id(k), r);
+      if (u_fabric.row_aw_cycle.exists(address) && (first < 0 || u_fabric.row_aw_cycle[address] < first)) begin
+        first = u_fabric.row_aw_cycle[address];
+      end
+    end
+    return first;
+  endfunction
+
+  // Each tile of the channel takes one clear color in all its uncovered pixels. A tile granted before the write
+  // was sent keeps the first color, and one granted after the write returned takes the second. The bench sees no
+  // grant, so a tile counts as granted before the write where its channel's previous tile had a row address out
+  // before it, since the bank is handed to the writer ahead of its first row, and as granted after it where the
+  // previous tile's peer end left the link after the write returned.
+  task automatic check_clear_tiles(int channel, longint sent, longint returned);
+    logic [31:0]  first_color;
+    logic [31:0]  second;
+    logic [39:0]  address;
+    logic [511:0] seen;
+    int           firsts;
+    int           seconds;
+    int           others;
+    int           covered;
+    int           shown;
+    bit           second_seen;
+    bit           early;
+    bit           late;
+    string        grant;
+    second = second_color();
+    second_seen = 1'b0;
+    for (int k = channel, n = 0; k < int'(frame_meta(0, 2)); k += CHANNELS, n++) begin
+      firsts = 0;
+      seconds = 0;
+      others = 0;
+      covered = 0;
+      shown = 0;
+      for (int r = 0; r < 16; r++) begin
+        address = row_address(0, u_local.tile_id(k), r);
+        seen = u_fabric.row(address);
+        for (int x = 0; x < 16; x++) begin
+          first_color = expect_row[address][32*x +: 32];
+          if (first_color === second_row[address][32*x +: 32]) begin
+            if (seen[32*x +: 32] !== first_color) begin
+              covered++;
+            end
+          end else if (seen[32*x +: 32] === first_color) begin
+            firsts++;
+          end else if (seen[32*x +: 32] === second) begin
+            seconds++;
+          end else begin
+            others++;
+          end
+          if (seen[32*x +: 32] !== first_color && seen[32*x +: 32] !== second_row[address][32*x +: 32]
+              && shown < 2) begin
+            report($sformatf("tile %0d pixel %0d: %h, expected %h or %h", k, 16 * r + x, seen[32*x +: 32],
+                             first_color, second_row[address][32*x +: 32]));
+            shown++;
+          end
+        end
+      end
+      early = n == 0 || (first_aw(0, k - CHANNELS) >= 0 && first_aw(0, k - CHANNELS) < sent);
+      late = n > 0 && clear_peer_end.exists(n - 1) && clear_peer_end[n - 1] > returned;
+      grant = early ? ", granted before the write" : late ? ", granted after the write" : "";
+      $display("tile %0d: %0d uncovered pixels of the first clear color, %0d of the second, %0d of neither%0s", k,
+               firsts, seconds, others, grant);
+      if (firsts > 0 && seconds > 0) begin
+        report($sformatf("tile %0d holds both clear colors, %0d pixels of %h and %0d of %h", k, firsts,
+                         frame_meta(0, 3)[31:0], seconds, second));
+      end
+      if (covered > 0 || others > 0) begin
+        report($sformatf("tile %0d: %0d covered pixels differ, %0d uncovered pixels in neither clear color", k,
+                         covered, others));
+      end
+      if (early && seconds > 0) begin
+        report($sformatf("tile %0d was granted before the write was sent but takes the second clear color", k));
+      end
+      if (late && firsts > 0) begin
+        report($sformatf("tile %0d was granted after the write returned but takes the first clear color", k));
+      end
+      if (second_seen && firsts > 0) begin
+        report($sformatf("tile %0d takes the first clear color after an earlier tile took the second", k));
+      end
+      second_seen |= seconds > 0;
+    end
+  endtask
+
+  // Channel CLEAR_CHANNEL's peer sends about one word in ten link cycles, so its tiles stay long in merging, and
+  // its node takes a unicast CLEAR_COLOR write once a third of the frame's rows are written.
+  task automatic test_clear_write();
+    bit          done;
+    logic [31:0] value;
+    longint      sent;
+    longint      returned;
+    int          tiles;
+    int          words_before;
+    set_traffic(0, 0, -20, 0, 0, 100);
+    reset_all();
+    load_case("clear_write");
+    load_second("clear_write");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    link_idle[CLEAR_CHANNEL] = 90;
+    core_cycles(4);
+    words_before = link_sent[CLEAR_CHANNEL];
+    sources_enabled = 1'b1;
+    configure(0);
+    tiles = int'(frame_meta(0, 2));
+    clear_peer_end.delete();
+    clear_peer_next.delete();
+    for (int n = 0; CLEAR_CHANNEL + CHANNELS * n < tiles; n++) begin
+      clear_peer_next[n] = words_before + g_link[CLEAR_CHANNEL].u_link.tile_index(n + 1);
+    end
+    start_frame();
+
+    wait (u_fabric.bursts >= 16 * tiles / 3);
+    sent = u_fabric.core_cycle;
+    write_register(1 + CLEAR_CHANNEL, CLEAR_COLOR, second_color());
+    returned = u_fabric.core_cycle;
+    $display("CLEAR_COLOR %h written to hop %0d from cycle %0d to %0d, %0d rows written", second_color(),
+             1 + CLEAR_CHANNEL, sent, returned, u_fabric.bursts);
+    wait_done(0, 40000, done);
+    if (!done) begin
+      finish_run();
+    end
+    wait_fabric_idle();
+    read_register(0, TILES_WRITTEN, value);
+    if (value[15:0] != frame_meta(0, 2)[15:0]) begin
+      report($sformatf("TILES_WRITTEN %0d, expected %0d", value[15:0], frame_meta(0, 2)));
+    end
+    check_frame_rows(0, 8'(1) << CLEAR_CHANNEL);
+    check_clear_tiles(CLEAR_CHANNEL, sent, returned);
+    expect_register(1 + CLEAR_CHANNEL, CLEAR_COLOR, second_color(), "CLEAR_COLOR after the write");
+  endtask
+
+  // A local stream with extra or missing tile ends, from reset. Each bit of formats is one format error expected
+  // in LOCAL_ERRORS of that channel.
+  task automatic play_tile_ends(string name, logic [7:0] formats);
+    bit          done;
+    logic [31:0] value;
+    reset_all();
+    load_case(name);
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    tiles_done = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    configure(0);
+    start_frame();
+    wait_done(0, 10000, done);
+    if (done) begin
+      wait_fabric_idle();
+    end
+    read_register(0, TILES_WRITTEN, value);
+    if (value[15:0] != frame_meta(0, 2)[15:0]) begin
+      report($sformatf("TILES_WRITTEN %0d, expected %0d", value[15:0], frame_meta(0, 2)));
+    end
+    check_frame_rows(0, '0);
+    check_memory();
+    check_counters(done ? int'(frame_meta(0, 2)) : -1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (local_errors_read[c][7:0] != 8'(formats[c])) begin
+        report($sformatf("LOCAL_ERRORS of hop %0d reads %h, expected a format count of %0d", 1 + c,
+                         local_errors_read[c], formats[c]));
+      end
+    end
+  endtask
+
+  // a stray tile end counts in the channel of the last tile header, or in channel 0 before any
+  task automatic test_tile_ends();
+    set_traffic(15, 15, 16, 20, 20, 50);
+    play_tile_ends("stray_end", 8'b0000_0101);
+    play_tile_ends("missing_end", 8'b0000_0100);
+  endtask
+
+  // STATUS read against the end of a frame. The fabric holds the frame's last write response and releases it k
+  // core cycles after the read's first byte, one cycle later in each round, so that the read meets the end of
+  // the frame in every cycle of the sweep.
+  task automatic test_status_sweep();
+    logic [31:0] value;
+    int          outcomes [3];
+    int          limit;
+    bit          done;
+    int          sweep_first = STATUS_SWEEP_FIRST;
+    int          sweep_last = STATUS_SWEEP_LAST;
+    set_traffic(0, 0, -20, 0, 0, 100);
+    reset_all();
+    load_case("registers");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    outcomes = '{0, 0, 0};
+    void'($value$plusargs("sweep_first=%d", sweep_first));
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+    for (int k = sweep_first; k <= sweep_last; k++) begin
+      configure(0);
+      limit = u_fabric.b_count + 16 * int'(frame_meta(0, 2)) - 1;
+      u_fabric.response_limit = limit;
+      start_frame();
+      wait (u_fabric.responses > limit);
+      core_cycles(4);
+      fork
+        read_register(0, STATUS, value);
+        begin
+          @(posedge ring_in_valid);
+          repeat (k) @(posedge core_clk);
+          u_fabric.response_limit = 1 << 30;
+        end
+      join
+      if (value == 32'h1 || value == 32'h2) begin
+        outcomes[value[1]]++;
+      end else begin
+        outcomes[2]++;
+        report($sformatf("STATUS read with the last write response released %0d cycles after its first byte returns %h",
+                         k, value));
+      end
+      wait_done(0, 5000, done);
+      wait_fabric_idle();
+      check_frame_rows(0, '0);
+      pulse_core_reset();
+      restart_after_core_reset();
+    end
+    $display("STATUS sweep: %0d reads of BUSY, %0d of DONE, %0d of neither", outcomes[0], outcomes[1],
+             outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      report("the STATUS sweep did not cross the end of the frame");
+    end
+  endtask
+
   // Locked links run at the core period with their edges a quarter period off the core edges, so a locked run
   // has four distinct edge times per cycle. Drifting links run in two groups, 0.4% fast and 0.4% slow, and sweep
   // every phase against the core clock, at about twice the simulation time, so only the crossing runs use them.
@@ -1857,24 +2255,151 @@ module currant_cmp_tb;
     case (test_name)
       "random": start_watchdog(70000);
       "resets": start_watchdog(230000);
-      "registers": start_watchdog(140000);
+      "registers": start_watchdog(350000);
+      "malformed": start_watchdog(110000);
+      "covered_local": start_watchdog(60000);
       "review": start_watchdog(80000);
+      "clear_write": start_watchdog(60000);
+      "tile_ends": start_watchdog(70000);
+      "status_sweep": start_watchdog(150000);
+      "stopped_clock": start_watchdog(60000);
+      "late_first": start_watchdog(80000);
+      "link_resets": start_watchdog(120000);
       default: start_watchdog(40000);
     endcase
 
-    case (test_name)
-      "workload": test_workload();
-      "covered_link": test_covered_link();
-      "covered_local": test_covered_local();
-      "random": test_random();
-      "resets": test_resets();
-      "credits": test_credits();
-      "registers": test_registers();
-      "malformed": test_malformed();
-      "review": test_review();
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    test_chosen = 1'b1;
+  end
+
+  // one process for each test
+  // The simulator builds each process as one function with every task inlined, and a single process for
+  // all tests made a function too large to compile in reasonable time.
+  initial begin
+    wait (test_chosen);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "covered_link") begin
+      test_covered_link();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "covered_local") begin
+      test_covered_local();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "credits") begin
+      test_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "malformed") begin
+      test_malformed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "review") begin
+      test_review();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "clear_write") begin
+      test_clear_write();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "tile_ends") begin
+      test_tile_ends();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "status_sweep") begin
+      test_status_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "stopped_clock") begin
+      u_link_reset_tests.test_stopped_clock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "late_first") begin
+      u_link_reset_tests.test_late_first();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "link_resets") begin
+      u_link_reset_tests.test_link_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name != "workload" && test_name != "covered_link" && test_name != "covered_local" && test_name != "random" && test_name != "resets" && test_name != "credits" && test_name != "registers" && test_name != "malformed" && test_name != "review" && test_name != "clear_write" && test_name != "tile_ends" && test_name != "status_sweep" && test_name != "stopped_clock" && test_name != "late_first" && test_name != "link_resets") begin
+      report($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule

@@ -2,6 +2,7 @@ module link_driver #(
   parameter int CHANNEL = 0
 ) (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  int           period_ps,
   input  int           phase_ps,
   input  logic         locked,
@@ -14,6 +15,9 @@ module link_driver #(
   input  logic         resume,
   input  logic         enable,
   input  int           tile_limit,
+  input  int           sent_limit,
+  input  logic         stopped,
+  input  logic         follow_credits,
   input  int           idle_percent,
   input  int           credit_delay,
   input  int           restart_wait,
@@ -31,7 +35,8 @@ module link_driver #(
   output longint       last_send_ps,
   output longint       first_tile_lag_ps,
   output int           first_tile_credits,
-  output int           errors
+  output int           errors,
+  output int           uncredited_frame
 );
 
   timeunit 1ns;
@@ -55,6 +60,9 @@ module link_driver #(
   longint      lag_ps;
   longint      rise_ps;
   int          cycle_ps;
+  int          case_frames;
+  int          next_frame;
+  int          sent_frames [$];
 
   function automatic void report(string text);
     errors++;
@@ -118,6 +126,10 @@ module link_driver #(
         report($sformatf("peer%0d.hex holds %0d words, meta gives %0d", CHANNEL, words.num(), word_count));
       end
       index = 0;
+      case_frames = 0;
+      for (int i = 0; i < word_count; i++) begin
+        case_frames += int'(frame_start(i));
+      end
       first_tile_words = tile_index(1);
       tile_stop = tile_index(tile_limit);
       pixels = 0;
@@ -156,6 +168,20 @@ module link_driver #(
 
   always @(tile_limit) begin
     tile_stop = tile_index(tile_limit);
+  end
+
+  // Frame-first headers credited since the last core reset. Credits come back in word order, one for each word
+  // sent, and those that arrive before rx_rst_n is released still count.
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      sent_frames.delete();
+      uncredited_frame = restart_frame;
+    end else if (rx_credit && sent_frames.size() > 0) begin
+      if (sent_frames[0] >= uncredited_frame) begin
+        uncredited_frame = sent_frames[0] + 1;
+      end
+      void'(sent_frames.pop_front());
+    end
   end
 
   // credit return, counted on core_clk
@@ -224,6 +250,17 @@ module link_driver #(
       first = 1'($urandom_range(1));
       data = $urandom;
 
+      // a stopped forwarded clock stays low and its lanes hold
+      if (stopped) begin
+        wait_until_ps(rise_ps + cycle_ps / 2);
+        cycle_ps = period_ps;
+        rise_ps += cycle_ps;
+        if (locked) begin
+          rise_ps = phase_ps + grid_ps * ceil_div(rise_ps - phase_ps - 1, grid_ps);
+        end
+        continue;
+      end
+
       if (link_reset) begin
         was_reset = 1'b1;
         consumed = 0;
@@ -238,12 +275,18 @@ module link_driver #(
       end else begin
         rx_reset_cycles = 0;
 
-        // a link that resumes goes on after its last word, mid-record, which the receiver drops up to the next
-        // frame's first tile
+        // A link that resumes goes on after its last word, mid-record, which the receiver drops up to the next
+        // frame's first tile. A link that follows its credits restarts at the earliest frame whose frame-first
+        // header has not been credited, and sends its case again as the next frames once it runs out.
         if (was_reset) begin
-          if (!resume) begin
+          if (follow_credits && !resume && case_frames > 0) begin
+            index = frame_index(uncredited_frame % case_frames);
+            next_frame = uncredited_frame;
+          end else if (!resume) begin
             index = frame_index(restart_frame);
+            next_frame = restart_frame;
           end
+          sent_frames.delete();
           tile_stop = tile_index(tile_limit);
           was_reset = 1'b0;
         end
@@ -254,10 +297,16 @@ module link_driver #(
             valid = 1'b1;
           end
           wait_left--;
-        end else if (enable && index < tile_stop && index < word_count && available() > 0
+        end else if (enable && index < tile_stop && index < word_count && sent < sent_limit && available() > 0
                      && $urandom_range(99) >= idle_percent) begin
           valid = 1'b1;
           {first, data} = words[index];
+          if (frame_start(index)) begin
+            sent_frames.push_back(next_frame);
+            next_frame++;
+          end else begin
+            sent_frames.push_back(-1);
+          end
           if (first && data[31:28] == 4'h3) begin
             pixels += popcount16(data[15:0]);
           end
@@ -270,6 +319,10 @@ module link_driver #(
           sent++;
           sent_since_restore++;
           consumed++;
+          if (follow_credits && index == word_count) begin
+            index = 0;
+            tile_stop = tile_index(tile_limit);
+          end
         end
       end
 

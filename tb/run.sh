@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload covered_link covered_local random_1 random_2 resets resets_2 credits registers malformed review)
+  runs=(workload covered_link covered_local random_1 random_2 resets resets_2 credits registers malformed review link_resets)
 fi
 
 sources=(rtl/common/cmp_pkg.sv)
@@ -25,6 +25,10 @@ for run in "${runs[@]}"; do
     random_2) args=(+test=random +case=random_2 +seed=2) ;;
     resets) args=(+test=resets +seed=3) ;;
     resets_2) args=(+test=resets +seed=4 +rx_channel=5) ;;
+
+    # Every flip-flop starts at 1, so that a forwarded clock stopped from power-up leaves the rx side of the
+    # receive buffer holding a stale write pointer.
+    link_resets) args=(+test=link_resets +verilator+rand+reset+1) ;;
     *) args=(+test=$run) ;;
   esac
   start=$(date +%s.%N)

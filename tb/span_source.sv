@@ -81,8 +81,12 @@ module span_source (
     return tile_ids.exists(k) ? tile_ids[k] : 16'hffff;
   endfunction
 
+  // frame 0 starts at the stream's first word, so a case can open with words ahead of its first tile header
   function automatic int frame_index(int frame);
     int n;
+    if (frame == 0) begin
+      return 0;
+    end
     n = 0;
     for (int i = 0; i < word_count; i++) begin
       if (frame_first_word.exists(i) && frame_first_word[i]) begin
@@ -97,6 +101,15 @@ module span_source (
 
   function automatic int tile_index(int tile);
     return tile_words.exists(tile) ? tile_words[tile] : word_count;
+  endfunction
+
+  // sends the case again from a frame, once the whole case has been taken
+  function automatic bit rewind(int frame);
+    if (index < word_count || ls_valid) begin
+      return 1'b0;
+    end
+    index = frame_index(frame);
+    return 1'b1;
   endfunction
 
   // everything on the falling edge: finish the handshake of the edge just past, drive for the next

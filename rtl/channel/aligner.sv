@@ -18,6 +18,11 @@ module aligner
   input  logic                         local_head_valid,
   output logic                         local_pop,
 
+  input  logic [FRAME_BITS-1:0]        peer_frames,
+  input  logic [FRAME_BITS-1:0]        restart_frame,
+  input  logic                         restarted,
+  output logic [FRAME_BITS-1:0]        local_frames,
+
   output logic                         seg_valid,
   output logic [7:0]                   seg_start,
   output logic [COUNT_BITS-1:0]        seg_count,
@@ -42,6 +47,10 @@ module aligner
   logic       resync;
   logic       acting;
   logic       peer_awaited;
+  logic       peer_due;
+  logic       due_now;
+  logic       due_after;
+  logic       local_frame_done;
   logic       span_step;
   logic       tile_step;
 
@@ -119,11 +128,11 @@ module aligner
 
   // The aligner holds for one cycle while it leaves peer_absent, so that no segment of the new tile is merged
   // before the peer queue is taken into account.
-  assign resync = peer_absent && cursor_zero && local_head_valid && local_head.first && peer_head_valid && peer_head.first;
+  assign resync = peer_absent && cursor_zero && local_head_valid && local_head.first && peer_due && peer_head_valid && peer_head.first;
 
-  // A frame-first local tile is never merged without the peer, which restarts at that tile, so the aligner
-  // waits there until the peer queue shows its first entry.
-  assign peer_awaited = peer_absent && cursor_zero && local_head_valid && local_head.first && !peer_head_valid;
+  // A frame-first local tile waits for the peer while the peer's tile of its frame is due, and is merged
+  // alone when the peer restarts at a later frame, whose entries stay in the peer queue until their own tile.
+  assign peer_awaited = peer_absent && cursor_zero && local_head_valid && local_head.first && peer_due && !peer_head_valid;
   assign acting = may_merge && out_ready && local_head_valid && (peer_absent || peer_head_valid) && !resync && !peer_awaited;
   assign span_step = acting && !at_tile_end;
   assign tile_step = acting && at_tile_end && local_end && peer_end;
@@ -264,6 +273,34 @@ module aligner
     end
   end
 
+  // local frame count
+  assign local_frame_done = tile_step && local_head.first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      local_frames <= '0;
+    end
+    else if (local_frame_done) begin
+      local_frames <= local_frames + FRAME_BITS'(1);
+    end
+  end
+
+  // peer tile due
+  // The peer's tile of local frame L is due when the decoder restarted at frame L, or, before it restarts,
+  // when no frame-first header of L has been credited. The flag is formed a cycle ahead for L and L + 1, so
+  // that the advance decision only gates it.
+  assign due_now = restarted ? restart_frame == local_frames : peer_frames == local_frames;
+  assign due_after = restarted ? restart_frame == local_frames + FRAME_BITS'(1) : peer_frames == local_frames + FRAME_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peer_due <= 1'b1;
+    end
+    else begin
+      peer_due <= local_frame_done ? due_after : due_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || link_reset) begin
       peer_absent <= 1'b1;
@@ -325,6 +362,7 @@ module aligner
 
   peer_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(span_step && peer_covers) || {1'b0, peer_head.stop} >= cursor);
   local_in_order: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(span_step && local_covers) || {1'b0, local_head.stop} >= cursor);
+  frame_lead_bounded: assert property (@(posedge clk) disable iff (reset || !reset_seen) FRAME_BITS'(peer_frames - local_frames) <= FRAME_BITS'(FRAME_LEAD));
   ends_at_tile_end: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(acting && at_tile_end) || local_end && peer_end);
 
 endmodule

@@ -43,6 +43,7 @@ module cmp_channel
   logic                     ring_clock;
   logic                     rx_rst_n_sync;
   logic                     rx_reset;
+  logic                     rx_reset_core;
   logic                     core_reset;
   logic                     ring_reset;
   logic                     link_reset;
@@ -81,6 +82,10 @@ module cmp_channel
   logic                     local_err_overflow;
   logic                     err_mismatch;
   logic                     peer_absent;
+  logic [FRAME_BITS-1:0]    peer_frames;
+  logic [FRAME_BITS-1:0]    restart_frame;
+  logic                     restarted;
+  logic [FRAME_BITS-1:0]    local_frames;
 
   logic                     seg_valid;
   logic [7:0]               seg_start;
@@ -100,6 +105,8 @@ module cmp_channel
   logic [15:0]              merged_tile_id;
   logic                     packer_ready;
   pixel_t                   clear_pixel;
+  logic                     clear_clock;
+  pixel_t                   tile_clear_pixel;
 
   // clock muxes for scan shift
   cmp_clk_mux u_rx_clock_mux (
@@ -128,6 +135,14 @@ module cmp_channel
     rx_reset <= ~rx_rst_n_sync;
   end
 
+  // rx_rst_n also reaches the core side directly, because rx_clk may be stopped while it is held
+  cmp_sync u_rx_reset_core_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (~rx_rst_n),
+    .data_out (rx_reset_core)
+  );
+
   always_ff @(posedge core_clk) begin
     core_reset <= ~core_rst_n;
   end
@@ -148,39 +163,44 @@ module cmp_channel
   );
 
   rx_fifo u_rx_fifo (
-    .rx_clk      (rx_clock),
-    .rx_reset    (rx_reset),
-    .word_valid  (rx_word_valid),
-    .word_data   (rx_word_data),
-    .word_first  (rx_word_first),
-    .core_clk    (core_clk),
-    .core_reset  (core_reset),
-    .test_enable (scan_en),
-    .out_valid   (peer_word_valid),
-    .out_data    (peer_word_data),
-    .out_first   (peer_word_first),
-    .out_ready   (peer_word_ready),
-    .rx_credit   (rx_credit),
-    .link_reset  (link_reset)
+    .rx_clk        (rx_clock),
+    .rx_reset      (rx_reset),
+    .word_valid    (rx_word_valid),
+    .word_data     (rx_word_data),
+    .word_first    (rx_word_first),
+    .core_clk      (core_clk),
+    .core_reset    (core_reset),
+    .rx_reset_core (rx_reset_core),
+    .test_enable   (scan_en),
+    .out_valid     (peer_word_valid),
+    .out_data      (peer_word_data),
+    .out_first     (peer_word_first),
+    .out_ready     (peer_word_ready),
+    .rx_credit     (rx_credit),
+    .link_reset    (link_reset)
   );
 
   // peer spans
   peer_decoder u_peer_decoder (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .flush        (link_reset),
-    .test_enable  (scan_en),
-    .word_valid   (peer_word_valid),
-    .word_data    (peer_word_data),
-    .word_first   (peer_word_first),
-    .word_ready   (peer_word_ready),
-    .push         (peer_push),
-    .entry        (peer_entry),
-    .space        (peer_space),
-    .err_format   (peer_err_format),
-    .err_order    (peer_err_order),
-    .err_overlap  (peer_err_overlap),
-    .err_overflow (peer_err_overflow)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .flush         (link_reset),
+    .test_enable   (scan_en),
+    .word_valid    (peer_word_valid),
+    .word_data     (peer_word_data),
+    .word_first    (peer_word_first),
+    .word_ready    (peer_word_ready),
+    .push          (peer_push),
+    .entry         (peer_entry),
+    .space         (peer_space),
+    .err_format    (peer_err_format),
+    .err_order     (peer_err_order),
+    .err_overlap   (peer_err_overlap),
+    .err_overflow  (peer_err_overflow),
+    .local_frames  (local_frames),
+    .peer_frames   (peer_frames),
+    .restart_frame (restart_frame),
+    .restarted     (restarted)
   );
 
   run_queue u_peer_queue (
@@ -258,6 +278,10 @@ module cmp_channel
     .local_head       (local_head),
     .local_head_valid (local_head_valid),
     .local_pop        (local_pop),
+    .peer_frames      (peer_frames),
+    .restart_frame    (restart_frame),
+    .restarted        (restarted),
+    .local_frames     (local_frames),
     .seg_valid        (seg_valid),
     .seg_start        (seg_start),
     .seg_count        (seg_count),
@@ -271,12 +295,25 @@ module cmp_channel
     .peer_absent      (peer_absent)
   );
 
+  // clear pixel of the tile
+  // copied at the grant, so that a register write during a tile applies from the next tile on
+  cmp_icg u_clear_gate (
+    .clk         (core_clk),
+    .enable      (tile_grant),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clock)
+  );
+
+  always_ff @(posedge clear_clock) begin
+    tile_clear_pixel <= clear_pixel;
+  end
+
   merge_array u_merge_array (
     .clk          (core_clk),
     .reset        (core_reset),
     .test_enable  (scan_en),
     .enable       (packer_ready),
-    .clear_pixel  (clear_pixel),
+    .clear_pixel  (tile_clear_pixel),
     .seg_valid    (seg_valid),
     .seg_start    (seg_start),
     .seg_count    (seg_count),

@@ -1,24 +1,29 @@
 module peer_decoder
   import cmp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        flush,
-  input  logic        test_enable,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  flush,
+  input  logic                  test_enable,
 
-  input  logic        word_valid,
-  input  logic [31:0] word_data,
-  input  logic        word_first,
-  output logic        word_ready,
+  input  logic                  word_valid,
+  input  logic [31:0]           word_data,
+  input  logic                  word_first,
+  output logic                  word_ready,
 
-  output logic        push,
-  output run_entry_t  entry,
-  input  logic        space,
+  output logic                  push,
+  output run_entry_t            entry,
+  input  logic                  space,
 
-  output logic        err_format,
-  output logic        err_order,
-  output logic        err_overlap,
-  output logic        err_overflow
+  output logic                  err_format,
+  output logic                  err_order,
+  output logic                  err_overlap,
+  output logic                  err_overflow,
+
+  input  logic [FRAME_BITS-1:0] local_frames,
+  output logic [FRAME_BITS-1:0] peer_frames,
+  output logic [FRAME_BITS-1:0] restart_frame,
+  output logic                  restarted
 );
 
   localparam int COUNT_BITS = $clog2(MERGE_WIDTH + 1);
@@ -32,6 +37,8 @@ module peer_decoder
   } state_t;
 
   logic                     clear;
+  logic                     frames_ahead;
+  logic                     word_offered;
   state_t                   state;
   state_t                   state_next;
 
@@ -95,7 +102,14 @@ module peer_decoder
   logic [MERGE_WIDTH-1:0]   lane_load;
   logic [MERGE_WIDTH-1:0]   lane_clock;
 
+  logic                     frame_header;
+  logic                     frame_restart;
+  logic [FRAME_BITS-1:0]    peer_frames_next;
+
   assign clear = reset | flush;
+
+  // the decoder takes no word while it is FRAME_LEAD frames ahead of the aligner
+  assign word_offered = word_valid & ~frames_ahead;
 
   // header fields
   assign word_type = word_data[31:28];
@@ -136,20 +150,20 @@ module peer_decoder
   // pixels of its group.
   assign item_space = ~item_valid | item_take;
   assign joins = pixel_word & pixel_continues & item_valid & ~item_take;
-  assign append = word_valid & joins;
+  assign append = word_offered & joins;
   assign new_item = header_item | stray | cut | span_word | (pixel_word & ~joins);
-  assign load = word_valid & new_item & item_space;
+  assign load = word_offered & new_item & item_space;
 
   // word_ready takes the item space for every word that may start an item, whatever its type,
   // to keep the header decode out of the ready path.
   assign may_load = (state == HEADER) | (((state == SKIP) | (state == RESYNC)) & word_first) | span_word | (pixel_word & ~joins);
-  assign word_ready = ~cut & (~may_load | item_space);
-  assign step = word_valid & word_ready;
+  assign word_ready = ~frames_ahead & ~cut & (~may_load | item_space);
+  assign step = word_offered & word_ready;
 
   // parser state
   always_comb begin
     state_next = state;
-    if (word_valid) begin
+    if (word_offered) begin
       if (cut) begin
         if (item_space) begin
           state_next = HEADER;
@@ -217,6 +231,39 @@ module peer_decoder
 
     if (step & (state == COLOR)) begin
       color <= word_data;
+    end
+  end
+
+  // frame count
+  // Every frame-first header read from the buffer is counted in the cycle that returns its credit,
+  // also when it is dropped or flushed later. The first one after a flush is where the peer restarted.
+  assign frame_header = step & word_first & type_header & word_data[16] & ~flush;
+  assign frame_restart = frame_header & (state == RESYNC);
+  assign peer_frames_next = peer_frames + FRAME_BITS'(frame_header);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peer_frames <= '0;
+      frames_ahead <= 1'b0;
+    end
+    else begin
+      peer_frames <= peer_frames_next;
+      frames_ahead <= FRAME_BITS'(peer_frames_next - local_frames) >= FRAME_BITS'(FRAME_LEAD);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      restarted <= 1'b0;
+    end
+    else if (frame_restart) begin
+      restarted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_restart) begin
+      restart_frame <= peer_frames;
     end
   end
 

@@ -6,6 +6,7 @@ module rx_fifo (
   input  logic        word_first,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        rx_reset_core,
   input  logic        test_enable,
   output logic        out_valid,
   output logic [31:0] out_data,
@@ -17,16 +18,18 @@ module rx_fifo (
 
   localparam int ENTRIES = 32;
 
+  logic        link_hold;
+  logic        link_waiting;
   logic        link_reset_held;
   logic        link_reset_rx;
-  logic        rx_running;
+  logic        rx_cleared;
   logic        write_enable;
   logic [5:0]  write_binary;
   logic [5:0]  write_binary_next;
   logic [5:0]  write_gray;
   logic [32:0] storage [ENTRIES];
 
-  logic        rx_running_core;
+  logic        rx_cleared_core;
   logic [5:0]  write_gray_core;
   logic        read_empty;
   logic        read_load;
@@ -88,21 +91,33 @@ module rx_fifo (
     assign storage[entry] = entry_data;
   end
 
-  // rx reset in the core domain
-  // the core reset clears this synchronizer to "rx in reset", so the read side stays in link
-  // reset until it has seen the rx side running.
+  // write side cleared
   always_ff @(posedge rx_clk) begin
-    rx_running <= ~rx_reset;
+    rx_cleared <= link_reset_rx;
   end
 
-  cmp_sync u_rx_running_sync (
+  // link reset in the core domain
+  // after both resets end, hold the read side in link reset until the write side is seen cleared. the
+  // flag's synchronizer is cleared through the resets so that it passes only later samples, and the flag
+  // rises on the edge that empties the buffer, so a value frozen by a stopped rx_clk never opens a full one.
+  assign link_hold = core_reset | rx_reset_core;
+
+  cmp_sync u_rx_cleared_sync (
     .clk      (core_clk),
-    .reset    (core_reset),
-    .data_in  (rx_running),
-    .data_out (rx_running_core)
+    .reset    (link_hold),
+    .data_in  (rx_cleared),
+    .data_out (rx_cleared_core)
   );
 
-  assign link_reset = core_reset | ~rx_running_core;
+  always_ff @(posedge core_clk) begin
+    if (link_hold) begin
+      link_waiting <= 1'b1;
+    end else if (rx_cleared_core) begin
+      link_waiting <= 1'b0;
+    end
+  end
+
+  assign link_reset = link_hold | (link_waiting & ~rx_cleared_core);
 
   always_ff @(posedge core_clk) begin
     link_reset_held <= link_reset;

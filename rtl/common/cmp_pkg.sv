@@ -4,6 +4,12 @@ package cmp_pkg;
   localparam int BOX_ENTRIES = 16;
   localparam int RUN_QUEUE_DEPTH = 4;
 
+  // Without a link reset the peer queue, the expander's output, head and skid registers and the
+  // decoder's item register hold at most one frame-first header each beyond the aligner's frame. A
+  // link reset loses up to that many credited headers, so the peer decoder stops reading at that lead.
+  localparam int FRAME_LEAD = RUN_QUEUE_DEPTH + 4;
+  localparam int FRAME_BITS = $clog2(FRAME_LEAD + 2);
+
   typedef struct packed {
     logic [23:0] depth;
     logic [31:0] color;

@@ -17,6 +17,8 @@ module span_distributor
   output logic [127:0]    bank_write_data
 );
 
+  localparam logic [127:0] TILE_END_WORD = {96'd0, REC_TILE_END, 28'd0};
+
   logic            head_valid;
   logic [127:0]    head_data;
   logic            skid_valid;
@@ -27,6 +29,9 @@ module span_distributor
 
   logic [3:0]      pixel_words;
   logic [2:0]      channel;
+  logic [2:0]      next_channel;
+  logic            tile_open;
+  logic            end_written;
   logic [7:0][8:0] fill_ptr;
 
   logic            header_word;
@@ -35,6 +40,7 @@ module span_distributor
   logic [3:0]      record_type;
   logic            tile_header;
   logic            tile_end;
+  logic            closing;
   logic [4:0]      mask_count;
   logic [2:0]      target;
   logic [8:0]      target_fill;
@@ -42,6 +48,7 @@ module span_distributor
   logic [7:0][8:0] read_ptr;
   logic            target_full;
   logic            write_blocked;
+  logic            write;
 
   assign accept = ls_valid & ls_ready;
   assign head_load = ~head_valid | take;
@@ -87,10 +94,19 @@ module span_distributor
     end
   end
 
-  // a tile header inside a tile stays in the channel, whose decoder closes the open tile there
+  // target channel
+  // A tile header inside a tile waits while two TILE_END words go to the open tile's channel. The
+  // first closes that tile, and the second lies outside a tile, so that channel's decoder counts one
+  // format error for the missing end and drops it.
+  assign closing = tile_header & (tile_open | end_written);
+
   always_comb begin
-    if (tile_header & head_data[16]) begin
+    if (closing) begin
+      target = channel;
+    end else if (tile_header & head_data[16]) begin
       target = 3'd0;
+    end else if (tile_header) begin
+      target = next_channel;
     end else begin
       target = channel;
     end
@@ -111,11 +127,21 @@ module span_distributor
     assign bank_full[k] = (fill_ptr[k][7:0] == read_ptr[k][7:0]) & (fill_ptr[k][8] != read_ptr[k][8]);
   end
 
-  assign target_full = bank_full[target];
+  // the record decode picks one of three full flags, which settle early from registers
+  always_comb begin
+    if (tile_header & ~closing & head_data[16]) begin
+      target_full = bank_full[0];
+    end else if (tile_header & ~closing) begin
+      target_full = bank_full[next_channel];
+    end else begin
+      target_full = bank_full[channel];
+    end
+  end
 
   assign target_fill = fill_ptr[target];
   assign write_blocked = |(bank_write & lb_rd_en);
-  assign take = head_valid & ~target_full & ~write_blocked;
+  assign write = head_valid & ~target_full & ~write_blocked;
+  assign take = write & ~closing;
 
   always_comb begin
     if (header_word & (record_type == REC_COVERED)) begin
@@ -131,15 +157,28 @@ module span_distributor
     if (reset) begin
       pixel_words <= '0;
       header_word <= 1'b1;
-      channel <= '0;
     end else if (take) begin
       pixel_words <= pixel_words_next;
       header_word <= pixel_words_next == 4'd0;
-      if (tile_end) begin
-        channel <= target + 3'd1;
-      end else begin
-        channel <= target;
-      end
+    end
+  end
+
+  // tiles are counted by their headers, so a stray or missing tile end moves no later tile
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      channel <= '0;
+      next_channel <= '0;
+      tile_open <= 1'b0;
+      end_written <= 1'b0;
+    end else if (write & closing) begin
+      tile_open <= 1'b0;
+      end_written <= ~end_written;
+    end else if (take & tile_header) begin
+      channel <= target;
+      next_channel <= target + 3'd1;
+      tile_open <= 1'b1;
+    end else if (take & tile_end) begin
+      tile_open <= 1'b0;
     end
   end
 
@@ -149,13 +188,13 @@ module span_distributor
       bank_write <= '0;
       fill_ptr <= '0;
     end else begin
-      if (take) begin
+      if (write) begin
         bank_write <= 8'(1) << target;
       end else if (!write_blocked) begin
         bank_write <= '0;
       end
       for (int k = 0; k < 8; k++) begin
-        if (take & (target == 3'(k))) begin
+        if (write & (target == 3'(k))) begin
           fill_ptr[k] <= fill_ptr[k] + 9'd1;
         end
       end
@@ -176,10 +215,14 @@ module span_distributor
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (write) begin
       bank_write_address <= target_fill[7:0];
-      bank_write_data <= head_data;
-      if (tile_header) begin
+      if (closing) begin
+        bank_write_data <= TILE_END_WORD;
+      end else begin
+        bank_write_data <= head_data;
+      end
+      if (take & tile_header) begin
         bank_write_data[16] <= head_data[16] | first_pending[target];
       end
     end

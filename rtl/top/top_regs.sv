@@ -36,7 +36,6 @@ module top_regs (
   logic        response_error;
   logic        write_accepted;
   logic        frame_active;
-  logic        done;
   logic [15:0] axi_error_count;
   logic [39:6] fb_base_bits;
   logic [23:6] fb_pitch_bits;
@@ -79,8 +78,9 @@ module top_regs (
         response_error = request_write & request_data[0] & frame_active;
       end
 
+      // both bits are scheduler flops that change on one edge, so no read falls between them
       ADDRESS_STATUS: begin
-        response_data = {30'd0, done, busy};
+        response_data = {30'd0, frame_done, busy};
         response_error = request_write;
       end
 
@@ -127,14 +127,8 @@ module top_regs (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       start <= 1'b0;
-      done <= 1'b0;
     end else begin
       start <= write_accepted & (request_address == ADDRESS_CTRL) & request_data[0];
-      if (start) begin
-        done <= 1'b0;
-      end else if (frame_done) begin
-        done <= 1'b1;
-      end
     end
   end
 

@@ -10,39 +10,44 @@ hardened once and placed eight times along the south edge.
 ![Routed top with its eight partitions, run twelfth_pass (not signed off)](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
-committed RTL synthesizes to 29,831 cells in the partition and 18,980 at the top; the specification's planned size
-was corrected to these counts, because the open-box tables, run queues and receive buffer are flip-flops.
+committed RTL synthesizes to 29,905 cells in the partition and 19,052 at the top (run fifteenth_pass); the
+specification's planned size was corrected to these counts, because the open-box tables, run queues and receive
+buffer are flip-flops.
 
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
 and the project's own checks pass. The partition `cmp_channel` (74.034 x 145.53 um, with a `core_clk` tree built by
-script) gave SIGNOFF PASS on 28 checks, lock and record included, in run eleventh_pass, the first whole
-`make -k -j2 signoff` from a clean checkout (`a441a8d`): setup +10.8 ps at SS, hold +5.8 ps at FF, 55.4% routed
-utilization, registers spread 19.9 ps nominal against the plan's 25. The top has been routed twice on this partition and
-has not passed. In run tenth_pass the register tree's nets routed without the spacing rule that the tree stage
-assumed, 98 ps slower on the H-tree, and the top failed on hold and ring clock-pin slew. With the rule (run
-twelfth_pass, `6be6e2c`) every hold item passes, but setup misses by 11.1 ps on two endpoints, 9 signal pins and
-16 ring clock pins exceed their slew limits, and the flat `core_clk` window reads 489.1 to 656.5 ps with 161.3 ps
-of skew after CPPR, because the trunk and the register tree still land 21 to 73 ps after their aim on routed wire.
+script) on the repaired RTL gave SIGNOFF PASS on 27 checks in run fifteenth_pass: setup +26.6 ps at SS, hold +7.9 ps
+at FF, 55.5% utilization as sign-off counts it, 0.22% static IR drop. The top of that run is not finished or signed
+off; its record gives the stage it reached. Before the repairs, the partition passed in run eleventh_pass, the
+first whole `make -k -j2 signoff` from a clean checkout (`a441a8d`), and the top failed in run twelfth_pass
+(`6be6e2c`): setup missed by 11.1 ps on two endpoints, 9 signal pins and 16 ring clock pins exceeded their slew
+limits, and the flat `core_clk` window read 489.1 to 656.5 ps with 161.3 ps of skew after CPPR. The clock trim of
+run thirteenth_pass brought that window to 492.7 to 596.9 ps and 98.4 ps on a routed top that was not finished.
 The last signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the older
 73.062 x 144.18 um partition); its figures stand in the table below where a row names it.
 
-The RTL is ready to freeze at `ba35348`, its last change; nothing in `rtl/` has changed since (see the
-specification, RTL status).
+The RTL was frozen at `ba35348` and has changed once since, for five defects seen at the ports, each with a run of
+the bench that fails without it: the clear pixel is taken once per tile, a stopped forwarded clock can no longer
+release stale words or credits, the peer's restart after a link reset is matched to the local frame through frame
+counts tied to the credits, local tiles are routed by their headers, and `STATUS` never reads 0 at a frame's end
+(specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these changes; run fifteenth_pass
+lays out the changed RTL.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given in each run's record. Timing is at SS with the 5%
+Figures come from the runs named, at the commit given in each run's record. Layout figures of runs before
+fifteenth_pass are of the RTL before the changes of the specification's RTL status. Timing is at SS with the 5%
 derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +10.8 ps, routed | tenth_pass |
-| partition hold, func and shift | WNS >= 0 | func +5.8 ps at FF; shift +8.0 ps at FF | tenth_pass |
+| partition setup, func, SS | WNS >= 0 | +26.6 ps, routed | fifteenth_pass |
+| partition hold, func and shift | WNS >= 0 | +7.9 ps at FF and +19.1 ps at SS in both modes | fifteenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
 | top setup, func, SS | WNS >= 0 | +22.3 ps | ninth_pass |
 | top hold, func and shift | WNS >= 0 | +11.1 ps at SS and +8.8 ps at FF in both modes | ninth_pass |
 | slew, capacitance | Liberty and SDC limits | met at both levels | tenth_pass (partition), ninth_pass (top) |
-| clock-pin slew, TT | at most 60 ps | partition 47.1 ps, worst of 8,145 pins; top 49.4 ps, worst of 4,317 pins | tenth_pass, ninth_pass |
+| clock-pin slew, TT | at most 60 ps | partition 49.4 ps (fifteenth_pass); top 49.4 ps, worst of 4,317 pins (ninth_pass) | fifteenth_pass, ninth_pass |
 | port skew, core_clk | at most 50 ps | top 43.0 ps at FF, worst of 605 port registers | ninth_pass |
 | DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | tenth_pass (partition), ninth_pass (top) |
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | func setup +20.2 ps at SS (+31.7 ps across the partition boundary); func hold +8.3 ps at SS and +1.5 ps at FF; shift hold +13.0 ps at SS and +8.7 ps at FF; capture hold +11.1 ps at SS and +1.5 ps at FF (FF hold figures rest on the SRAM estimates) | ninth_pass, `scripts/flat_timing.tcl` |
@@ -57,14 +62,14 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | partition utilization | 58% | 55.4% routed, cells and taps over the core (sign-off's cell area 5,661 um2, 54.9%); die 10,774 um2 against the 10,800 um2 limit | tenth_pass, `scripts/floorplan_figures.tcl` |
 | channels between partitions | at most 12 um | 11.934 um (11.6 um in ninth_pass) | tenth_pass floorplan |
 | SLVT share | at most 28% | 12.2% partition, 8.4% top | tenth_pass, ninth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.20% VDD and 0.21% VSS (tenth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers, ninth_pass) | tenth_pass, ninth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers, ninth_pass) | fifteenth_pass, ninth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
-| partition cells at synthesis | the specification's corrected size, 29,831 (24,000 planned) | 29,831 at MERGE_WIDTH 2 | fourth_pass, tenth_pass |
-| top cells at synthesis | the specification's corrected size, 18,980 (14,000 planned) | 18,980, with 16 SRAMs and 8 partitions besides | tenth_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | `signoff run --only bench,coverage,mutants` on the bench of `b8650fe` |
+| partition cells at synthesis | the specification's corrected size, 29,905 (24,000 planned) | 29,905 at MERGE_WIDTH 2 | fifteenth_pass |
+| top cells at synthesis | the specification's corrected size, 19,052 (14,000 planned) | 19,052, with 16 SRAMs and 8 partitions besides | fifteenth_pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | `make ci` on the bench of run fifteenth_pass |
 
 ## Using the repository
 
@@ -101,7 +106,9 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone of `ee1a61a` passed it in 13.5 minutes (run tenth_pass).
+`make ci`; a clean clone passed it in 21.6 minutes beside the layout runs of run fifteenth_pass. Its twelve
+bench runs take 51 s in all in sign-off's build, over the 40 s that it recommends, which lengthens the mutant and
+gate-level checks.
 
 ## Layout of the repository
 
@@ -127,12 +134,29 @@ Every open item stands in `signoff/pending` with its figure. In short:
   against 495 to 595 ps and 100 ps. The tree stage aims on estimated clock wire, and the routed trunk and tree
   come late. The third attempt aims the tree again on the global routes and on the extracted delays
   (`flow/lib/clock_trim.tcl`, run thirteenth_pass): 492.7 to 596.9 ps and 98.4 ps after CPPR, so the skew
-  passes and the window misses by 2.3 ps. That top has not yet been through its finish stage or sign-off.
+  passes and the window misses by 2.3 ps. That top has not yet been through its finish stage or sign-off. The
+  same trim on the repaired RTL (run fifteenth_pass, after its first repair round) lands every partition inside
+  the plan's 537 to 551 ps, but its top registers spread to 594.9 ps nominal, and the window reads 484.1 to
+  624.6 ps with 135.0 ps after CPPR.
 - The top of the committed flow (run twelfth_pass) misses setup by 11.1 ps on two endpoints, signal slew on 9 pins
   and clock-pin slew on 16 ring flip-flops, and flat hold by 25.0 ps at FF in `shift` across the partition
   boundary. Each stands in `signoff/pending` with its figure.
 - The one whole `make -k -j2 signoff` call from a clean checkout (run eleventh_pass, `a441a8d`) passed at the
-  partition and was stopped at the top, whose flow has changed since; the release (1.0) has not been made.
+  partition and was stopped at the top, whose flow has changed since; the release (1.0) has not been made. The
+  next such call, of `6da9c26` (run fourteenth_pass), stopped in the partition's routed repair on two faults of
+  the flow, mended in `5efe835` and `a74e837`.
+- The repaired RTL is not yet laid out and signed off at the top. Its partition is routed in run fifteenth_pass.
+- Capture-to-aligner latency misses the requirement's 12 cycles where box rows are pending or the receive buffer
+  holds words: 25 cycles for 16 two-row boxes released by one covered pixel, up to 273 for the 240 rows that a tile
+  end releases on a back-to-back link, and 17 on a full link with the peer clock 0.1% fast (specification, section
+  Latency and credits). With nothing pending it is 9.
+- `axi_awvalid` and `axi_wvalid` may stay 1 for up to five `core_clk` edges after `core_rst_n` falls, and a local
+  word or a write response can still be taken on the 5th edge, while the reset is already on its way inside the
+  block (interface specification, sections Local span port and AXI4 write port).
+- A missing tile end on the last tile of a frame is closed only by the next frame's first tile header, so that
+  frame does not complete before the next one starts. A peer that sets `frame_first` on a wrong tile puts the frame
+  counts out of step, which an assertion in the aligner reports.
+- After power-up `rx_rst_n_N` must be held until `rx_clk_N` has run 16 cycles (integration notes, Resets).
 - Two mutant survivors in the partition have no test that can catch them. One inverts bit 20 of the merged depth
   (`select_near[52]` in `merge_lane`); the depth goes only into the merged bank, and the output writer reads only
   the color bits, so no port of the block shows it. The other holds bit 14 of `TILES_MERGED` at 0, which shows only
