@@ -85,7 +85,15 @@ The routed repair, in the router's session, read::
   [INFO FLW-0990] ECO round 1 routed: setup -41.7 ps, hold -13.4 ps, 5 slew and capacitance misses.
   [INFO FLW-0990] ECO round 2 repaired: setup 3.7 ps, hold 9.5 ps, 5 slew and capacitance misses.
 
-The second round's route was still running when this record was written.
+  [INFO FLW-0990] ECO round 2 routed: setup 4.2 ps, hold 8.4 ps, 5 slew and capacitance misses.
+
+The finish stage's Vt swaps then read::
+
+  [INFO FLW-0996] Vt ECO after: setup 23.4 ps, hold 8.4 ps, 16 slew and capacitance misses.
+
+The swaps put 21 slew drivers and 72 cells on setup paths on SLVT, and the
+slew and capacitance misses rose from 5 to 16; which pins they are was not
+read.
 
 The flat ``core_clk`` figures were read with ``scripts/clock_insertion.tcl``
 on the database saved after the first round (``5_2_route_trimmed.odb``,
@@ -102,6 +110,10 @@ SRAM pins, nominal (estimate)          555.4 ps               554.0 to 566.8 ps
 partition spread, nominal              19.9 ps                17.6 ps
 =====================================  =====================  ==================
 
+On the finished top ``make clock-insertion`` reads 483.7 to 624.7 ps with
+135.6 ps after CPPR, the top registers at 546.1 to 595.0 ps and the SRAM pins
+at 553.9 to 566.6 ps nominal, within a picosecond of the figures above.
+
 The trunk now lands every partition inside the plan's 537 to 551 ps, but the
 top's registers spread 48.8 ps and end 31 ps after the plan's 564 ps, so the
 window and the skew miss again. The second trim round aimed the branches at a
@@ -110,7 +122,6 @@ shared mean of 575 ps, above the trunk's, which the pads cannot undo.
 Not run
 -------
 
-The top's second routed round, finish stage and sign-off, the flat window on
-the finished top, and every own check of the top (flat timing, lane skew,
-scan shift, reset checks and floorplan figures). The latency probe was run on
+The top's sign-off, and every own check of the top but the clock window
+(flat timing, lane skew, scan shift, reset checks and floorplan figures). The latency probe was run on
 the RTL before the repairs only.
