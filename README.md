@@ -139,9 +139,10 @@ Every open item stands in `signoff/pending` with its figure. In short:
   same trim on the repaired RTL (run fifteenth_pass, after its first repair round) lands every partition inside
   the plan's 537 to 551 ps, but its top registers spread to 594.9 ps nominal, and the window reads 484.1 to
   624.6 ps with 135.0 ps after CPPR.
-- The top of the committed flow (run twelfth_pass) misses setup by 11.1 ps on two endpoints, signal slew on 9 pins
-  and clock-pin slew on 16 ring flip-flops, and flat hold by 25.0 ps at FF in `shift` across the partition
-  boundary. Each stands in `signoff/pending` with its figure.
+- The repaired top (run fifteenth_pass) passes sign-off's setup, hold and clock checks, ring clock-pin slew
+  included, and misses signal slew on 5 pins, up to 355.7 ps against 320 ps at SS. Run twelfth_pass's flat hold
+  miss, 25.0 ps at FF in `shift` across the partition boundary, has not been measured again. Each stands in
+  `signoff/pending` with its figure.
 - The one whole `make -k -j2 signoff` call from a clean checkout (run eleventh_pass, `a441a8d`) passed at the
   partition and was stopped at the top, whose flow has changed since; the release (1.0) has not been made. The
   next such call, of `6da9c26` (run fourteenth_pass), stopped in the partition's routed repair on two faults of
