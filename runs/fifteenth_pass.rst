@@ -110,6 +110,28 @@ SRAM pins, nominal (estimate)          555.4 ps               554.0 to 566.8 ps
 partition spread, nominal              19.9 ps                17.6 ps
 =====================================  =====================  ==================
 
+``signoff run -j 8 signoff/currant_cmp.toml`` on the finished top, with the
+pending list of ``b854191``, in 65 minutes::
+
+  FAIL  electrical   7 of 13 items passed, 98 s
+        fail slew/func/SS: 5 pins over; worst wire1536/A 0.3557 ns (at most 0.32), _31216_/A 0.3416 ns (at most 0.32)
+  FAIL  slack        36 of 37 items passed, 99 s
+        fail pending/setup/func/SS: nothing fails under the pending row currant_cmp:slack:setup/func/SS: remove the row
+  FAIL  clocks       13 of 14 items passed, 892 s
+        fail pending/slew/func/TT: nothing fails under the pending row currant_cmp:clocks:slew/func/TT: remove the row
+  PASS  drc          3 of 3 items passed, 3323 s
+  FAIL  record       18 of 21 items passed, 0 s
+  SIGNOFF FAIL currant_cmp (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup (+31.0 ps at SS) and hold (+8.4 ps at FF) pass in both modes, and so
+does the ring clock-pin slew, so the two pending rows that named them were
+removed (``8aaec24``). The signal slew misses on one to five pins in every
+mode and corner, at the same net as before (``wire1536``), so its row now
+covers every slew item. ``record`` fails on the cell area (5,366.9 um2), power
+(165.6 mW) and wire length, which moved from run twelfth_pass's recorded top;
+the run was made without ``--record``. DRC, LVS, equivalence, the bench on
+the netlists, mutants, IR (1.08%) and ``levels`` passed.
+
 On the finished top ``make clock-insertion`` reads 483.7 to 624.7 ps with
 135.6 ps after CPPR, the top registers at 546.1 to 595.0 ps and the SRAM pins
 at 553.9 to 566.6 ps nominal, within a picosecond of the figures above.
@@ -122,6 +144,7 @@ shared mean of 575 ps, above the trunk's, which the pads cannot undo.
 Not run
 -------
 
-The top's sign-off, and every own check of the top but the clock window
-(flat timing, lane skew, scan shift, reset checks and floorplan figures). The latency probe was run on
+Every own check of the top but the clock window (flat timing, lane skew,
+scan shift, reset checks and floorplan figures), and a sign-off run of the top
+with ``--record`` and the corrected pending list. The latency probe was run on
 the RTL before the repairs only.

@@ -57,7 +57,7 @@ twelfth_pass                currant_cmp  GDS, sign-off run (FAIL)  -11.1      -1
 thirteenth_pass             currant_cmp  routed repair, round 1    -59.5      n/a          -5.7   0        0     see record
 fourteenth_pass             cmp_channel  routed repair, stopped    -19.9      n/a          +0.5   0        n/a   see record
 fifteenth_pass              cmp_channel  GDS, sign-off run (PASS)  +26.6      0            +7.9   0        0     5,671
-fifteenth_pass              currant_cmp  GDS, flow only            +23.4      n/a          +8.4   0        n/a   see record
+fifteenth_pass              currant_cmp  GDS, sign-off run (FAIL)  +31.0      0            +8.4   0        0     5,367
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and

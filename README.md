@@ -17,9 +17,9 @@ buffer are flip-flops.
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
 and the project's own checks pass. The partition `cmp_channel` (74.034 x 145.53 um, with a `core_clk` tree built by
 script) on the repaired RTL gave SIGNOFF PASS on 27 checks in run fifteenth_pass: setup +26.6 ps at SS, hold +7.9 ps
-at FF, 55.5% utilization as sign-off counts it, 0.22% static IR drop. Its top was routed and finished (the flow
-reads setup +23.4 ps and hold +8.4 ps, with 16 slew and capacitance misses) but not signed off; its flat
-`core_clk` window reads 483.7 to 624.7 ps with 135.6 ps after CPPR. Before the repairs, the partition passed in run eleventh_pass, the
+at FF, 55.5% utilization as sign-off counts it, 0.22% static IR drop. Its top gave SIGNOFF FAIL: setup +31.0 ps at SS
+and hold +8.4 ps at FF pass, with DRC, LVS and IR, but signal slew misses on 5 pins, and the flat `core_clk`
+window reads 483.7 to 624.7 ps with 135.6 ps after CPPR. Before the repairs, the partition passed in run eleventh_pass, the
 first whole `make -k -j2 signoff` from a clean checkout (`a441a8d`), and the top failed in run twelfth_pass
 (`6be6e2c`): setup missed by 11.1 ps on two endpoints, 9 signal pins and 16 ring clock pins exceeded their slew
 limits, and the flat `core_clk` window read 489.1 to 656.5 ps with 161.3 ps of skew after CPPR. The clock trim of
