@@ -45,8 +45,8 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | partition setup, func, SS | WNS >= 0 | +26.6 ps, routed | fifteenth_pass |
 | partition hold, func and shift | WNS >= 0 | +7.9 ps at FF and +19.1 ps at SS in both modes | fifteenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
-| top setup, func, SS | WNS >= 0 | +22.3 ps | ninth_pass |
-| top hold, func and shift | WNS >= 0 | +11.1 ps at SS and +8.8 ps at FF in both modes | ninth_pass |
+| top setup, func, SS | WNS >= 0 | +31.0 ps (paths through the SRAMs are estimates) | fifteenth_pass |
+| top hold, func and shift | WNS >= 0 | +8.4 ps at FF in both modes (paths through the SRAMs are estimates) | fifteenth_pass |
 | slew, capacitance | Liberty and SDC limits | met at both levels | tenth_pass (partition), ninth_pass (top) |
 | clock-pin slew, TT | at most 60 ps | partition 49.4 ps (fifteenth_pass); top 49.4 ps, worst of 4,317 pins (ninth_pass) | fifteenth_pass, ninth_pass |
 | port skew, core_clk | at most 50 ps | top 43.0 ps at FF, worst of 605 port registers | ninth_pass |
@@ -63,7 +63,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | partition utilization | 58% | 55.4% routed, cells and taps over the core (sign-off's cell area 5,661 um2, 54.9%); die 10,774 um2 against the 10,800 um2 limit | tenth_pass, `scripts/floorplan_figures.tcl` |
 | channels between partitions | at most 12 um | 11.934 um (11.6 um in ninth_pass) | tenth_pass floorplan |
 | SLVT share | at most 28% | 12.2% partition, 8.4% top | tenth_pass, ninth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.14% VDD and 0.99% VSS, which pass (estimate on the locked SRAM powers, ninth_pass) | fifteenth_pass, ninth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.08%, which passes (estimate on the locked SRAM powers) | fifteenth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
