@@ -97,6 +97,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # from axi_awready at -0.1 ps, where sign-off's reference register came 9.3 ps after the flow's
 # (run ninth_pass). The Vt swaps take hold paths within 10 ps and setup paths within 20.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/final.tcl
+# The routed slew repair (flow/lib/slew_eco.tcl) aims 20 ps under the library's 320 ps, since
+# the Vt swaps after it slow some hold paths.
+export SLEW_ECO_AIM = 300
+export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 export VT_ECO_SETUP_MARGIN = 20
 export VT_ECO_HOLD_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/report.tcl

@@ -19,4 +19,5 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
+source $::env(FLOW_SCRIPTS)/lib/slew_eco.tcl
 source $::env(FLOW_SCRIPTS)/lib/vt_eco.tcl

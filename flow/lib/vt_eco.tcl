@@ -10,14 +10,16 @@ proc vt_eco_report { label } {
 
 # Extraction rewrites every wire of its session's database and drops the router's patches
 # (59,041 of them on the filled partition, run sixth_pass), so it runs on the stage's input in a
-# session of its own.
-set spef $::env(RESULTS_DIR)/6_1_fill.spef
-exec env EXTRACT_DATABASE=$::env(RESULTS_DIR)/6_1_fill.odb EXTRACT_SPEF=$spef \
-  $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/lib/extract.tcl \
-  >@ stdout 2>@ stderr
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# session of its own. A routed repair earlier in the session has loaded its own extraction.
+if { ![info exists ::final_spef] } {
+  set spef $::env(RESULTS_DIR)/6_1_fill.spef
+  exec env EXTRACT_DATABASE=$::env(RESULTS_DIR)/6_1_fill.odb EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/lib/extract.tcl \
+    >@ stdout 2>@ stderr
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 vt_eco_report before
 

@@ -1,0 +1,148 @@
+# Sourced ahead of the Vt swaps, on the filled database. The router drew a few long nets two to
+# five times their placed length on M2 and M3, where the band over the partition row is crowded,
+# and the routed repair judges the nets that it changes on estimated wire, so they reached the
+# finish stage over the slew limit at SS (run fifteenth_pass: 5 pins, worst 355.7 ps on a net of
+# 204 um drawn for 64 um). Each such net gets a buffer halfway between its driver and the pins
+# over the aim, which the buffer then drives. The router, in a session of its own, draws every
+# net again on new global routes, in about 45 minutes on 12 threads.
+source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
+
+# Extraction rewrites every wire of its session's database (see vt_eco.tcl), so it runs on a
+# copy in a session of its own. The Vt swaps read the result that is loaded last.
+proc slew_eco_extract { } {
+  set copy $::env(RESULTS_DIR)/6_1_fill_extract.odb
+  set ::final_spef $::env(RESULTS_DIR)/6_1_fill.spef
+  write_db $copy
+  exec env EXTRACT_DATABASE=$copy EXTRACT_SPEF=$::final_spef \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/lib/extract.tcl \
+    >@ stdout 2>@ stderr
+  file delete $copy
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::final_spef
+  }
+}
+
+# load pins over the aim, by net
+# Drivers' own pins are left out, and so are the partition's pins, which have no slew limit in
+# its views. A driver's slew is set by its whole load, and on the two ring nets into u_chan0 the
+# buffer went to the partition's north edge, out of a bank's halo, which left the driver's side
+# as long as before and its input at 407 ps (run sixteenth_pass, first attempt).
+proc slew_eco_misses { aim } {
+  set_max_transition $aim [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set misses [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || [get_property $pin direction] != "input" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      dict lappend misses [$iterm getNet] $pin
+    }
+  }
+  return $misses
+}
+
+proc slew_eco_report { label } {
+  utl::info FLW 980 [format "Slew ECO %s: setup %.1f ps, hold %.1f ps, %d slew misses at %.0f ps." $label \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
+    [sta::max_slew_violation_count] $::env(SLEW_ECO_AIM)]
+}
+
+set block [ord::get_db_block]
+slew_eco_extract
+set misses [slew_eco_misses $::env(SLEW_ECO_AIM)]
+slew_eco_report before
+
+if { [dict size $misses] > 0 } {
+  # the finish stage is not given the platform's filler list, so the fill is put back with the
+  # masters that it held
+  set fillers [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "CORE_SPACER" } {
+      dict set fillers [[$inst getMaster] getName] 1
+    }
+  }
+  remove_fillers
+  # the global router's layers and adjustments of the route stage
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # split nets
+  set buffers {}
+  set count 0
+  dict for {net pins} $misses {
+    set name [$net getName]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::warn FLW 981 "Slew ECO: $name has no driving cell and is left as it is."
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set load_x [expr { $load_x + $x / [llength $pins] }]
+      set load_y [expr { $load_y + $y / [llength $pins] }]
+    }
+    insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins $pins \
+      -buffer_name slew_eco_buffer -net_name slew_eco_net
+    set inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    set buffer [$inst getName]
+    $inst setLocation [expr { round(($driver_x + $load_x) / 2) }] [expr { round(($driver_y + $load_y) / 2) }]
+    $inst setPlacementStatus PLACED
+    lappend buffers $buffer
+    utl::info FLW 982 "Slew ECO: $buffer drives [llength $pins] pins of $name from [[$driver getInst] getName]."
+
+    # The net keeps its old wire to the pins that the buffer took, so it is drawn again whole.
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+
+  place_only $buffers
+  global_connect
+
+  # Access points are taken again for every pin. With those that the route stage stored, the
+  # router stopped on a flop's scan enable that no buffer had come near (DRT-1231).
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_slew_eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+  set faults [llength [regexp -all -inline {violation type:} [read [open $::env(REPORTS_DIR)/6_slew_eco_drc.rpt]]]]
+  if { $faults > 0 || ![design_is_routed] } {
+    utl::error FLW 983 "Slew ECO: the route is left with $faults faults or open nets."
+  }
+
+  write_db $::env(RESULTS_DIR)/6_1_fill_slew.odb
+
+  filler_placement [dict keys $fillers]
+  check_placement
+  global_connect
+
+  slew_eco_extract
+  slew_eco_misses $::env(SLEW_ECO_AIM)
+  slew_eco_report "after, $count nets split"
+}
