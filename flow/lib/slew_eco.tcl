@@ -27,7 +27,7 @@ proc slew_eco_extract { } {
 # Drivers' own pins are left out, and so are the partition's pins, which have no slew limit in
 # its views. A driver's slew is set by its whole load, and on the two ring nets into u_chan0 the
 # buffer went to the partition's north edge, out of a bank's halo, which left the driver's side
-# as long as before and its input at 407 ps (run sixteenth_pass, first attempt).
+# as long as before and its input at 407 ps (run sixteenth_pass, third attempt).
 proc slew_eco_misses { aim } {
   set_max_transition $aim [current_design]
   sta::redirect_string_begin

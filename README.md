@@ -7,7 +7,7 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run fifteenth_pass (not signed off)](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run sixteenth_pass](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
 committed RTL synthesizes to 29,905 cells in the partition and 19,052 at the top (run fifteenth_pass); the
@@ -15,24 +15,23 @@ specification's planned size was corrected to these counts, because the open-box
 buffer are flip-flops.
 
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
-and the project's own checks pass. The partition `cmp_channel` (74.034 x 145.53 um, with a `core_clk` tree built by
-script) on the repaired RTL gave SIGNOFF PASS on 27 checks in run fifteenth_pass: setup +26.6 ps at SS, hold +7.9 ps
-at FF, 55.5% utilization as sign-off counts it, 0.22% static IR drop. Its top gave SIGNOFF FAIL: setup +31.0 ps at SS
-and hold +8.4 ps at FF pass, with DRC, LVS and IR, but signal slew misses on 5 pins, and the flat `core_clk`
-window reads 483.7 to 624.7 ps with 135.6 ps after CPPR. Before the repairs, the partition passed in run eleventh_pass, the
-first whole `make -k -j2 signoff` from a clean checkout (`a441a8d`), and the top failed in run twelfth_pass
-(`6be6e2c`): setup missed by 11.1 ps on two endpoints, 9 signal pins and 16 ring clock pins exceeded their slew
-limits, and the flat `core_clk` window read 489.1 to 656.5 ps with 161.3 ps of skew after CPPR. The clock trim of
-run thirteenth_pass brought that window to 492.7 to 596.9 ps and 98.4 ps on a routed top that was not finished.
-The last signed-off top is run ninth_pass's (SIGNOFF PASS on 29 checks at `86726ca`, on the older
-73.062 x 144.18 um partition); its figures stand in the table below where a row names it.
+and the project's own checks pass. On the repaired RTL both levels give SIGNOFF PASS. The partition `cmp_channel`
+(74.034 x 145.53 um, with a `core_clk` tree built by script) passed on 27 checks in run fifteenth_pass, again on the
+current bench in run sixteenth_pass: setup +26.6 ps at SS, hold +7.9 ps at FF, 55.5% utilization as sign-off counts
+it, 0.22% static IR drop. The top passed on 29 checks in run sixteenth_pass, after the finish stage's routed slew
+repair: setup +28.5 ps at SS, hold +3.1 ps at FF (on SRAM paths, estimates), worst signal slew 310.3 ps against 320,
+1.08% static IR drop. Three of the project's own checks miss on that top. The flat `core_clk` window reads 481.6 to
+626.0 ps with 139.0 ps after CPPR, flat hold misses by 4.4 ps at FF on a path into an SRAM, and the capture to
+aligner latency misses where box rows are pending. These runs were made stage by stage in one build folder. No whole
+`make -k -j2 signoff` call from a clean checkout has run to its end: run eleventh_pass's (`a441a8d`) passed at the
+partition before the repairs and was stopped at the top, and run fourteenth_pass's stopped in the partition's repair.
 
 The RTL was frozen at `ba35348` and has changed once since, for five defects seen at the ports, each with a run of
 the bench that fails without it: the clear pixel is taken once per tile, a stopped forwarded clock can no longer
 release stale words or credits, the peer's restart after a link reset is matched to the local frame through frame
 counts tied to the credits, local tiles are routed by their headers, and `STATUS` never reads 0 at a frame's end
-(specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these changes; run fifteenth_pass
-lays out the changed RTL.
+(specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these changes; runs fifteenth_pass
+and sixteenth_pass lay out the changed RTL.
 
 ## Targets and results
 
@@ -42,35 +41,35 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +26.6 ps, routed | fifteenth_pass |
+| partition setup, func, SS | WNS >= 0 | +26.6 ps, routed | fifteenth_pass, sixteenth_pass |
 | partition hold, func and shift | WNS >= 0 | +7.9 ps at FF and +19.1 ps at SS in both modes | fifteenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
-| top setup, func, SS | WNS >= 0 | +31.0 ps (paths through the SRAMs are estimates) | fifteenth_pass |
-| top hold, func and shift | WNS >= 0 | +8.4 ps at FF in both modes (paths through the SRAMs are estimates) | fifteenth_pass |
-| slew, capacitance | Liberty and SDC limits | met at both levels | tenth_pass (partition), ninth_pass (top) |
-| clock-pin slew, TT | at most 60 ps | partition 49.4 ps (fifteenth_pass); top 49.4 ps, worst of 4,317 pins (ninth_pass) | fifteenth_pass, ninth_pass |
-| port skew, core_clk | at most 50 ps | top 43.0 ps at FF, worst of 605 port registers | ninth_pass |
-| DRC, LVS, routing | clean | pass at both levels (sampled windows), 0 router violations | tenth_pass (partition), ninth_pass (top) |
-| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | func setup +20.2 ps at SS (+31.7 ps across the partition boundary); func hold +8.3 ps at SS and +1.5 ps at FF; shift hold +13.0 ps at SS and +8.7 ps at FF; capture hold +11.1 ps at SS and +1.5 ps at FF (FF hold figures rest on the SRAM estimates) | ninth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 20.3 ps at SS and 13.3 ps at FF, all 8 instances | tenth_pass (routed top), `scripts/lane_skew.tcl` |
-| rx_clk insertion, late derate | at most 350 ps | at most 307.9 ps at SS | tenth_pass (routed top), `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | 492.7 to 596.9 ps (miss; 489.1 to 656.5 ps in twelfth_pass; SRAM pins are estimates) | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | 98.4 ps (161.3 ps in twelfth_pass); the partition alone spreads 19.9 ps nominal against the plan's 25 | thirteenth_pass, after the first routed repair round, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the RTL of `6da9c26`, `scripts/latency_probe.py` |
-| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | ninth_pass, `scripts/reset_xprop.py` |
-| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighth_pass, ninth_pass, `scripts/reset_release.py` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | ninth_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 55.4% routed, cells and taps over the core (sign-off's cell area 5,661 um2, 54.9%); die 10,774 um2 against the 10,800 um2 limit | tenth_pass, `scripts/floorplan_figures.tcl` |
-| channels between partitions | at most 12 um | 11.934 um (11.6 um in ninth_pass) | tenth_pass floorplan |
-| SLVT share | at most 28% | 12.2% partition, 8.4% top | tenth_pass, ninth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.08%, which passes (estimate on the locked SRAM powers) | fifteenth_pass |
+| top setup, func, SS | WNS >= 0 | +28.5 ps (paths through the SRAMs are estimates) | sixteenth_pass |
+| top hold, func and shift | WNS >= 0 | +3.1 ps at FF in both modes, into an SRAM (an estimate) | sixteenth_pass |
+| slew, capacitance | Liberty and SDC limits | met at both levels; top worst slew 310.3 ps against 320 | fifteenth_pass (partition), sixteenth_pass (top) |
+| clock-pin slew, TT | at most 60 ps | partition 49.4 ps (fifteenth_pass); top 54.8 ps, worst of 4,321 pins (sixteenth_pass) | fifteenth_pass, sixteenth_pass |
+| port skew, core_clk | at most 50 ps | top 19.1 ps at SS and 16.0 ps at FF, of 605 port registers | sixteenth_pass |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | fifteenth_pass and sixteenth_pass (partition), sixteenth_pass (top) |
+| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -4.4 ps at FF in func and capture, from `u_chan6` into `u_mbank6`'s write data (an estimate); func setup +25.4 ps at SS; hold at SS +11.7 ps (func) and +19.1 ps (shift, capture); shift hold +1.9 ps at FF | sixteenth_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 16.1 ps at SS and 9.4 ps at FF, all 8 instances | sixteenth_pass, `make lane-skew-report` (the lane skew report in runs) |
+| rx_clk insertion, late derate | at most 350 ps | at most 297.0 ps at SS | sixteenth_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | miss: 481.6 to 626.0 ps (492.7 to 596.9 ps, the best, in thirteenth_pass; SRAM pins are estimates) | sixteenth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | miss: 139.0 ps (98.4 ps in thirteenth_pass); the partition alone spreads 17.6 ps nominal against the plan's 25 | sixteenth_pass, `scripts/clock_insertion.tcl` |
+| capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the repaired RTL (`af45812`), `scripts/latency_probe.py` |
+| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the repaired RTL (`af45812`), `scripts/reset_xprop.py` |
+| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | sixteenth_pass, `scripts/reset_release.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | sixteenth_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,671 um2); die 10,774 um2 against the 10,800 um2 limit | fifteenth_pass, `scripts/floorplan_figures.tcl` |
+| channels between partitions | at most 12 um | 11.9 um | sixteenth_pass, `scripts/floorplan_figures.tcl` |
+| SLVT share | at most 28% | 12.0% partition, 9.1% top | fifteenth_pass, sixteenth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.08% (estimate on the locked SRAM powers) | fifteenth_pass, sixteenth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
 | partition cells at synthesis | the specification's corrected size, 29,905 (24,000 planned) | 29,905 at MERGE_WIDTH 2 | fifteenth_pass |
 | top cells at synthesis | the specification's corrected size, 19,052 (14,000 planned) | 19,052, with 16 SRAMs and 8 partitions besides | fifteenth_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | `make ci` on the bench of run fifteenth_pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the sign-off runs of run sixteenth_pass |
 
 ## Using the repository
 
@@ -79,7 +78,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make ci` | the test command, which `.ci/run` calls as `make -k -j6 --output-sync=target ci`: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the partition's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
-| `make top-final` | the top to routed GDS on the partition's views, with the clock trim around detailed routing and the repair after it in the router's session, into `build/currant_cmp/` |
+| `make top-final` | the top to routed GDS on the partition's views, with the clock trim around detailed routing, the repair after it in the router's session and the routed slew repair of the finish stage, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
 | `make -k -j2 signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict, and `-j2` runs the partition's sign-off beside the top's flow (each flow step runs alone) |
 | `make latency-check xprop-check scan-check reset-check` | the project's netlist and simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain, core reset release on one edge |
@@ -128,26 +127,27 @@ gate-level checks.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. In short:
+The misses of sign-off and of the project's own checks stand in `signoff/pending` with their figures. In short:
 
-- The flat `core_clk` insertion window and skew miss after two attempts with the register tree built by script:
-  482.3 to 681.1 ps and 189.4 ps of skew (run tenth_pass), then 489.1 to 656.5 ps and 161.3 ps (run twelfth_pass),
-  against 495 to 595 ps and 100 ps. The tree stage aims on estimated clock wire, and the routed trunk and tree
-  come late. The third attempt aims the tree again on the global routes and on the extracted delays
-  (`flow/lib/clock_trim.tcl`, run thirteenth_pass): 492.7 to 596.9 ps and 98.4 ps after CPPR, so the skew
-  passes and the window misses by 2.3 ps. That top has not yet been through its finish stage or sign-off. The
-  same trim on the repaired RTL (run fifteenth_pass, after its first repair round) lands every partition inside
-  the plan's 537 to 551 ps, but its top registers spread to 594.9 ps nominal, and the window reads 484.1 to
-  624.6 ps with 135.0 ps after CPPR.
-- The repaired top (run fifteenth_pass) passes sign-off's setup, hold and clock checks, ring clock-pin slew
-  included, and misses signal slew on 5 pins, up to 355.7 ps against 320 ps at SS. Run twelfth_pass's flat hold
-  miss, 25.0 ps at FF in `shift` across the partition boundary, has not been measured again. Each stands in
-  `signoff/pending` with its figure.
-- The one whole `make -k -j2 signoff` call from a clean checkout (run eleventh_pass, `a441a8d`) passed at the
-  partition and was stopped at the top, whose flow has changed since; the release (1.0) has not been made. The
-  next such call, of `6da9c26` (run fourteenth_pass), stopped in the partition's routed repair on two faults of
-  the flow, mended in `5efe835` and `a74e837`.
-- The repaired RTL is not yet laid out and signed off at the top. Its partition is routed in run fifteenth_pass.
+- The flat `core_clk` insertion window and skew miss after four attempts. With the register tree built by script
+  they read 482.3 to 681.1 ps and 189.4 ps of skew (run tenth_pass), then 489.1 to 656.5 ps and 161.3 ps (run
+  twelfth_pass), against 495 to 595 ps and 100 ps, since the tree stage aims on estimated clock wire. The clock
+  trim aims the tree again on the global routes and on the extracted delays (`flow/lib/clock_trim.tcl`): 492.7 to
+  596.9 ps and 98.4 ps after CPPR in run thirteenth_pass, the best figure, on a top that was never finished. On
+  the repaired RTL the trim lands every partition inside the plan's 537 to 551 ps, but its second round aims the
+  top's branches at a shared mean of 575 ps, so the top registers reach 596.2 ps nominal. The finished top of run
+  sixteenth_pass reads 481.6 to 626.0 ps and 139.0 ps.
+- Flat hold at FF misses by 4.4 ps in `func` and in the scan capture cycle, from `u_chan6/mb_wr_data` into the
+  write data of `u_mbank6`, a path whose SRAM figure is an estimate. Timed on the partition's views, the same
+  path holds by 3.1 ps, since the view's arc arrives 7.8 ps later than the flat path (run sixteenth_pass).
+- The partition's views give its input pins no slew limit, so neither the flow nor sign-off judges the top's nets
+  into them. On run sixteenth_pass's top the ring inputs of `u_chan0` read up to 983.8 ps at SS (`ring_in_data[3]`)
+  and `tile_grant` 426.7 ps. They are ring-clock paths at 100 MHz, and no own check judges a slew inside the
+  partition (run sixteenth_pass).
+- No whole `make -k -j2 signoff` call from a clean checkout has run to its end, and the release (1.0) has not been
+  made. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
+  fourteenth_pass's (`6da9c26`) stopped in the partition's routed repair on two faults of the flow, mended in
+  `5efe835` and `a74e837`. The finish stage's routed slew repair adds about 56 minutes to the top on 12 threads.
 - Capture-to-aligner latency misses the requirement's 12 cycles where box rows are pending or the receive buffer
   holds words: 25 cycles for 16 two-row boxes released by one covered pixel, up to 273 for the 240 rows that a tile
   end releases on a back-to-back link, and 17 on a full link with the peer clock 0.1% fast (specification, section
@@ -164,8 +164,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
   the color bits, so no port of the block shows it. The other holds bit 14 of `TILES_MERGED` at 0, which shows only
   after a partition has merged 16,384 tiles, about 4.2 million core cycles at the writer's 32 cycles a tile, while
   sign-off gives the whole bench 40 s.
-- Each `make top-final` call merges the partition's GDS again, so a top built by more than one make call fails
-  sign-off's `levels` check until the partition's sign-off is run again (run twelfth_pass); one `make signoff`
-  call merges it once.
+- Each `make top-final` call merges the partition's GDS again. In run twelfth_pass a top built by more than one
+  make call failed sign-off's `levels` check until the partition's sign-off was run again. In run sixteenth_pass
+  the top's GDS was merged by a later call than the partition's sign-off, and `levels` passed.
 - The bench checks the core clock at 1.0 ns and the ring at 2 or 10 ns only: its delays are constants, which made
   its own build 40% faster, and a run given another period fails.
