@@ -106,7 +106,7 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone passed it in 21.6 minutes beside the layout runs of run fifteenth_pass. Its twelve
+`make ci`; a clean clone of `2bd2bd4` passed it in 14.5 minutes. Its twelve
 bench runs take 51 s in all in sign-off's build, over the 40 s that it recommends, which lengthens the mutant and
 gate-level checks.
 
