@@ -2,7 +2,7 @@ FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 # threads of each level's flow: results repeat exactly at a fixed count, and these are the counts
 # of the recorded runs; NUM_CORES=N on the command line sets both
-NUM_CORES_cmp_channel ?= $(or $(NUM_CORES),7)
+NUM_CORES_cmp_channel ?= $(or $(NUM_CORES),10)
 NUM_CORES_currant_cmp ?= $(or $(NUM_CORES),12)
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the platform's own list is replaced on the

@@ -48,6 +48,7 @@ module aligner
   logic       acting;
   logic       peer_awaited;
   logic       peer_due;
+  logic       restart_kept;
   logic       due_now;
   logic       due_after;
   logic       local_frame_done;
@@ -288,9 +289,11 @@ module aligner
   // peer tile due
   // The peer's tile of local frame L is due when the decoder restarted at frame L, or, before it restarts,
   // when no frame-first header of L has been credited. The flag is formed a cycle ahead for L and L + 1, so
-  // that the advance decision only gates it.
-  assign due_now = restarted ? restart_frame == local_frames : peer_frames == local_frames;
-  assign due_after = restarted ? restart_frame == local_frames + FRAME_BITS'(1) : peer_frames == local_frames + FRAME_BITS'(1);
+  // that the advance decision only gates it. A link reset clears the decoder's restart flag at the edge that
+  // takes this flag, so the flag is formed from the cleared state during a link reset.
+  assign restart_kept = restarted && !link_reset;
+  assign due_now = restart_kept ? restart_frame == local_frames : peer_frames == local_frames;
+  assign due_after = restart_kept ? restart_frame == local_frames + FRAME_BITS'(1) : peer_frames == local_frames + FRAME_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
