@@ -240,6 +240,7 @@ module currant_cmp (
   output_writer u_output_writer (
     .clk               (core_clk),
     .reset             (reset_writer),
+    .port_reset_n      (core_rst_n),
     .scan_en           (scan_en),
     .fb_base           (fb_base),
     .fb_pitch          (fb_pitch),

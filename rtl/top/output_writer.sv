@@ -1,6 +1,7 @@
 module output_writer (
   input  logic              clk,
   input  logic              reset,
+  input  logic              port_reset_n,
   input  logic              scan_en,
 
   input  logic [39:0]       fb_base,
@@ -36,6 +37,9 @@ module output_writer (
 );
 
   localparam int ADDRESS_QUEUE_DEPTH = 4;
+
+  logic               address_valid;
+  logic               beat_valid;
 
   typedef struct packed {
     logic [33:0] address_a;
@@ -631,23 +635,23 @@ module output_writer (
   // write data with one skid entry
   // a beat is shown only once its burst's address has been accepted, for
   // fabric ports that take the address first
-  assign beat_taken = axi_wvalid & axi_wready;
+  assign beat_taken = beat_valid & axi_wready;
   assign head_load = ~head_valid | beat_taken;
   assign head_valid_next = head_load ? (skid_valid | push) : head_valid;
   assign skid_valid_next = head_load ? (skid_valid & push) : (skid_valid | push);
-  assign address_lead_next = address_lead + 5'(axi_awvalid & axi_awready) - 5'(beat_taken & axi_wlast);
+  assign address_lead_next = address_lead + 5'(address_valid & axi_awready) - 5'(beat_taken & axi_wlast);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
-      axi_wvalid <= 1'b0;
+      beat_valid <= 1'b0;
       skid_valid <= 1'b0;
       advance <= 1'b0;
       read_hold <= 1'b0;
       address_lead <= '0;
     end else begin
       head_valid <= head_valid_next;
-      axi_wvalid <= head_valid_next & (address_lead_next != 5'd0);
+      beat_valid <= head_valid_next & (address_lead_next != 5'd0);
       skid_valid <= skid_valid_next;
       advance <= ~skid_valid_next & ~stale_a_next & ~stale_b_next;
       read_hold <= write_ahead;
@@ -680,7 +684,7 @@ module output_writer (
   // row address queue
   assign address_space = address_count != 3'(ADDRESS_QUEUE_DEPTH);
   assign address_head = address_queue[address_read];
-  assign address_load = (~axi_awvalid | axi_awready) & (address_count != 3'd0) & ~outstanding[4];
+  assign address_load = (~address_valid | axi_awready) & (address_count != 3'd0) & ~outstanding[4];
   assign address_pop = address_load & (address_second | ~address_head.has_b);
 
   always_comb begin
@@ -719,11 +723,11 @@ module output_writer (
   // write address
   always_ff @(posedge clk) begin
     if (reset) begin
-      axi_awvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (address_load) begin
-      axi_awvalid <= 1'b1;
+      address_valid <= 1'b1;
     end else if (axi_awready) begin
-      axi_awvalid <= 1'b0;
+      address_valid <= 1'b0;
     end
   end
 
@@ -732,6 +736,13 @@ module output_writer (
       axi_awaddr <= {address_second ? address_head.address_b : address_head.address_a, 6'd0};
     end
   end
+
+  // valids at the port
+  // core_rst_n is the fabric's ARESETn, which must hold both valids low from the moment it falls, while the
+  // synchronized reset reaches these registers some edges later. The pin gates only the ports, so that it
+  // reaches no register unsynchronized.
+  assign axi_awvalid = address_valid & port_reset_n;
+  assign axi_wvalid = beat_valid & port_reset_n;
 
   assign axi_awlen = 8'd1;
   assign axi_awsize = 3'd5;
