@@ -24,10 +24,10 @@ proc slew_eco_extract { } {
 }
 
 # load pins over the aim, by net
-# Drivers' own pins are left out, and so are the partition's pins, which have no slew limit in
-# its views. A driver's slew is set by its whole load, and on the two ring nets into u_chan0 the
-# buffer went to the partition's north edge, out of a bank's halo, which left the driver's side
-# as long as before and its input at 407 ps (run sixteenth_pass, third attempt).
+# Drivers' own pins are left out. The partition's inputs count too, with the cell limit that its
+# views give them. Note that the buffer of a long net into u_chan0 can land far from the halfway
+# point, out of a bank's halo, which left the driver's side as long as before (run
+# sixteenth_pass, third attempt).
 proc slew_eco_misses { aim } {
   set_max_transition $aim [current_design]
   sta::redirect_string_begin
@@ -43,9 +43,7 @@ proc slew_eco_misses { aim } {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if { ![[[$iterm getInst] getMaster] isBlock] } {
-      dict lappend misses [$iterm getNet] $pin
-    }
+    dict lappend misses [$iterm getNet] $pin
   }
   return $misses
 }

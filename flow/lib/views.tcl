@@ -42,8 +42,43 @@ if { $stage == "final" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $views/$::env(DESIGN_NAME)_$corner.lib
+set model $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $model
+
+# input slew limit
+# The model gives its input pins no slew limit, so the top's repair and sign-off would judge the
+# nets into them by nothing. Each input takes the limit of the cells behind it, which is the
+# cell libraries' default at every corner, since every input is buffered at its pin.
+set limits {}
+foreach lib $::env(LIB_FILES) {
+  set stream [open $lib rb]
+  if { [string match *.gz $lib] } {
+    zlib push gunzip $stream
+  }
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> limit] } {
+      lappend limits $limit
+      break
+    }
+  }
+  close $stream
+}
+if { [llength $limits] != [llength $::env(LIB_FILES)] } {
+  utl::error FLW 961 "A cell library has no default_max_transition for the model's input pins."
+}
+set input_limit [tcl::mathfunc::min {*}$limits]
+
+set stream [open $model]
+set text [read $stream]
+close $stream
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_limit;" text]
+if { $inputs == 0 } {
+  utl::error FLW 962 "No input pin found in $model."
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
+utl::info FLW 963 "Input slew limit of $input_limit ps on $inputs pins and buses of the $corner model."
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 
