@@ -235,8 +235,9 @@ reset           minimum                 effect
 
 A link reset empties the channel's receive buffer at both ends, returns no
 credit while it lasts, and makes the channel peer-absent. The tile in flight
-and the rest of the frame complete on that channel with local pixels and the
-clear pixel.
+and the rest of a frame whose peer frame-first header was credited complete on
+that channel with local pixels and the clear pixel (integration notes, Link
+controller).
 
 The write side of a receive buffer resets only on its own forwarded clock.
 While ``rx_clk_N`` is stopped, the channel stays in link reset after the
@@ -246,12 +247,10 @@ has run for 16 cycles, because the receive flip-flops have no defined state
 before. Released earlier, the channel may read and credit words that were
 never sent.
 
-While a domain is in reset its ports take no transfer. ``ls_ready``,
-``axi_awvalid`` and ``axi_wvalid`` are 0 as sampled from the 6th rising edge of
-``core_clk`` after ``core_rst_n`` falls through the 5th after it rises.
-``axi_bready`` is 0 as sampled over the same edges and 1 from the 6th after the
-rise. Local words taken before the 6th edge after the fall are abandoned with
-the frame. ``ring_out_valid`` is 0 during ring reset. The core logic leaves
+While a domain is in reset its ports take no transfer. The edges over which
+``ls_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0 around a
+core reset are given in the interface specification, sections Local span port
+and AXI4 write port. ``ring_out_valid`` is 0 during ring reset. The core logic leaves
 reset on the 4th rising edge of ``core_clk`` after ``core_rst_n`` is released,
 on the same edge at the top and in every partition. The ring logic leaves reset
 on the 4th rising edge of ``ring_clk`` after ``ring_rst_n`` is released, and

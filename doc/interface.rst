@@ -252,10 +252,12 @@ A response other than OKAY is counted in ``AXI_ERRORS``, and the tile and
 frame still complete.
 
 ``core_rst_n`` is the interface's ARESETn. The fabric's port is reset with it,
-and writes in flight are lost. ``axi_awvalid`` and ``axi_wvalid`` are 0 as
-sampled from the 6th rising edge of ``core_clk`` after ``core_rst_n`` falls
-through the 5th after it rises. ``axi_bready`` is 0 as sampled over the same
-edges and 1 from the 6th after the rise.
+and writes in flight are lost. ``axi_awvalid`` and ``axi_wvalid`` are 0 from
+the fall of ``core_rst_n``, which holds them low at the pins without a clock,
+as sampled through the 5th rising edge of ``core_clk`` after it rises.
+``axi_bready`` is 0 as sampled from the 6th rising edge of ``core_clk`` after
+``core_rst_n`` falls through the 5th after it rises, and 1 from the 6th after
+the rise.
 
 
 Register ring

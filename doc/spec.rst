@@ -23,8 +23,8 @@ RTL status
 ----------
 
 The RTL was frozen at commit ``ba35348``, the writer's registered bank
-selection, and has changed once since, for five defects seen at the ports.
-Each change has a run of the bench that fails without it:
+selection, and has changed for seven defects seen at the ports since. Each
+change has a run of the bench that fails without it:
 
 * the channel takes its clear pixel once per tile, at ``tile_grant``
   (Pixels and merge rule).
@@ -38,6 +38,12 @@ Each change has a run of the bench that fails without it:
   missing tile end moves no later tile to another channel (Top units).
 * ``STATUS`` reads ``BUSY`` and ``DONE`` from the scheduler's flip-flops,
   which change on one edge (interface specification, section Registers).
+* during a link reset the aligner forms its peer-due flag from the restart
+  state that the flush leaves, so a frame-first local tile that waits for its
+  peer keeps waiting through the reset (Aligner).
+* ``core_rst_n`` holds ``axi_awvalid`` and ``axi_wvalid`` low at the pins, as
+  AMBA AXI, section Reset, requires of a master (interface specification,
+  section AXI4 write port).
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -304,7 +310,8 @@ finished (L). The peer decoder counts the frame-first TILE_HEADER words that
 it reads from the receive buffer (H), in the cycle of their credit and whether
 or not a flush then drops them. Both counts start at 0 after a core reset, and
 a link reset leaves them. At the first frame-first header after a flush the
-decoder records H as the restart frame R.
+decoder records H as the restart frame R. A flush clears the restart, and the
+aligner takes it as cleared from the first cycle of the link reset.
 
 When local ``head0`` is valid with ``first`` = 1 at ``c`` = 0 while
 ``peer_absent`` is set, the peer's tile of that frame is due if the decoder
@@ -639,7 +646,7 @@ reset  effect
 =====  ============================================================
 core   A link reset on every channel. All registers and the tile scheduler return to reset, so the frame in flight is abandoned without ``DONE``, and its AXI writes in flight are lost, because the fabric port is reset with it. Ring packets that meet a core node in reset return with the error bit. All channels start peer-absent. No credit is returned while the reset lasts. Local banks restart empty and the target channel of the distributor returns to 0.
 ring   The ring packet in flight is dropped, so a register write takes effect once or never. The core side of each handshake is reset, and register contents, traffic, credits, tiles and frames are unaffected.
-rx N   A link reset on channel N only. Its receive buffer is emptied at both ends, no credit is returned while it lasts, and the peer decoder and peer queue are flushed. The aligner of channel N goes peer-absent. The tile in flight and the rest of the frame complete on that channel with local pixels and the clear pixel, and the peer's words are dropped until its next frame-first tile. Other channels and domains are unaffected.
+rx N   A link reset on channel N only. Its receive buffer is emptied at both ends, no credit is returned while it lasts, and the peer decoder and peer queue are flushed. The aligner of channel N goes peer-absent. The tile in flight and the rest of a frame whose peer frame-first header was credited complete on that channel with local pixels and the clear pixel (integration notes, Link controller), and the peer's words are dropped until its next frame-first tile. Other channels and domains are unaffected.
 =====  ============================================================
 
 Peer-absent ends at the first frame whose peer tile is due, where the aligner

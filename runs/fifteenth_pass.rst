@@ -5,11 +5,11 @@ This run lays out the RTL with the five repairs of the specification's RTL
 status: the clear pixel per tile, the link reset held through a stopped
 forwarded clock, the frame counts for the peer's restart, local tiles counted
 by their headers and ``STATUS`` from the scheduler's flip-flops. The partition
-was built by ``make channel-final`` at ``9687ba2`` (the route stage's repair
-at ``a74e837``), its views and the top's stages up to global routing by
-``make -k -j2 signoff`` at ``5d2cc5f``. Later commits up to the one in the
-README change no input of the flow except the bench and the sign-off
-configuration. The partition ran on seven threads and the top on twelve.
+was built by ``make channel-final``, its views and the top's stages up to
+global routing by ``make -k -j2 signoff``, on the RTL and flow of ``dd39d9b``
+(the route stage's repair of ``9ac2ec2`` included). The repairs, the bench's
+changes and the partition's sign-off configuration landed together in
+``dd39d9b``. The partition ran on seven threads and the top on twelve.
 
 Partition
 ---------
@@ -27,8 +27,8 @@ at SS and FF, with extracted parasitics::
 Sign-off
 ~~~~~~~~
 
-``signoff run -j 4 --record signoff/cmp_channel.toml`` at ``b854191`` (the
-bench without the full-bank case of ``f4ebae4``)::
+``signoff run -j 4 --record signoff/cmp_channel.toml``, on the bench of
+``dd39d9b`` without its full-bank case::
 
   PASS  slack        30 of 30 items passed, 1313 s
   PASS  clocks       13 of 13 items passed, 1704 s
@@ -53,8 +53,9 @@ take 51 s in all, over the 40 s that it recommends.
 The first sign-off run failed ``crossings``: the clear of the write pointer's
 synchronizer now includes the link reset's wait for the write side's cleared
 flag (``link_waiting`` and the flag's synchronizer output), which the
-configuration did not list under ``gated_by``. ``bd892f8`` lists them, and a
-run of that check alone passed 9 of 9 items before the whole run above.
+configuration did not list under ``gated_by``. The configuration of
+``dd39d9b`` lists them, and a run of that check alone passed 9 of 9 items
+before the whole run above.
 
 Top
 ---
@@ -71,7 +72,7 @@ Its first route stage was stopped five minutes in by the kernel's
 out-of-memory killer (``Command terminated by signal 9``, peak 16.3 GB), while
 six compiles of the bench's old single-process form and the partition's
 sign-off ran beside it. The bench was then split into a process for each test
-(``e2401a5``). A second ``make`` call rewrote the partition's views from the
+(``dd39d9b``). A second ``make`` call rewrote the partition's views from the
 same routed partition before it was stopped, which would have rebuilt the top
 from synthesis. The views' dates were set back to their first writing and the
 top was resumed from its global routes with ``make -o channel-views
@@ -111,7 +112,7 @@ partition spread, nominal              19.9 ps                17.6 ps
 =====================================  =====================  ==================
 
 ``signoff run -j 8 signoff/currant_cmp.toml`` on the finished top, with the
-pending list of ``b854191``, in 65 minutes::
+pending list of ``dd39d9b``, in 65 minutes::
 
   FAIL  electrical   7 of 13 items passed, 98 s
         fail slew/func/SS: 5 pins over; worst wire1536/A 0.3557 ns (at most 0.32), _31216_/A 0.3416 ns (at most 0.32)

@@ -33,7 +33,7 @@ after the first repair round::
   Error: detail_route.tcl, 73 invalid command name "place_only"
 
 ``place_only`` lies in ``flow/lib/evacuate.tcl``, which only the trim's
-library had sourced since ``73deb11``. ``a74e837`` sources it in the repair.
+library had sourced since ``73deb11``. ``9ac2ec2`` sources it in the repair.
 A session of the repair on the saved routed partition
 (``5_2_route_unrepaired.odb``), with the router replaced by a stub, then ran
 both repair rounds and the report to the end. Its slack figures mean nothing,
@@ -44,4 +44,4 @@ Not run
 
 The partition's finish stage, views and sign-off, the whole top, its sign-off
 and every own check. No figure of this run enters the README. The next run
-(fifteenth_pass) lays out the repaired RTL on ``a74e837`` and later commits.
+(fifteenth_pass) lays out the repaired RTL on ``9ac2ec2`` and later commits.

@@ -1,10 +1,9 @@
 Third full pass
 ===============
 
-This run rebuilt the partition from the RTL of the overlapped drain (commit
-``d01be5c``; the later elaboration check of ``b042e85`` changes no netlist)
-with the flow of ``e81bc48``, at eight threads, and ran ``signoff run`` whole on
-it. The top was then taken from synthesis on that partition's views.
+This run rebuilt the partition from the RTL of the overlapped drain
+(``1d316d9``) with the flow of ``5770881``, at eight threads, and ran
+``signoff run`` whole on it. The top was then taken from synthesis on that partition's views.
 
 Flow changes
 ------------

@@ -147,7 +147,7 @@ The misses of sign-off and of the project's own checks stand in `signoff/pending
 - No whole `make -k -j2 signoff` call from a clean checkout has run to its end, and the release (1.0) has not been
   made. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
   fourteenth_pass's (`6da9c26`) stopped in the partition's routed repair on two faults of the flow, mended in
-  `5efe835` and `a74e837`. The finish stage's routed slew repair adds about 56 minutes to the top on 12 threads.
+  `5efe835` and `9ac2ec2`. The finish stage's routed slew repair adds about 56 minutes to the top on 12 threads.
 - Capture-to-aligner latency misses the requirement's 12 cycles where box rows are pending or the receive buffer
   holds words: 25 cycles for 16 two-row boxes released by one covered pixel, up to 273 for the 240 rows that a tile
   end releases on a back-to-back link, and 17 on a full link with the peer clock 0.1% fast (specification, section
