@@ -89,7 +89,9 @@ set_false_path -hold -to [get_pins {u_chan*/scan_in[0]}]
 set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_chan7/scan_out[*]}]
 set_false_path -hold -through [get_pins {u_chan7/scan_out[*]}]
 
-# resets are asynchronous at the pins and synchronized in their own domains
+# Resets are asynchronous at the pins and synchronized in their own domains. core_rst_n also
+# holds axi_awvalid and axi_wvalid low through a gate at each port, as the fabric's ARESETn; that
+# path keeps the ports' 500 ps output budget inside the same bound.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 foreach channel {0 1 2 3 4 5 6 7} {
