@@ -91,7 +91,9 @@
       "+test=registers",
       "+test=malformed",
       "+test=review",
-      "+test=link_resets +verilator+rand+reset+1"
+      "+test=link_resets +verilator+rand+reset+1",
+      "+test=waiting_first_tile +seed=5",
+      "+test=axi_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "instance": "dut.u_chan0"
   },

@@ -49,6 +49,10 @@ module currant_cmp_tb;
   localparam int STATUS_SWEEP_FIRST = 2;
   localparam int STATUS_SWEEP_LAST = 25;
 
+  // core resets met by a waiting AXI valid
+  localparam real AXI_RESET_NS = 60.0;
+  localparam int AXI_RESET_ROUNDS = 4;
+
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h04;
   localparam logic [7:0] STATUS = 8'h08;
@@ -77,6 +81,8 @@ module currant_cmp_tb;
   logic [7:0]  rx_rst_n = '0;
   longint      cycle;
   int          ring_open_edges;
+  int          reset_low_edges;
+  int          reset_valid_edges;
 
   // dut ports
   logic         ls_valid;
@@ -198,6 +204,31 @@ module currant_cmp_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+  end
+
+  // AXI valids against ARESETn. core_rst_n may change anywhere in a cycle, so each rising edge is judged from the
+  // values 10 ps ahead of it, from the first edge at power-up on.
+  initial begin
+    #(CORE_PERIOD_NS / 2.0 - 0.01);
+    forever begin
+      if (core_rst_n) begin
+        reset_low_edges = 0;
+      end else begin
+        reset_low_edges++;
+        reset_valid_edges++;
+        if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
+          report($sformatf("axi_awvalid %b axi_wvalid %b at rising edge %0d with core_rst_n low", axi_awvalid,
+                           axi_wvalid, reset_low_edges));
+        end
+      end
+      #(CORE_PERIOD_NS);
+    end
+  end
+
+  always @(posedge axi_awvalid or posedge axi_wvalid) begin
+    if (!core_rst_n) begin
+      report($sformatf("axi_awvalid %b axi_wvalid %b: a valid rose with core_rst_n low", axi_awvalid, axi_wvalid));
+    end
   end
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -2180,6 +2211,78 @@ module currant_cmp_tb;
     end
   endtask
 
+  // The fabric takes AW and W on about 30% of cycles, so that a valid often waits. In each round core_rst_n falls
+  // while a valid waits, on W and AW in turn, 50 ps ahead of a rising edge or 250 ps after one, and is held for
+  // 60 ns. The interrupted frame is the case's frame 1, and the sources restart at frame 0, which must run clean.
+  // The run starts every flip-flop at random with every reset low from time 0, so power-up is judged as well.
+  task automatic test_axi_resets();
+    bit    on_address;
+    bit    ahead;
+    bit    found;
+    int    bursts;
+    int    waited;
+    int    edges;
+    string channel;
+
+    set_traffic(0, 0, -4, 70, 4, 50);
+    reset_all();
+    $display("power-up: %0d rising edges with core_rst_n low", reset_valid_edges);
+    if (reset_valid_edges == 0) begin
+      report("no rising edge sampled core_rst_n low at power-up");
+    end
+    load_case("two_frames");
+    u_fabric.clear_memory();
+    restart_frame = 0;
+    open_sources();
+    core_cycles(4);
+    sources_enabled = 1'b1;
+    run_frame(0, '0, 20000);
+
+    for (int round = 0; round < AXI_RESET_ROUNDS; round++) begin
+      on_address = round % 2 == 1;
+      ahead = (round % 2) != (round / 2 % 2);
+      channel = on_address ? "axi_awvalid" : "axi_wvalid";
+      configure(1);
+      bursts = u_fabric.aw_count + $urandom_range(200, 2);
+      start_frame();
+      set_ring_period(RING_SPEC_NS);
+      wait (u_fabric.aw_count >= bursts);
+
+      // a valid that the next rising edge does not take, with awready and wready already driven for it
+      found = 1'b0;
+      waited = 0;
+      while (!found && waited < 1000) begin
+        @(negedge core_clk);
+        #(0.01);
+        found = on_address ? axi_awvalid && !axi_awready : axi_wvalid && !axi_wready;
+        waited++;
+      end
+      if (!found) begin
+        report($sformatf("round %0d: %s never waited in 1000 cycles", round, channel));
+      end
+
+      if (ahead) begin
+        #(0.44);
+      end else begin
+        #(0.74);
+      end
+      edges = reset_valid_edges;
+      core_rst_n = 1'b0;
+      $display("round %0d: core_rst_n falls at %0.2f ns with %s waiting, %0d bursts written", round, $realtime,
+               channel, u_fabric.bursts);
+      #(AXI_RESET_NS);
+      core_rst_n = 1'b1;
+      restart_after_core_reset();
+      set_ring_period(RING_FAST_NS);
+      if (reset_valid_edges - edges != int'(AXI_RESET_NS / CORE_PERIOD_NS)) begin
+        report($sformatf("round %0d: %0d rising edges judged in reset, expected %0d", round,
+                         reset_valid_edges - edges, int'(AXI_RESET_NS / CORE_PERIOD_NS)));
+      end
+      run_frame(0, '0, 20000);
+    end
+    $display("AXI valids judged at %0d rising edges with core_rst_n low", reset_valid_edges);
+  endtask
+
   // Locked links run at the core period with their edges a quarter period off the core edges, so a locked run
   // has four distinct edge times per cycle. Drifting links run in two groups, 0.4% fast and 0.4% slow, and sweep
   // every phase against the core clock, at about twice the simulation time, so only the crossing runs use them.
@@ -2265,6 +2368,8 @@ module currant_cmp_tb;
       "stopped_clock": start_watchdog(60000);
       "late_first": start_watchdog(80000);
       "link_resets": start_watchdog(120000);
+      "waiting_first_tile": start_watchdog(90000);
+      "axi_resets": start_watchdog(90000);
       default: start_watchdog(40000);
     endcase
 
@@ -2396,7 +2501,24 @@ module currant_cmp_tb;
 
   initial begin
     wait (test_chosen);
-    if (test_name != "workload" && test_name != "covered_link" && test_name != "covered_local" && test_name != "random" && test_name != "resets" && test_name != "credits" && test_name != "registers" && test_name != "malformed" && test_name != "review" && test_name != "clear_write" && test_name != "tile_ends" && test_name != "status_sweep" && test_name != "stopped_clock" && test_name != "late_first" && test_name != "link_resets") begin
+    if (test_name == "waiting_first_tile") begin
+      u_link_reset_tests.test_waiting_first_tile();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "axi_resets") begin
+      test_axi_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name != "workload" && test_name != "covered_link" && test_name != "covered_local" && test_name != "random" && test_name != "resets" && test_name != "credits" && test_name != "registers" && test_name != "malformed" && test_name != "review" && test_name != "clear_write" && test_name != "tile_ends" && test_name != "status_sweep" && test_name != "stopped_clock" && test_name != "late_first" && test_name != "link_resets"
+        && test_name != "waiting_first_tile" && test_name != "axi_resets") begin
       report($sformatf("unknown test %s", test_name));
       finish_run();
     end

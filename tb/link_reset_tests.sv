@@ -12,6 +12,7 @@ module link_reset_tests;
   localparam int HELD_RESET_CYCLES = 17;
   localparam int POWER_UP_CYCLES = 2000;
   localparam int FRAME_CYCLES = 12000;
+  localparam int WAIT_ROUNDS = 4;
 
   // Credits may still leave for a few cycles after rx_rst_n falls on a running clock, while the reset crosses
   // into the core domain, as the link driver allows.
@@ -422,6 +423,80 @@ module link_reset_tests;
 
     // channel 4's last tile of frame 0 is long on the link, which keeps it in flight at the reset
     run_ahead_header_lost(channel_of("run_ahead_channel", 4));
+  endtask
+
+  // Frame 0 pairs on every channel. Channel c's peer then holds back frame 1, so that the channel's first tile of
+  // frame 1 waits at pixel 0 with its local words in the bank, and the link resets delay cycles into the wait. No
+  // frame-first header of frame 1 has been credited, so the controller restarts at frame 1, and the tile must go
+  // on waiting and pair. Frame 2 is the case's frame 0 again and must pair as well.
+  task automatic reset_while_waiting(int c, int delay);
+    bit done;
+    int last_word;
+    int waited;
+    $display("link reset of channel %0d %0d cycles into the wait of its first tile of frame 1, at %0d ns", c, delay,
+             $time);
+    open_case("two_frames");
+    currant_cmp_tb.link_tile_limit[c] = (int'(currant_cmp_tb.frame_meta(0, 2)) + CHANNELS - 1 - c) / CHANNELS;
+    currant_cmp_tb.core_cycles(4);
+    currant_cmp_tb.sources_enabled = 1'b1;
+    run_case_frame(0, '0, done);
+    if (!done) begin
+      return;
+    end
+    expect_link_status(c, 32'h0, "frame 0 paired");
+
+    // the wait starts once START is taken and the tile's last local word is in
+    currant_cmp_tb.configure(1);
+    currant_cmp_tb.start_frame();
+    last_word = currant_cmp_tb.u_local.tile_index(first_tile_of(1) + c + 1);
+    waited = 0;
+    while (currant_cmp_tb.local_accepted < last_word && waited < FRAME_CYCLES) begin
+      currant_cmp_tb.core_cycles(1);
+      waited++;
+    end
+    if (currant_cmp_tb.local_accepted < last_word) begin
+      report($sformatf("channel %0d: %0d local words taken, its first tile of frame 1 ends at word %0d", c,
+                       currant_cmp_tb.local_accepted, last_word));
+    end
+    currant_cmp_tb.core_cycles(delay);
+    if (channel_rows(c) != 0) begin
+      report($sformatf("%0d rows of channel %0d written in frame 1 before its peer sent any word of it",
+                       channel_rows(c), c));
+    end
+
+    hold_rx_reset(c);
+    if (currant_cmp_tb.link_uncredited[c] != 1) begin
+      report($sformatf("link %0d restarts at frame %0d, expected 1", c, currant_cmp_tb.link_uncredited[c]));
+    end
+    currant_cmp_tb.link_tile_limit[c] = 1 << 30;
+    finish_frame(1, '0, done);
+    if (!done) begin
+      return;
+    end
+    expect_link_status(c, 32'h0, "frame 1 after the link reset");
+
+    waited = 0;
+    while (!currant_cmp_tb.u_local.rewind(0) && waited < FRAME_CYCLES) begin
+      currant_cmp_tb.core_cycles(10);
+      waited += 10;
+    end
+    $display("frame 2, the case's frame 0 again, at %0d ns", $time);
+    run_case_frame(0, '0, done);
+    expect_link_status(c, 32'h0, "frame 2 after the link reset");
+  endtask
+
+  // Channels three apart, so that four rounds take four channels. Every round is drawn before any traffic, which
+  // also draws from the seed.
+  task automatic test_waiting_first_tile();
+    int first;
+    int delays [WAIT_ROUNDS];
+    first = $urandom_range(CHANNELS - 1);
+    foreach (delays[round]) begin
+      delays[round] = $urandom_range(300, 100);
+    end
+    foreach (delays[round]) begin
+      reset_while_waiting((first + 3 * round) % CHANNELS, delays[round]);
+    end
   endtask
 
   // power-up first, since its forwarded clock is stopped from time 0
