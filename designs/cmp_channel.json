@@ -86,14 +86,12 @@
       "+test=random +case=random_1 +seed=1 +link_clocks=drifting",
       "+test=random +case=random_2 +seed=2",
       "+test=resets +seed=3",
-      "+test=resets +seed=4 +rx_channel=5",
+      "+test=resets +seed=4 +rx_channel=5 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=credits",
       "+test=registers",
       "+test=malformed",
       "+test=review",
-      "+test=link_resets +verilator+rand+reset+1",
-      "+test=waiting_first_tile +seed=5",
-      "+test=axi_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=link_resets +verilator+rand+reset+1"
     ],
     "instance": "dut.u_chan0"
   },

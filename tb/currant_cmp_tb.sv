@@ -1939,6 +1939,8 @@ module currant_cmp_tb;
     restart_frame = 1;
     run_frame(1, '0, 40000);
     check_memory();
+
+    test_axi_resets();
   endtask
 
   // peer tile ends of the clear write's channel
@@ -2214,7 +2216,7 @@ module currant_cmp_tb;
   // The fabric takes AW and W on about 30% of cycles, so that a valid often waits. In each round core_rst_n falls
   // while a valid waits, on W and AW in turn, 50 ps ahead of a rising edge or 250 ps after one, and is held for
   // 60 ns. The interrupted frame is the case's frame 1, and the sources restart at frame 0, which must run clean.
-  // The run starts every flip-flop at random with every reset low from time 0, so power-up is judged as well.
+  // Runs of odd and even seed take complementary halves of the rounds, each with one wait on W and one on AW.
   task automatic test_axi_resets();
     bit    on_address;
     bit    ahead;
@@ -2222,23 +2224,22 @@ module currant_cmp_tb;
     int    bursts;
     int    waited;
     int    edges;
+    int    first;
     string channel;
 
+    $display("core resets while an AXI valid waits at %0d ns", $time);
     set_traffic(0, 0, -4, 70, 4, 50);
+    restart_frame = 0;
     reset_all();
-    $display("power-up: %0d rising edges with core_rst_n low", reset_valid_edges);
-    if (reset_valid_edges == 0) begin
-      report("no rising edge sampled core_rst_n low at power-up");
-    end
     load_case("two_frames");
     u_fabric.clear_memory();
-    restart_frame = 0;
     open_sources();
     core_cycles(4);
     sources_enabled = 1'b1;
     run_frame(0, '0, 20000);
 
-    for (int round = 0; round < AXI_RESET_ROUNDS; round++) begin
+    first = AXI_RESET_ROUNDS / 2 * (seed % 2);
+    for (int round = first; round < first + AXI_RESET_ROUNDS / 2; round++) begin
       on_address = round % 2 == 1;
       ahead = (round % 2) != (round / 2 % 2);
       channel = on_address ? "axi_awvalid" : "axi_wvalid";
@@ -2357,7 +2358,7 @@ module currant_cmp_tb;
 
     case (test_name)
       "random": start_watchdog(70000);
-      "resets": start_watchdog(230000);
+      "resets": start_watchdog(260000);
       "registers": start_watchdog(350000);
       "malformed": start_watchdog(110000);
       "covered_local": start_watchdog(60000);
@@ -2367,7 +2368,7 @@ module currant_cmp_tb;
       "status_sweep": start_watchdog(150000);
       "stopped_clock": start_watchdog(60000);
       "late_first": start_watchdog(80000);
-      "link_resets": start_watchdog(120000);
+      "link_resets": start_watchdog(180000);
       "waiting_first_tile": start_watchdog(90000);
       "axi_resets": start_watchdog(90000);
       default: start_watchdog(40000);

@@ -485,11 +485,12 @@ module link_reset_tests;
     expect_link_status(c, 32'h0, "frame 2 after the link reset");
   endtask
 
-  // Channels three apart, so that four rounds take four channels. Every round is drawn before any traffic, which
-  // also draws from the seed.
+  // Channels three apart, so that four rounds take four channels. The run's seed is applied again before the
+  // rounds are drawn, so that they do not depend on how much the earlier cases' traffic drew.
   task automatic test_waiting_first_tile();
     int first;
     int delays [WAIT_ROUNDS];
+    void'($urandom(currant_cmp_tb.seed));
     first = $urandom_range(CHANNELS - 1);
     foreach (delays[round]) begin
       delays[round] = $urandom_range(300, 100);
@@ -503,6 +504,7 @@ module link_reset_tests;
   task automatic test_link_resets();
     test_stopped_clock();
     test_late_first();
+    test_waiting_first_tile();
   endtask
 
 endmodule

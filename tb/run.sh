@@ -5,8 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload covered_link covered_local random_1 random_2 resets resets_2 credits registers malformed review link_resets
-        waiting_first_tile axi_resets)
+  runs=(workload covered_link covered_local random_1 random_2 resets resets_2 credits registers malformed review link_resets)
 fi
 
 sources=(rtl/common/cmp_pkg.sv)
@@ -25,15 +24,13 @@ for run in "${runs[@]}"; do
     random_1) args=(+test=random +case=random_1 +seed=1 +link_clocks=drifting) ;;
     random_2) args=(+test=random +case=random_2 +seed=2) ;;
     resets) args=(+test=resets +seed=3) ;;
-    resets_2) args=(+test=resets +seed=4 +rx_channel=5) ;;
+
+    # every flip-flop starts at random, so that the valids are judged from a random state at power-up
+    resets_2) args=(+test=resets +seed=4 +rx_channel=5 +verilator+rand+reset+2 +verilator+seed+7) ;;
 
     # Every flip-flop starts at 1, so that a forwarded clock stopped from power-up leaves the rx side of the
     # receive buffer holding a stale write pointer.
     link_resets) args=(+test=link_resets +verilator+rand+reset+1) ;;
-    waiting_first_tile) args=(+test=waiting_first_tile +seed=5) ;;
-
-    # every flip-flop starts at random, with its own seed, for the valids at power-up
-    axi_resets) args=(+test=axi_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7) ;;
     *) args=(+test=$run) ;;
   esac
   start=$(date +%s.%N)
