@@ -82,10 +82,9 @@ Planned size
 ~~~~~~~~~~~~
 
 The plan estimated about 24,000 cells for the partition and 14,000 for the
-top. The committed RTL synthesizes to 29,905 cells in the partition and
-19,052 in the top (run fifteenth_pass, 74 and 72 cells more than before the
-repairs of the RTL status above), so the planned size is corrected to these
-counts. The estimate left out that the
+top. The committed RTL synthesizes to 29,416 cells in the partition and
+18,870 in the top (run seventeenth_pass), so the planned size is corrected to
+these counts. The estimate left out that the
 open-box tables of both decoders, the run queues and the 32-entry receive
 buffer are built from flip-flops, 8,213 of them in the partition, and that the
 top's output writer registers the read data of all eight merged banks. A
@@ -1040,12 +1039,12 @@ workload       sustained run-length traffic, ``FIGURE drain_px_per_cycle`` at le
 covered_link   link-bound covered spans, 0.5 pixel per cycle per channel
 covered_local  local covered tiles whose words are in the local bank before the merge starts, merge rate above one pixel per cycle. A tile whose words stream in while it merges is bound to half a local word per cycle, because the single-port local bank takes each word twice (the distributor's write and the partition's read). For 16 full covered rows in 146 words that is about 0.88 pixel per cycle. Then case full_bank, whose peer 5 is held until bank 5 holds 256 unread words as the next tile header for it arrives, so the distributor must stall there while bank 0 is not full
 random         mixed random traffic, two seeds
-resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on. The link then restarts at the earliest frame whose frame-first header it has not had credited, every frame before that one is merged without the peer on the channel, and that frame pairs
+resets         two seeds that sweep complementary cycles; each reset alone in mid-traffic, at its minimum length, and together, from a random state, in each cycle of a buffer transfer and of a ring handshake, in each beat of a burst, with the reader stalled, and an access in the first cycle after each reset; after an rx reset the channel's frame-0 rows must match the merged rows up to one pixel and the rows merged without the peer from there on. The link then restarts at the earliest frame whose frame-first header it has not had credited, every frame before that one is merged without the peer on the channel, and that frame pairs. Each seed then drops ``core_rst_n`` 50 ps before or 250 ps after an edge while ``axi_wvalid`` or ``axi_awvalid`` waits, the fabric being ready on about 30% of cycles. The second seed starts every flip-flop at random. In every run, ``axi_awvalid`` and ``axi_wvalid`` must be 0 at each edge while ``core_rst_n`` is low, from power-up on
 credits        a full buffer drained back to back gives exactly 32 ``rx_credit`` pulses; every credit of a channel's first tile leaves within 7 cycles of its word's capture, also where two box rows go out ahead of a covered pixel (case box_rows); banks 0 and 1 drain as a pair with half the W beats stalled while partition 1 writes its next tile
 registers      every register of the map at every node: reset value, writable bits, read-only and write-clear behaviour, unmapped offsets, a packet past the last node, broadcasts that no register takes, rejected writes while busy, and a broadcast clear pixel followed by uncovered pixels in every channel (case registers). From reset, a ``CLEAR_COLOR`` write to channel 3's node in mid-frame while its peer sends about one word in ten link cycles, after which each of the channel's tiles takes one clear color in all its uncovered pixels, the old one where granted before the write and the new one where granted after it (case clear_write). From reset again, a ``STATUS`` read swept in one-cycle steps over the frame's last write response, which the fabric holds, returns 0x1 or 0x2 in every round
 malformed      every row of the table in Malformed input, with the expected counters. From reset, a local tile end ahead of the first tile header and one behind tile 2's end (case stray_end), and from reset again tile 2's end left out (case missing_end), each checked by its rows, the summed counters, each channel's format count and ``DONE``
 review         offset heads (peer run 0 to 15, local box x 4 to 11 on rows 0 and 1), side-by-side boxes, five open boxes, and two frames to different framebuffers with the memory checked at each ``DONE`` (case two_frames)
-link_resets    with ``rx_clk`` of channel 2 stopped and ``rx_rst_n`` held, at power-up with every flip-flop starting at 1 and through a core reset after four words were credited, no credit, no peer error and the frame-first tile held until the clock runs. Link resets of channel 3 after its frame-first header was credited and before it was sent, and of channel 4 after its header of the next frame was credited, each with the frames merged without the peer and paired as the restart frame of the link controller gives them
+link_resets    with ``rx_clk`` of channel 2 stopped and ``rx_rst_n`` held, at power-up with every flip-flop starting at 1 and through a core reset after four words were credited, no credit, no peer error and the frame-first tile held until the clock runs. Link resets of channel 3 after its frame-first header was credited and before it was sent, and of channel 4 after its header of the next frame was credited, each with the frames merged without the peer and paired as the restart frame of the link controller gives them. Four link resets, on channels drawn from a fixed seed, 100 to 300 cycles after a channel's frame-first local tile of frame 1 began to wait for the peer, which has sent nothing of that frame; frames 1 and 2 must pair and ``LINK_STATUS`` read 0
 =============  ============================================================
 
 Assertions in the testbench check that the AXI protocol holds after every

@@ -64,7 +64,7 @@ foreach lib $::env(LIB_FILES) {
   close $stream
 }
 if { [llength $limits] != [llength $::env(LIB_FILES)] } {
-  utl::error FLW 961 "A cell library has no default_max_transition for the model's input pins."
+  utl::error FLW 1006 "A cell library has no default_max_transition for the model's input pins."
 }
 set input_limit [tcl::mathfunc::min {*}$limits]
 
@@ -73,12 +73,12 @@ set text [read $stream]
 close $stream
 set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_limit;" text]
 if { $inputs == 0 } {
-  utl::error FLW 962 "No input pin found in $model."
+  utl::error FLW 1007 "No input pin found in $model."
 }
 set stream [open $model w]
 puts -nonewline $stream $text
 close $stream
-utl::info FLW 963 "Input slew limit of $input_limit ps on $inputs pins and buses of the $corner model."
+utl::info FLW 1008 "Input slew limit of $input_limit ps on $inputs pins and buses of the $corner model."
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 
