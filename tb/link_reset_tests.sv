@@ -199,6 +199,20 @@ module link_reset_tests;
     currant_cmp_tb.check_frame_rows(f, skip);
   endtask
 
+  // the case's frame 0 again, from a source that has sent the whole case
+  task automatic frame_zero_again(input int c, input string what);
+    int waited;
+    bit done;
+    waited = 0;
+    while (!currant_cmp_tb.u_local.rewind(0) && waited < FRAME_CYCLES) begin
+      currant_cmp_tb.core_cycles(10);
+      waited += 10;
+    end
+    $display("frame 2, the case's frame 0 again, at %0d ns", $time);
+    run_case_frame(0, '0, done);
+    expect_link_status(c, 32'h0, what);
+  endtask
+
   task automatic open_case(string name);
     currant_cmp_tb.set_traffic(0, 0, -4, 0, 4, 50);
     currant_cmp_tb.link_follow_credits = '1;
@@ -404,15 +418,7 @@ module link_reset_tests;
     end
     check_alone_tiles(1, c);
 
-    // frame 2 is the case's frame 0 again, from a source that has sent the whole case
-    waited = 0;
-    while (!currant_cmp_tb.u_local.rewind(0) && waited < FRAME_CYCLES) begin
-      currant_cmp_tb.core_cycles(10);
-      waited += 10;
-    end
-    $display("frame 2, the case's frame 0 again, at %0d ns", $time);
-    run_case_frame(0, '0, done);
-    expect_link_status(c, 32'h0, "frame 2 after the link restart");
+    frame_zero_again(c, "frame 2 after the link restart");
   endtask
 
   task automatic test_late_first();
@@ -475,14 +481,7 @@ module link_reset_tests;
     end
     expect_link_status(c, 32'h0, "frame 1 after the link reset");
 
-    waited = 0;
-    while (!currant_cmp_tb.u_local.rewind(0) && waited < FRAME_CYCLES) begin
-      currant_cmp_tb.core_cycles(10);
-      waited += 10;
-    end
-    $display("frame 2, the case's frame 0 again, at %0d ns", $time);
-    run_case_frame(0, '0, done);
-    expect_link_status(c, 32'h0, "frame 2 after the link reset");
+    frame_zero_again(c, "frame 2 after the link reset");
   endtask
 
   // Channels three apart, so that four rounds take four channels. The run's seed is applied again before the
