@@ -115,6 +115,10 @@ endif
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lib/eco.tcl
 export CLOCK_TRIM = 1
 export ECO_SLEW_MARGIN = 10
+# One round: the second round's incremental global route stopped on signal 11 after its
+# placement (run seventeenth_pass). The finish stage's routed session repairs what the round
+# leaves, on extracted wire, and routes the top again whole.
+export ECO_ROUNDS = 1
 # Sign-off read the local span inputs' hold at FF 8.7 ps below the flow's routed figure (run
 # tenth_pass's top), for the reason given under finish, and their paths hold only RVT buffers,
 # which the Vt swaps cannot slow. The routed repair keeps 12 ps.

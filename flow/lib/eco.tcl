@@ -67,11 +67,13 @@ proc eco_clean { misses } {
   return [expr { $misses == 0 && [sta::worst_slack_cmd min] >= 0.0 && [sta::worst_slack_cmd max] >= 0.0 }]
 }
 
-# Two rounds: on run eighth_pass's first top the third round's setup repair stopped on signal 11
-# at its first move, after the second round's route, and took the stage down with it. What the
-# second round leaves is mended by the finish stage's Vt swaps (flow/lib/vt_eco.tcl).
-# With the trim, the first round always routes, since the trim's pads are not yet routed.
-for { set round 1 } { $round <= 2 && (($trim && $round == 1) || ![eco_clean $misses]) } { incr round } {
+# ECO_ROUNDS rounds, two unless the level sets fewer: on run eighth_pass's first top the third
+# round's setup repair stopped on signal 11 at its first move, after the second round's route,
+# and took the stage down with it. What the last round leaves is mended by the finish stage
+# (flow/lib/slew_eco.tcl, flow/lib/vt_eco.tcl). With the trim, the first round always routes,
+# since the trim's pads are not yet routed.
+set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
+for { set round 1 } { $round <= $rounds && (($trim && $round == 1) || ![eco_clean $misses]) } { incr round } {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]

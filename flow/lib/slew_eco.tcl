@@ -3,8 +3,9 @@
 # and the routed repair judges the nets that it changes on estimated wire, so they reached the
 # finish stage over the slew limit at SS (run fifteenth_pass: 5 pins, worst 355.7 ps on a net of
 # 204 um drawn for 64 um). Each such net gets a buffer halfway between its driver and the pins
-# over the aim, which the buffer then drives. The router, in a session of its own, draws every
-# net again on new global routes, in about 45 minutes on 12 threads.
+# over the aim, which the buffer then drives. Setup and hold are repaired in the same session.
+# The router, in a session of its own, draws every net again on new global routes, in about 45
+# minutes on 12 threads.
 source $::env(FLOW_SCRIPTS)/lib/evacuate.tcl
 
 # Extraction rewrites every wire of its session's database (see vt_eco.tcl), so it runs on a
@@ -48,6 +49,10 @@ proc slew_eco_misses { aim } {
   return $misses
 }
 
+proc slew_eco_timing_clean { } {
+  return [expr { [sta::worst_slack_cmd min] >= 0.0 && [sta::worst_slack_cmd max] >= 0.0 }]
+}
+
 proc slew_eco_report { label } {
   utl::info FLW 980 [format "Slew ECO %s: setup %.1f ps, hold %.1f ps, %d slew misses at %.0f ps." $label \
     [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }] \
@@ -59,7 +64,12 @@ slew_eco_extract
 set misses [slew_eco_misses $::env(SLEW_ECO_AIM)]
 slew_eco_report before
 
-if { [dict size $misses] > 0 } {
+if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
   # the finish stage is not given the platform's filler list, so the fill is put back with the
   # masters that it held
   set fillers [dict create]
@@ -74,7 +84,6 @@ if { [dict size $misses] > 0 } {
   global_route -start_incremental
 
   # split nets
-  set buffers {}
   set count 0
   dict for {net pins} $misses {
     set name [$net getName]
@@ -97,7 +106,6 @@ if { [dict size $misses] > 0 } {
     set buffer [$inst getName]
     $inst setLocation [expr { round(($driver_x + $load_x) / 2) }] [expr { round(($driver_y + $load_y) / 2) }]
     $inst setPlacementStatus PLACED
-    lappend buffers $buffer
     utl::info FLW 982 "Slew ECO: $buffer drives [llength $pins] pins of $name from [[$driver getInst] getName]."
 
     # The net keeps its old wire to the pins that the buffer took, so it is drawn again whole.
@@ -108,7 +116,25 @@ if { [dict size $misses] > 0 } {
     incr count
   }
 
-  place_only $buffers
+  # timing
+  # The route stage repairs in one round at the top, and the router can lengthen what that round
+  # changed, so setup and hold are repaired here on the extracted wire, with the route stage's
+  # hold margin and delay cells for hold alone, and routed with the split nets.
+  set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+  set_dont_use [get_lib_cells HB*]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  slew_eco_report repaired
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
+      lappend changed $name
+    }
+  }
+  place_only $changed
   global_connect
 
   # Access points are taken again for every pin. With those that the route stage stored, the
