@@ -5,19 +5,19 @@ cmp_channel,bench_drain_px_per_cycle,7.91
 cmp_channel,bench_drain_to_ns,5493
 cmp_channel,bench_merge_px_per_cycle,1.53
 cmp_channel,bench_peer_px_per_cycle,0.44
-cmp_channel,cell_area_um2,5670.72
+cmp_channel,cell_area_um2,5668.3
 cmp_channel,core_area_um2,10304.6
 cmp_channel,die_area_um2,10774.2
 cmp_channel,excepted_endpoints,250
 cmp_channel,exceptions,16
-cmp_channel,hold_slack_ns,0.007882
+cmp_channel,hold_slack_ns,0.007975
 cmp_channel,max_delays_ns,11
 cmp_channel,period_ns,1
-cmp_channel,power_mw,5.042
-cmp_channel,setup_slack_ns,0.026607
-cmp_channel,synth_cells,29905
+cmp_channel,power_mw,5.12739
+cmp_channel,setup_slack_ns,0.020573
+cmp_channel,synth_cells,29416
 cmp_channel,timed_endpoints,33630
-cmp_channel,wire_length_um,171455
+cmp_channel,wire_length_um,173836
 currant_cmp,bench_cycles,4143
 currant_cmp,bench_drain_from_ns,1351
 currant_cmp,bench_drain_px_per_cycle,7.91

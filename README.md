@@ -10,46 +10,49 @@ hardened once and placed eight times along the south edge.
 ![Routed top with its eight partitions, run sixteenth_pass](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
-committed RTL synthesizes to 29,905 cells in the partition and 19,052 at the top (run fifteenth_pass); the
+committed RTL synthesizes to 29,416 cells in the partition and 18,870 at the top (run seventeenth_pass); the
 specification's planned size was corrected to these counts, because the open-box tables, run queues and receive
 buffer are flip-flops.
 
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
-and the project's own checks pass. On the repaired RTL both levels give SIGNOFF PASS. The partition `cmp_channel`
-(74.034 x 145.53 um, with a `core_clk` tree built by script) passed on 27 checks in run fifteenth_pass, again on the
-current bench in run sixteenth_pass: setup +26.6 ps at SS, hold +7.9 ps at FF, 55.5% utilization as sign-off counts
-it, 0.22% static IR drop. The top passed on 29 checks in run sixteenth_pass, after the finish stage's routed slew
-repair: setup +28.5 ps at SS, hold +3.1 ps at FF (on SRAM paths, estimates), worst signal slew 310.3 ps against 320,
-1.08% static IR drop. Three of the project's own checks miss on that top. The flat `core_clk` window reads 481.6 to
-626.0 ps with 139.0 ps after CPPR, flat hold misses by 4.4 ps at FF on a path into an SRAM, and the capture to
-aligner latency misses where box rows are pending. These runs were made stage by stage in one build folder. No whole
-`make -k -j2 signoff` call from a clean checkout has run to its end: run eleventh_pass's (`a441a8d`) passed at the
-partition before the repairs and was stopped at the top, and run fourteenth_pass's stopped in the partition's repair.
+and the project's own checks pass. On the current RTL the partition `cmp_channel` (74.034 x 145.53 um, with a
+`core_clk` tree built by script) gives SIGNOFF PASS on 27 checks (run seventeenth_pass): setup +20.6 ps at SS, hold
++8.0 ps at FF, 55.5% utilization as sign-off counts it, 0.24% static IR drop. The top of the current RTL is being
+laid out in run seventeenth_pass and has not been signed off. The last signed-off top, run sixteenth_pass's (29
+checks, setup +28.5 ps, hold +3.1 ps at FF), is of the RTL before the two latest mends, and since the partition's
+views give their input pins a slew limit, sign-off's slew check fails it at 11 partition pins (worst 983.8 ps
+against 320 ps at SS). The project's own checks on that top miss three targets: the flat `core_clk` window (481.6
+to 626.0 ps, 139.0 ps after CPPR), flat hold at FF (-4.4 ps into an SRAM) and the capture to aligner latency. These
+runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
+run to its end: run eleventh_pass's (`a441a8d`) passed at the partition before the repairs and was stopped at the
+top, and run fourteenth_pass's stopped in the partition's repair.
 
-The RTL was frozen at `ba35348` and has changed once since, for five defects seen at the ports, each with a run of
-the bench that fails without it: the clear pixel is taken once per tile, a stopped forwarded clock can no longer
-release stale words or credits, the peer's restart after a link reset is matched to the local frame through frame
-counts tied to the credits, local tiles are routed by their headers, and `STATUS` never reads 0 at a frame's end
-(specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these changes; runs fifteenth_pass
-and sixteenth_pass lay out the changed RTL.
+The RTL was frozen at `ba35348` and has changed since for seven defects seen at the ports, each with a run of the
+bench that fails without it: the clear pixel is taken once per tile, a stopped forwarded clock can no longer release
+stale words or credits, the peer's restart after a link reset is matched to the local frame through frame counts
+tied to the credits, local tiles are routed by their headers, `STATUS` never reads 0 at a frame's end, a frame-first
+tile that waits for its peer keeps waiting through a link reset, and `core_rst_n` holds `axi_awvalid` and
+`axi_wvalid` low at the pins (specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these
+changes, runs fifteenth_pass and sixteenth_pass the RTL with the first five, and run seventeenth_pass the current
+RTL.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in each run's record. Layout figures of runs before
-fifteenth_pass are of the RTL before the changes of the specification's RTL status. Timing is at SS with the 5%
+seventeenth_pass are of the RTL before some or all of the changes of the specification's RTL status. Timing is at SS with the 5%
 derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup, func, SS | WNS >= 0 | +26.6 ps, routed | fifteenth_pass, sixteenth_pass |
-| partition hold, func and shift | WNS >= 0 | +7.9 ps at FF and +19.1 ps at SS in both modes | fifteenth_pass |
+| partition setup, func, SS | WNS >= 0 | +20.6 ps, routed | seventeenth_pass |
+| partition hold, func and shift | WNS >= 0 | +8.0 ps at FF and +11.4 ps at SS in both modes | seventeenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
 | top setup, func, SS | WNS >= 0 | +28.5 ps (paths through the SRAMs are estimates) | sixteenth_pass |
 | top hold, func and shift | WNS >= 0 | +3.1 ps at FF in both modes, into an SRAM (an estimate) | sixteenth_pass |
-| slew, capacitance | Liberty and SDC limits | met at both levels; top worst slew 310.3 ps against 320 | fifteenth_pass (partition), sixteenth_pass (top) |
-| clock-pin slew, TT | at most 60 ps | partition 49.4 ps (fifteenth_pass); top 54.8 ps, worst of 4,321 pins (sixteenth_pass) | fifteenth_pass, sixteenth_pass |
+| slew, capacitance | Liberty and SDC limits, with the cell limit on the partition's input pins | partition met; top miss: 11 partition pins over at SS, worst `u_chan0/ring_in_data[3]` 983.8 ps against 320 (310.3 ps at the worst cell pin) | seventeenth_pass (partition, and the restored check on sixteenth_pass's top) |
+| clock-pin slew, TT | at most 60 ps | partition 49.5 ps (seventeenth_pass); top 54.8 ps, worst of 4,321 pins (sixteenth_pass) | seventeenth_pass, sixteenth_pass |
 | port skew, core_clk | at most 50 ps | top 19.1 ps at SS and 16.0 ps at FF, of 605 port registers | sixteenth_pass |
-| DRC, LVS, routing | clean | pass at both levels, 0 router violations | fifteenth_pass and sixteenth_pass (partition), sixteenth_pass (top) |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), sixteenth_pass (top) |
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -4.4 ps at FF in func and capture, from `u_chan6` into `u_mbank6`'s write data (an estimate); func setup +25.4 ps at SS; hold at SS +11.7 ps (func) and +19.1 ps (shift, capture); shift hold +1.9 ps at FF | sixteenth_pass, `scripts/flat_timing.tcl` |
 | per-lane skew, eight placed instances | at most 50 ps | at most 16.1 ps at SS and 9.4 ps at FF, all 8 instances | sixteenth_pass, `make lane-skew-report` (the lane skew report in runs) |
 | rx_clk insertion, late derate | at most 350 ps | at most 297.0 ps at SS | sixteenth_pass, `scripts/lane_skew.tcl` |
@@ -59,17 +62,17 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the repaired RTL (`af45812`), `scripts/reset_xprop.py` |
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | sixteenth_pass, `scripts/reset_release.py` |
 | scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | sixteenth_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,671 um2); die 10,774 um2 against the 10,800 um2 limit | fifteenth_pass, `scripts/floorplan_figures.tcl` |
+| partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,668 um2); die 10,774 um2 against the 10,800 um2 limit | seventeenth_pass (sign-off), fifteenth_pass (`scripts/floorplan_figures.tcl`) |
 | channels between partitions | at most 12 um | 11.9 um | sixteenth_pass, `scripts/floorplan_figures.tcl` |
 | SLVT share | at most 28% | 12.0% partition, 9.1% top | fifteenth_pass, sixteenth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.22% (fifteenth_pass); top 1.08% (estimate on the locked SRAM powers) | fifteenth_pass, sixteenth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.24% (seventeenth_pass); top 1.08% (estimate on the locked SRAM powers, sixteenth_pass) | seventeenth_pass, sixteenth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
-| partition cells at synthesis | the specification's corrected size, 29,905 (24,000 planned) | 29,905 at MERGE_WIDTH 2 | fifteenth_pass |
-| top cells at synthesis | the specification's corrected size, 19,052 (14,000 planned) | 19,052, with 16 SRAMs and 8 partitions besides | fifteenth_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the sign-off runs of run sixteenth_pass |
+| partition cells at synthesis | the specification's corrected size, 29,416 (24,000 planned) | 29,416 at MERGE_WIDTH 2 | seventeenth_pass |
+| top cells at synthesis | the specification's corrected size, 18,870 (14,000 planned) | 18,870, with 16 SRAMs and 8 partitions besides | seventeenth_pass |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the partition's sign-off of run seventeenth_pass; the top's `signoff run --only lock,design,bench,coverage,mutants` on the current RTL (with 14 bench runs, before they were folded into 12) |
 
 ## Using the repository
 
@@ -88,10 +91,10 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `tb/run.sh [runs]` | builds the testbench with Verilator and runs the named runs, for development |
 
-Results repeat exactly at a fixed thread count. The partition's flow runs on 7 threads and the top's on 12
-(`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of run tenth_pass; the top
-ran on 8 threads up to run ninth_pass. At these counts a second build of run tenth_pass's partition matched the first
-byte for byte in its tree-stage database.
+Results repeat exactly at a fixed thread count. The partition's flow runs on 10 threads and the top's on 12
+(`NUM_CORES_cmp_channel`, `NUM_CORES_currant_cmp`; `NUM_CORES=N` sets both), the counts of run seventeenth_pass; the
+partition ran on 7 threads from run tenth_pass to run sixteenth_pass, and the top on 8 up to run ninth_pass. At run
+tenth_pass's counts a second build of its partition matched the first byte for byte in its tree-stage database.
 
 `make handoff HANDOFF_RUN=<run>` writes the views for chip integration into `build/handoff/` (`HANDOFF_DIR`) from
 the routed databases in `build/` (`HANDOFF_BUILD`), which `make signoff` builds, so the two are run one after the
@@ -107,8 +110,9 @@ Required tools: `signoff` (the project's sign-off command, installed on the mach
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
 `make ci`; a clean clone of `2bd2bd4` passed it in 14.5 minutes. Its twelve
-bench runs take 51 s in all in sign-off's build, over the 40 s that it recommends, which lengthens the mutant and
-gate-level checks.
+bench runs took 83 s in all in the partition's sign-off of run seventeenth_pass, on a machine that was routing the
+top beside it (51 s before the two latest tests), over the 40 s that sign-off recommends, which lengthens the mutant
+and gate-level checks.
 
 ## Layout of the repository
 
@@ -140,10 +144,11 @@ The misses of sign-off and of the project's own checks stand in `signoff/pending
 - Flat hold at FF misses by 4.4 ps in `func` and in the scan capture cycle, from `u_chan6/mb_wr_data` into the
   write data of `u_mbank6`, a path whose SRAM figure is an estimate. Timed on the partition's views, the same
   path holds by 3.1 ps, since the view's arc arrives 7.8 ps later than the flat path (run sixteenth_pass).
-- The partition's views give its input pins no slew limit, so neither the flow nor sign-off judges the top's nets
-  into them. On run sixteenth_pass's top the ring inputs of `u_chan0` read up to 983.8 ps at SS (`ring_in_data[3]`)
-  and `tile_grant` 426.7 ps. They are ring-clock paths at 100 MHz, and no own check judges a slew inside the
-  partition (run sixteenth_pass).
+- The partition's views now give every input pin the cell libraries' limit of 320 ps (`flow/lib/views.tcl`), so
+  the top's repair and sign-off judge the nets into the partition. Sign-off's slew check fails run sixteenth_pass's
+  top at 11 partition pins, worst `u_chan0/ring_in_data[3]` at 983.8 ps at SS (run seventeenth_pass). The limit
+  assumes that the first cell behind each input sits at its pin, as the partition's input buffers do, and the wire
+  inside the partition is not added.
 - No whole `make -k -j2 signoff` call from a clean checkout has run to its end, and the release (1.0) has not been
   made. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
   fourteenth_pass's (`6da9c26`) stopped in the partition's routed repair on two faults of the flow, mended in
@@ -152,9 +157,9 @@ The misses of sign-off and of the project's own checks stand in `signoff/pending
   holds words: 25 cycles for 16 two-row boxes released by one covered pixel, up to 273 for the 240 rows that a tile
   end releases on a back-to-back link, and 17 on a full link with the peer clock 0.1% fast (specification, section
   Latency and credits). With nothing pending it is 9.
-- `axi_awvalid` and `axi_wvalid` may stay 1 for up to five `core_clk` edges after `core_rst_n` falls, and a local
-  word or a write response can still be taken on the 5th edge, while the reset is already on its way inside the
-  block (interface specification, sections Local span port and AXI4 write port).
+- A local word or a write response can still be taken on the 5th `core_clk` edge after `core_rst_n` falls, while
+  the reset is on its way inside the block (interface specification, sections Local span port and AXI4 write port).
+  `axi_awvalid` and `axi_wvalid` are held low by the pin itself.
 - A missing tile end on the last tile of a frame is closed only by the next frame's first tile header, so that
   frame does not complete before the next one starts. A peer that sets `frame_first` on a wrong tile puts the frame
   counts out of step, which an assertion in the aligner reports.
