@@ -109,7 +109,33 @@ proc splice_nearest { order run } {
     }
     incr index
   }
+
+  # The run never ends the chain, since the chain's last flop drives the scan_out port, which is
+  # timed on core_clk (run seventeenth_pass ended chain 4 on a ring flop).
+  if { $best == [llength $order] - 1 } {
+    incr best -1
+  }
   return [linsert $order [expr { $best + 1 }] {*}$run]
+}
+
+# the flop that a synchronizer's first stage feeds, through inverters and buffers
+proc fed_flop { inst } {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if { [string match SDF* $master] && [[$iterm getMTerm] getName] == "D" } {
+        return $load
+      }
+      if { [regexp {^(BUF|INV)} $master] && [$iterm isInputSignal] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
 }
 
 set flops {}
@@ -128,6 +154,24 @@ foreach inst [$block getInsts] {
   }
 }
 set flops [lsort -integer -index 0 $flops]
+
+# Each synchronizer's first stage goes just ahead of the flop that it feeds, in that flop's chain,
+# so that its output reaches that flop alone. Taken by location, a first stage that was the only
+# ring flop of its band sat between two lockup latches (run seventeenth_pass).
+set first_stages [dict create]
+set kept {}
+foreach item $flops {
+  set inst [lindex $item 1]
+  if { [string match *stage1* [$inst getName]] } {
+    set next [fed_flop $inst]
+    if { $next != "" } {
+      dict set first_stages [$next getName] $inst
+      continue
+    }
+  }
+  lappend kept $item
+}
+set flops $kept
 
 # scan_out[7:4] are tied low in the RTL, which leaves a tie cell and buffers on each; they go,
 # or they would still drive the port's old net beside the chain
@@ -175,6 +219,13 @@ foreach chain {4 5 6 7} {
     lappend order {*}[band_order $core $direction]
   }
   set order [splice_nearest $order [band_order $ring 1]]
+  set order [concat {*}[lmap inst $order {
+    if { [dict exists $first_stages [$inst getName]] } {
+      list [dict get $first_stages [$inst getName]] $inst
+    } else {
+      list $inst
+    }
+  }]]
 
   # a lockup latch never follows a synchronizer's first stage, which swaps with the flop before it
   for { set index 1 } { $index < [llength $order] - 1 } { incr index } {
