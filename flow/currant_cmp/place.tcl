@@ -61,14 +61,21 @@ source $::env(FLOW_SCRIPTS)/currant_cmp/writer.tcl
 # router has to come down the channels, so repair left them far under-buffered (927 ps of slew
 # with global-route parasitics). Each pin gets a buffer at the head of its channel, over the row,
 # so that the shared net runs in the gap above the row and only the buffer's own wire goes down.
+# The ring enters u_chan0 from top_regs on the same edge, and the router drew those nets up to
+# 550 ps of slew at SS through the west margin (run seventeenth_pass), so they take buffers too.
 set channel_buffers 0
 for { set n 0 } { $n < 8 } { incr n } {
   set box [[$block findInst u_chan$n] getBBox]
   set x [ord::dbu_to_microns [expr { [$box xMin] - [ord::microns_to_dbu 5.0] }]]
   set y [ord::dbu_to_microns [expr { [$box yMax] + [ord::microns_to_dbu 2.0] }]]
-  foreach pin {test_mode scan_en ring_rst_n} {
+  set pins {test_mode scan_en ring_rst_n}
+  if { $n == 0 } {
+    lappend pins ring_in_valid {*}[lmap bit {0 1 2 3 4 5 6 7} { string cat ring_in_data {[} $bit {]} }]
+  }
+  foreach pin $pins {
+    set name chan${n}_[string map {[ _ ] {}} $pin]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_chan$n/$pin] \
-      -buffer_name chan${n}_${pin}_buffer -net_name chan${n}_${pin}_buffered -location [list $x $y]
+      -buffer_name ${name}_buffer -net_name ${name}_buffered -location [list $x $y]
     incr channel_buffers
   }
 }
