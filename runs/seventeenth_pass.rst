@@ -121,3 +121,73 @@ after that round's extraction) is what the changed stage writes as its
 result, so the stage's tail (the trim report, the antenna check and the
 write of ``5_2_route.odb``) was run on it in a session of its own, and the
 top was resumed with ``make -o channel-views top-final``.
+
+The finish stage, with the repair above in the session of its slew repair,
+read::
+
+  [INFO FLW-0980] Slew ECO before: setup -67.2 ps, hold -2.9 ps, 25 slew misses at 300 ps.
+  [INFO FLW-0980] Slew ECO repaired: setup 4.6 ps, hold 8.7 ps, 0 slew misses at 300 ps.
+  [INFO FLW-0980] Slew ECO after, 13 nets split: setup 3.5 ps, hold 6.7 ps, 19 slew misses at 300 ps.
+  [INFO FLW-0998] Vt ECO: 3 slew drivers and 79 cells on setup paths on SLVT.
+  [INFO FLW-0996] Vt ECO after: setup 22.1 ps, hold 9.7 ps, 12 slew and capacitance misses.
+
+Its repair split 13 nets and put in 409 hold buffers, since the route stage's
+single round leaves hold under its 12 ps margin at 420 endpoints. The stage took
+76 minutes on 12 threads, with a peak of 25.4 GB.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 --record signoff/currant_cmp.toml`` at ``b7eda67`` on the
+finished top::
+
+  FAIL  crossings    9 of 11 items passed, 61 s
+        fail unlisted/func: 1 crossings with no [[crossing]] entry: u_top_regs.u_ring_node.packet[2][2] (ring_clk) to scan_out[4] (core_clk).
+        fail reset/ring_rst_n: ring_rst_n to u_ring_reset_sync.stage1: stage 1 of 2 (u_ring_reset_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_4, u_ring_reset_sync.stages[0]
+  FAIL  electrical   7 of 13 items passed, 442 s
+        fail slew/func/SS: 3 pins over; worst u_chan0/ring_in_valid 0.5505 ns (at most 0.32), u_chan0/ring_in_data[5] 0.389 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 444 s
+  PASS  clocks       13 of 13 items passed, 1416 s
+  PASS  gatesim      24 of 24 items passed, 2369 s
+  PASS  mutants      2 of 2 items passed, 3460 s
+
+Both crossing faults come from the scan stitch at placement. The ring reset
+synchronizer's first stage was the only ring flop of its band in its chain, so
+it sat between two lockup latches, and chain 4's ring run was spliced in after
+its last core_clk flop, so the chain ended on ``packet[2][2]``. The stitch now
+puts each synchronizer's first stage just ahead of the flop that it feeds, in
+that flop's chain, and never ends a chain on the ring run (``d7a8fc7``). On a
+trial placement of the current top (``make top-place`` on 3 threads, not
+routed) both reset synchronizers' first stages feed only their second stage,
+on its D and SI pins, and chain 4 ends on ``u_output_writer.near_data_0[0]``.
+
+The three slew misses are ring nets from ``top_regs`` into ``u_chan0``'s west
+edge. The finish stage's slew repair split them, but the buffers landed in
+the channel east of ``u_chan0`` (x 87 um, against pins at x 10.6 um), and the
+router took the nets round the partition to its west edge. ``2dbc4b5`` gives
+each of ``u_chan0``'s nine ring inputs a buffer at the head of the west
+margin over the row, as the partition broadcasts have, which the trial
+placement puts at x 6 um, just over the row.
+
+Own checks on the finished levels
+---------------------------------
+
+``make -k scan-check reset-check flat-timing clock-insertion lane-skew
+floorplan-figures`` at ``b7eda67``:
+
+* scan shift: 4 of 4 chains in the partition and 8 of 8 at the top shift
+  correctly.
+* core reset release: 9 parts release after 2 register stages.
+* flat timing: func setup +4.6 ps at SS and func hold +1.9 ps at FF (an
+  estimate) pass. Hold at FF misses by 1.6 ps in shift and in the scan capture
+  cycle, from the held input ``rx_data_5[0]`` into ``u_chan5``'s capture flop
+  through its lane pads, timed from the mean core_clk arrival.
+* core_clk insertion, flat: 479.7 to 588.0 ps with 97.2 ps after CPPR (SRAM
+  pins as estimates), so the skew passes and the earliest sink misses 495 ps.
+  Every partition pin lands at 538.6 to 543.8 ps with its Lp and the SRAMs at
+  531.8 to 541.1 ps nominal, but the top registers spread from 518.4 to
+  560.0 ps nominal, under the plan's 524 ps.
+
+``make latency-check xprop-check`` on the current RTL: the four-state reset
+check passes (0 of 99 and 0 of 10 control outputs unknown), and the latency
+probe reads 273 cycles worst and 9 with nothing pending, as before.

@@ -7,7 +7,7 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run sixteenth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run seventeenth_pass](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
 committed RTL synthesizes to 29,416 cells in the partition and 18,870 at the top (run seventeenth_pass); the
@@ -17,13 +17,15 @@ buffer are flip-flops.
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
 and the project's own checks pass. On the current RTL the partition `cmp_channel` (74.034 x 145.53 um, with a
 `core_clk` tree built by script) gives SIGNOFF PASS on 27 checks (run seventeenth_pass): setup +20.6 ps at SS, hold
-+8.0 ps at FF, 55.5% utilization as sign-off counts it, 0.24% static IR drop. The top of the current RTL is being
-laid out in run seventeenth_pass and has not been signed off. The last signed-off top, run sixteenth_pass's (29
-checks, setup +28.5 ps, hold +3.1 ps at FF), is of the RTL before the two latest mends, and since the partition's
-views give their input pins a slew limit, sign-off's slew check fails it at 11 partition pins (worst 983.8 ps
-against 320 ps at SS). The project's own checks on that top miss three targets: the flat `core_clk` window (481.6
-to 626.0 ps, 139.0 ps after CPPR), flat hold at FF (-4.4 ps into an SRAM) and the capture to aligner latency. These
-runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
++8.0 ps at FF, 55.5% utilization as sign-off counts it, 0.24% static IR drop. The top of the current RTL, laid out
+in the same run, fails sign-off on two checks. Its scan stitch put a lockup latch after the ring reset
+synchronizer's first stage and ended chain 4 on a ring flop (`crossings`), and three of `u_chan0`'s ring inputs are
+over the slew limit that the partition's views now give their pins, worst 550.5 ps against 320 ps at SS
+(`electrical`). Setup, hold, clocks, DRC, LVS and IR pass there. Both faults are mended in the flow (`d7a8fc7`,
+`2dbc4b5`) but not yet laid out. The last top that passed sign-off, run sixteenth_pass's, is of the RTL before the
+two latest mends, and the restored slew check fails it at 11 partition pins (worst 983.8 ps). The project's own
+checks on run seventeenth_pass's top miss flat hold at FF in shift and capture (-1.6 ps, on a held `rx_data`
+input) and the capture to aligner latency. These runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
 run to its end: run eleventh_pass's (`a441a8d`) passed at the partition before the repairs and was stopped at the
 top, and run fourteenth_pass's stopped in the partition's repair.
 
@@ -53,11 +55,11 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | clock-pin slew, TT | at most 60 ps | partition 49.5 ps (seventeenth_pass); top 54.8 ps, worst of 4,321 pins (sixteenth_pass) | seventeenth_pass, sixteenth_pass |
 | port skew, core_clk | at most 50 ps | top 19.1 ps at SS and 16.0 ps at FF, of 605 port registers | sixteenth_pass |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), sixteenth_pass (top) |
-| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -4.4 ps at FF in func and capture, from `u_chan6` into `u_mbank6`'s write data (an estimate); func setup +25.4 ps at SS; hold at SS +11.7 ps (func) and +19.1 ps (shift, capture); shift hold +1.9 ps at FF | sixteenth_pass, `scripts/flat_timing.tcl` |
+| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -1.6 ps at FF in shift and capture, from the held input `rx_data_5[0]` into `u_chan5`'s capture flop; func setup +4.6 ps at SS; func hold +1.9 ps at FF (an estimate); hold at SS +11.4 ps (func, capture) and +21.8 ps (shift) | seventeenth_pass, `scripts/flat_timing.tcl` |
 | per-lane skew, eight placed instances | at most 50 ps | at most 16.1 ps at SS and 9.4 ps at FF, all 8 instances | sixteenth_pass, `make lane-skew-report` (the lane skew report in runs) |
 | rx_clk insertion, late derate | at most 350 ps | at most 297.0 ps at SS | sixteenth_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | miss: 481.6 to 626.0 ps (492.7 to 596.9 ps, the best, in thirteenth_pass; SRAM pins are estimates) | sixteenth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | miss: 139.0 ps (98.4 ps in thirteenth_pass); the partition alone spreads 17.6 ps nominal against the plan's 25 | sixteenth_pass, `scripts/clock_insertion.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | miss: 479.7 to 588.0 ps; top registers 518.4 to 560.0 ps nominal against the plan's 524 to 564 (SRAM pins are estimates) | seventeenth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | 97.2 ps; the partition alone spreads 23.2 ps nominal against the plan's 25, and every partition pin lands at 538.6 to 543.8 ps with its Lp | seventeenth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the repaired RTL (`af45812`), `scripts/latency_probe.py` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the repaired RTL (`af45812`), `scripts/reset_xprop.py` |
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | sixteenth_pass, `scripts/reset_release.py` |
@@ -109,7 +111,8 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone of `2bd2bd4` passed it in 14.5 minutes. Its twelve
+`make ci`; a clean clone of `d7a8fc7` passed it in 34 minutes, on a machine that was signing off the top beside it
+(later commits change only the top's placement script and documents, which CI does not run). Its twelve
 bench runs took 83 s in all in the partition's sign-off of run seventeenth_pass, on a machine that was routing the
 top beside it (51 s before the two latest tests), over the 40 s that sign-off recommends, which lengthens the mutant
 and gate-level checks.
