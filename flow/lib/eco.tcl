@@ -74,10 +74,7 @@ proc eco_clean { misses } {
 # since the trim's pads are not yet routed.
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2 }]
 for { set round 1 } { $round <= $rounds && (($trim && $round == 1) || ![eco_clean $misses]) } { incr round } {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   unset_dont_use [get_lib_cells HB*]
@@ -124,13 +121,7 @@ for { set round 1 } { $round <= $rounds && (($trim && $round == 1) || ![eco_clea
   eco_report "round $round repaired"
 
   # only new and resized cells move
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
-      lappend changed $name
-    }
-  }
+  set changed [changed_cells $before]
   place_only $changed
   set changed [llength $changed]
   global_connect

@@ -75,6 +75,26 @@ proc evacuate_macros { halo { partitions {} } } {
 }
 
 # Only the named cells move: the rest are held while they are put on legal sites.
+# masters by cell name, to find the cells that a repair added or resized
+proc cell_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_cells { before } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 proc place_only { names } {
   set moving [dict create]
   foreach name $names {

@@ -65,10 +65,7 @@ set misses [slew_eco_misses $::env(SLEW_ECO_AIM)]
 slew_eco_report before
 
 if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
 
   # the finish stage is not given the platform's filler list, so the fill is put back with the
   # masters that it held
@@ -127,14 +124,7 @@ if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   slew_eco_report repaired
 
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
-      lappend changed $name
-    }
-  }
-  place_only $changed
+  place_only [changed_cells $before]
   global_connect
 
   # Access points are taken again for every pin. With those that the route stage stored, the
