@@ -63,6 +63,7 @@ sixteenth_pass, attempt 3   currant_cmp  finish, slew repair       +20.2      n/
 sixteenth_pass              currant_cmp  GDS, sign-off run (PASS)  +28.5      0            +3.1   0        0     5,367
 seventeenth_pass            cmp_channel  GDS, sign-off run (PASS)  +20.6      0            +8.0   0        0     5,668
 seventeenth_pass, round 1   currant_cmp  routed repair, stopped    -67.2      n/a          -2.9   0        n/a   see record
+seventeenth_pass            currant_cmp  GDS, sign-off run (FAIL)  +6.9       0            +9.7   0        0     5,235
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and

@@ -150,6 +150,25 @@ finished top::
   PASS  clocks       13 of 13 items passed, 1416 s
   PASS  gatesim      24 of 24 items passed, 2369 s
   PASS  mutants      2 of 2 items passed, 3460 s
+  PASS  drc          3 of 3 items passed, 4871 s
+  SIGNOFF FAIL currant_cmp (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ==========================  ==========================
+figure                 sixteenth_pass (old RTL)     seventeenth_pass
+=====================  ==========================  ==========================
+setup, SS              +28.5 ps                     +6.9 ps
+hold, FF               +3.1 ps                      +9.7 ps
+clock-pin slew, TT     54.8 ps                      58.5 ps
+core_clk port skew     19.1 ps                      20.6 ps
+static IR drop         1.08%                        1.23%
+cell area              5,367 um2                    5,235 um2
+power                  165.6 mW                     166.2 mW
+wire                   959,851 um                   944,226 um
+=====================  ==========================  ==========================
+
+The pending rows for the two failing checks were written after this run, so
+it reads FAIL rather than OPEN. IR and power rest on the SRAMs' locked
+powers and typical views, so they are estimates.
 
 Both crossing faults come from the scan stitch at placement. The ring reset
 synchronizer's first stage was the only ring flop of its band in its chain, so
@@ -191,3 +210,16 @@ floorplan-figures`` at ``b7eda67``:
 ``make latency-check xprop-check`` on the current RTL: the four-state reset
 check passes (0 of 99 and 0 of 10 control outputs unknown), and the latency
 probe reads 273 cycles worst and 9 with nothing pending, as before.
+* lane skew: at most 28.8 ps at SS and 16.9 ps at FF over the 17 lanes of
+  every instance, rx_clk insertion at most 329.3 ps at SS.
+* floorplan figures: partition utilization 55.5%, SLVT 10.5% in the partition
+  and 9.3% at the top, channels 11.9 um, no signal above M6 in the partition
+  or above M7 at the top.
+
+Not run
+-------
+
+The top with the stitch of ``d7a8fc7`` and the ring buffers of ``2dbc4b5``
+was only placed, on 3 threads in a scratch folder, and neither routed nor
+signed off. No whole ``make -k -j2 signoff`` call ran. The hand-off views were
+not written.

@@ -21,11 +21,12 @@ and the project's own checks pass. On the current RTL the partition `cmp_channel
 in the same run, fails sign-off on two checks. Its scan stitch put a lockup latch after the ring reset
 synchronizer's first stage and ended chain 4 on a ring flop (`crossings`), and three of `u_chan0`'s ring inputs are
 over the slew limit that the partition's views now give their pins, worst 550.5 ps against 320 ps at SS
-(`electrical`). Setup, hold, clocks, DRC, LVS and IR pass there. Both faults are mended in the flow (`d7a8fc7`,
-`2dbc4b5`) but not yet laid out. The last top that passed sign-off, run sixteenth_pass's, is of the RTL before the
+(`electrical`). Its other 27 checks pass, among them setup (+6.9 ps at SS), hold (+9.7 ps at FF), clocks, DRC,
+LVS and IR (1.23%). The flow now addresses both faults (`d7a8fc7`, `2dbc4b5`), checked on a trial placement only. The last top that passed sign-off, run sixteenth_pass's, is of the RTL before the
 two latest mends, and the restored slew check fails it at 11 partition pins (worst 983.8 ps). The project's own
 checks on run seventeenth_pass's top miss flat hold at FF in shift and capture (-1.6 ps, on a held `rx_data`
-input) and the capture to aligner latency. These runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
+input), the earliest sink of the flat `core_clk` window (479.7 ps against 495, with 97.2 ps after CPPR) and the
+capture to aligner latency. These runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
 run to its end: run eleventh_pass's (`a441a8d`) passed at the partition before the repairs and was stopped at the
 top, and run fourteenth_pass's stopped in the partition's repair.
 
@@ -49,32 +50,32 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | partition setup, func, SS | WNS >= 0 | +20.6 ps, routed | seventeenth_pass |
 | partition hold, func and shift | WNS >= 0 | +8.0 ps at FF and +11.4 ps at SS in both modes | seventeenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
-| top setup, func, SS | WNS >= 0 | +28.5 ps (paths through the SRAMs are estimates) | sixteenth_pass |
-| top hold, func and shift | WNS >= 0 | +3.1 ps at FF in both modes, into an SRAM (an estimate) | sixteenth_pass |
-| slew, capacitance | Liberty and SDC limits, with the cell limit on the partition's input pins | partition met; top miss: 11 partition pins over at SS, worst `u_chan0/ring_in_data[3]` 983.8 ps against 320 (310.3 ps at the worst cell pin) | seventeenth_pass (partition, and the restored check on sixteenth_pass's top) |
-| clock-pin slew, TT | at most 60 ps | partition 49.5 ps (seventeenth_pass); top 54.8 ps, worst of 4,321 pins (sixteenth_pass) | seventeenth_pass, sixteenth_pass |
-| port skew, core_clk | at most 50 ps | top 19.1 ps at SS and 16.0 ps at FF, of 605 port registers | sixteenth_pass |
-| DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), sixteenth_pass (top) |
+| top setup, func, SS | WNS >= 0 | +6.9 ps (paths through the SRAMs are estimates) | seventeenth_pass |
+| top hold, func and shift | WNS >= 0 | +9.7 ps at FF in both modes | seventeenth_pass |
+| slew, capacitance | Liberty and SDC limits, with the cell limit on the partition's input pins | partition met; top miss: 3 of `u_chan0`'s ring inputs over at every corner, worst `ring_in_valid` 550.5 ps at SS against 320 ps; no cell pin over | seventeenth_pass |
+| clock-pin slew, TT | at most 60 ps | partition 49.5 ps; top 58.5 ps, worst of 4,320 pins | seventeenth_pass |
+| port skew, core_clk | at most 50 ps | top 20.6 ps at SS and 14.3 ps at FF, of 604 port registers | seventeenth_pass |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass |
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -1.6 ps at FF in shift and capture, from the held input `rx_data_5[0]` into `u_chan5`'s capture flop; func setup +4.6 ps at SS; func hold +1.9 ps at FF (an estimate); hold at SS +11.4 ps (func, capture) and +21.8 ps (shift) | seventeenth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 16.1 ps at SS and 9.4 ps at FF, all 8 instances | sixteenth_pass, `make lane-skew-report` (the lane skew report in runs) |
-| rx_clk insertion, late derate | at most 350 ps | at most 297.0 ps at SS | sixteenth_pass, `scripts/lane_skew.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 28.8 ps at SS and 16.9 ps at FF, all 8 instances | seventeenth_pass, `scripts/lane_skew.tcl` (the lane skew report in runs) |
+| rx_clk insertion, late derate | at most 350 ps | at most 329.3 ps at SS | seventeenth_pass, `scripts/lane_skew.tcl` |
 | core_clk insertion, flat, derated | 495 to 595 ps | miss: 479.7 to 588.0 ps; top registers 518.4 to 560.0 ps nominal against the plan's 524 to 564 (SRAM pins are estimates) | seventeenth_pass, `scripts/clock_insertion.tcl` |
 | core_clk skew after CPPR, flat | at most 100 ps | 97.2 ps; the partition alone spreads 23.2 ps nominal against the plan's 25, and every partition pin lands at 538.6 to 543.8 ps with its Lp | seventeenth_pass, `scripts/clock_insertion.tcl` |
-| capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the repaired RTL (`af45812`), `scripts/latency_probe.py` |
-| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the repaired RTL (`af45812`), `scripts/reset_xprop.py` |
-| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | sixteenth_pass, `scripts/reset_release.py` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | sixteenth_pass, `scripts/scan_shift.py` |
-| partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,668 um2); die 10,774 um2 against the 10,800 um2 limit | seventeenth_pass (sign-off), fifteenth_pass (`scripts/floorplan_figures.tcl`) |
-| channels between partitions | at most 12 um | 11.9 um | sixteenth_pass, `scripts/floorplan_figures.tcl` |
-| SLVT share | at most 28% | 12.0% partition, 9.1% top | fifteenth_pass, sixteenth_pass |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.24% (seventeenth_pass); top 1.08% (estimate on the locked SRAM powers, sixteenth_pass) | seventeenth_pass, sixteenth_pass |
+| capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the current RTL (`537f6df`), `scripts/latency_probe.py` |
+| control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the current RTL (`537f6df`), `scripts/reset_xprop.py` |
+| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | seventeenth_pass, `scripts/reset_release.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | seventeenth_pass, `scripts/scan_shift.py` |
+| partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,668 um2); die 10,774 um2 against the 10,800 um2 limit | seventeenth_pass, `scripts/floorplan_figures.tcl` |
+| channels between partitions | at most 12 um | 11.9 um | seventeenth_pass, `scripts/floorplan_figures.tcl` |
+| SLVT share | at most 28% | 10.5% partition, 9.3% top | seventeenth_pass |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.24%; top 1.23% (estimate on the locked SRAM powers) | seventeenth_pass |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
 | partition cells at synthesis | the specification's corrected size, 29,416 (24,000 planned) | 29,416 at MERGE_WIDTH 2 | seventeenth_pass |
 | top cells at synthesis | the specification's corrected size, 18,870 (14,000 planned) | 18,870, with 16 SRAMs and 8 partitions besides | seventeenth_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the partition's sign-off of run seventeenth_pass; the top's `signoff run --only lock,design,bench,coverage,mutants` on the current RTL (with 14 bench runs, before they were folded into 12) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the sign-off runs of run seventeenth_pass |
 
 ## Using the repository
 
@@ -136,26 +137,32 @@ and gate-level checks.
 
 The misses of sign-off and of the project's own checks stand in `signoff/pending` with their figures. In short:
 
-- The flat `core_clk` insertion window and skew miss after four attempts. With the register tree built by script
-  they read 482.3 to 681.1 ps and 189.4 ps of skew (run tenth_pass), then 489.1 to 656.5 ps and 161.3 ps (run
-  twelfth_pass), against 495 to 595 ps and 100 ps, since the tree stage aims on estimated clock wire. The clock
-  trim aims the tree again on the global routes and on the extracted delays (`flow/lib/clock_trim.tcl`): 492.7 to
-  596.9 ps and 98.4 ps after CPPR in run thirteenth_pass, the best figure, on a top that was never finished. On
-  the repaired RTL the trim lands every partition inside the plan's 537 to 551 ps, but its second round aims the
-  top's branches at a shared mean of 575 ps, so the top registers reach 596.2 ps nominal. The finished top of run
-  sixteenth_pass reads 481.6 to 626.0 ps and 139.0 ps.
-- Flat hold at FF misses by 4.4 ps in `func` and in the scan capture cycle, from `u_chan6/mb_wr_data` into the
-  write data of `u_mbank6`, a path whose SRAM figure is an estimate. Timed on the partition's views, the same
-  path holds by 3.1 ps, since the view's arc arrives 7.8 ps later than the flat path (run sixteenth_pass).
-- The partition's views now give every input pin the cell libraries' limit of 320 ps (`flow/lib/views.tcl`), so
-  the top's repair and sign-off judge the nets into the partition. Sign-off's slew check fails run sixteenth_pass's
-  top at 11 partition pins, worst `u_chan0/ring_in_data[3]` at 983.8 ps at SS (run seventeenth_pass). The limit
-  assumes that the first cell behind each input sits at its pin, as the partition's input buffers do, and the wire
-  inside the partition is not added.
+- The top of run seventeenth_pass fails sign-off on `crossings` and `electrical`. Its scan stitch left a lockup
+  latch after the ring reset synchronizer's first stage and ended chain 4 on a ring flop, and three of `u_chan0`'s
+  ring inputs read up to 550.5 ps of slew at SS, since the finish stage's buffers for them landed east of the
+  partition and the router took the nets round it. The stitch (`d7a8fc7`) and buffers for those inputs at the head
+  of the west margin (`2dbc4b5`) were checked on a trial placement only. The top must be laid out again from
+  placement, about 4 hours on 12 threads with its sign-off.
+- The flat `core_clk` window misses its earliest sink after five attempts: 479.7 to 588.0 ps with 97.2 ps after
+  CPPR in run seventeenth_pass, against 495 to 595 ps and 100 ps, with every partition pin at 538.6 to 543.8 ps
+  with its Lp and the top registers at 518.4 to 560.0 ps nominal, under the plan's 524. Earlier attempts read
+  482.3 to 681.1 ps (tenth_pass), 489.1 to 656.5 ps (twelfth_pass), 492.7 to 596.9 ps and 98.4 ps (thirteenth_pass,
+  never finished) and 481.6 to 626.0 ps (sixteenth_pass).
+- Flat hold at FF misses by 1.6 ps in `shift` and in the scan capture cycle, from the held input `rx_data_5[0]`
+  into `u_chan5`'s capture flop through its lane pads (run seventeenth_pass). The tester holds that pin while it
+  shifts.
+- The partition's views give every input pin the cell libraries' limit of 320 ps (`flow/lib/views.tcl`), so the
+  top's repair and sign-off judge the nets into the partition. The limit assumes that the first cell behind each
+  input sits at its pin, as the partition's input buffers do, and the wire inside the partition is not added. The
+  last top that passed sign-off, run sixteenth_pass's, fails this check at 11 partition pins, worst
+  `u_chan0/ring_in_data[3]` at 983.8 ps at SS.
+- The route stage's second repair round at the top stopped on signal 11 in its incremental global route (run
+  seventeenth_pass), so the top now repairs in one round and its finish stage repairs setup and hold beside the
+  slew splits. That stage put in 409 hold buffers and took 76 minutes.
 - No whole `make -k -j2 signoff` call from a clean checkout has run to its end, and the release (1.0) has not been
   made. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
   fourteenth_pass's (`6da9c26`) stopped in the partition's routed repair on two faults of the flow, mended in
-  `5efe835` and `9ac2ec2`. The finish stage's routed slew repair adds about 56 minutes to the top on 12 threads.
+  `5efe835` and `9ac2ec2`.
 - Capture-to-aligner latency misses the requirement's 12 cycles where box rows are pending or the receive buffer
   holds words: 25 cycles for 16 two-row boxes released by one covered pixel, up to 273 for the 240 rows that a tile
   end releases on a back-to-back link, and 17 on a full link with the peer clock 0.1% fast (specification, section
