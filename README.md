@@ -112,8 +112,7 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone of `d7a8fc7` passed it in 34 minutes, on a machine that was signing off the top beside it
-(later commits change only the top's placement script and documents, which CI does not run). Its twelve
+`make ci`; a clean clone of `f4d6339` passed it in 23 minutes. Its twelve
 bench runs took 83 s in all in the partition's sign-off of run seventeenth_pass, on a machine that was routing the
 top beside it (51 s before the two latest tests), over the 40 s that sign-off recommends, which lengthens the mutant
 and gate-level checks.
