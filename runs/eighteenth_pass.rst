@@ -100,18 +100,58 @@ estimates.
 The new miss is the clock-pin slew at TT: 10 of the 4,319 clock pins read over
 60 ps, worst 62.5 ps at ``u_top_regs.u_ring_node.packet[1][14]`` on
 ``ring_clk``. The other nine pins and the leaf nets that drive them were not
-read in this run, so the cause is not known. Run seventeenth_pass's top, with the same tree scripts, read 58.5 ps.
-No ECO was tried, since a routed ECO and another sign-off did not fit in the
+read in this run, so the cause is not known. Run seventeenth_pass's top, with
+the same tree scripts, read 58.5 ps. No ECO was tried, since a routed ECO and another sign-off did not fit in the
 time left.
 
 Own checks on the finished top
 ------------------------------
 
-OWN_RESULT
+``make -k scan-check reset-check flat-timing clock-insertion lane-skew
+floorplan-figures`` at ``f65bf10``, beside the sign-off:
+
+* scan shift: 4 of 4 chains in the partition and 8 of 8 at the top shift
+  correctly.
+* core reset release: 9 parts release after 2 register stages.
+* flat timing misses in three places::
+
+    FAIL setup slack, func, slow: -1.2 ps, limit >= 0 ps
+    FAIL hold slack, shift, fast: -3.2 ps, limit >= 0 ps
+    FAIL hold slack, capture, fast: -3.2 ps, limit >= 0 ps
+
+  The setup miss runs from ``axi_bvalid`` into
+  ``u_output_writer.outstanding[4]``, whose clock comes through
+  ``core_clk_register_7758``, the register branch that the routed trim
+  quickened. Sign-off reads the same path at +17.6 ps on the partition's
+  views. The hold misses are the held inputs ``rx_data_N`` into the
+  partitions' capture flops through their lane pads, as in run
+  seventeenth_pass (-1.6 ps there), now at 26 endpoints. Func hold at FF
+  reads +2.0 ps (an estimate).
+* core_clk insertion, flat::
+
+    FAIL core_clk insertion, earliest sink: 456.3 ps, limit >= 495 ps (includes SRAM pins, estimate)
+    FAIL core_clk spread after CPPR: 119.4 ps, limit <= 100 ps (includes SRAM pins, estimate)
+    FAIL top earliest sink, nominal: 491.7 ps, limit >= 524 ps
+
+  Every partition pin lands at 539.0 to 542.9 ps with its Lp and the SRAMs
+  at 530.8 to 545.3 ps nominal. The top registers spread from 491.7 to
+  553.5 ps nominal, against 518.4 to 560.0 ps in run seventeenth_pass. The
+  branch that the trim quickened by 44 ps is the likely cause, but the early
+  sinks were not traced to it one by one.
+* lane skew: at most 28.7 ps at SS and 16.9 ps at FF over the 17 lanes of
+  every instance, rx_clk insertion at most 329.5 ps at SS and 184.4 ps at
+  FF. The lane skew report in runs is written from this run.
+* floorplan figures: partition utilization 55.5%, SLVT 10.5% in the
+  partition and 9.2% at the top, channels 11.9 um, no signal above M6 in the
+  partition or above M7 at the top.
+
+The latency probe and the four-state reset check read the RTL, which this run
+did not change, and were not run again.
 
 Not run
 -------
 
-No whole ``make -k -j2 signoff`` call ran. The hand-off views were not
+No ECO script or patch was written for this run: the top was built again by
+the flow. No whole ``make -k -j2 signoff`` call ran. The hand-off views were not
 written. The partition was not laid out again, and its sign-off of run
 seventeenth_pass stands.

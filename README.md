@@ -54,8 +54,8 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | port skew, core_clk | at most 50 ps | top 28.9 ps at SS and 25.0 ps at FF, of 605 port registers | eighteenth_pass |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), eighteenth_pass (top) |
 | flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -3.2 ps at FF in shift and capture, from the held input `rx_data_5[0]` into `u_chan5`'s capture flop (26 endpoints); func setup -1.2 ps at SS, from `axi_bvalid` into `u_output_writer.outstanding[4]`; func hold +2.0 ps at FF (an estimate); hold at SS +11.4 ps (func, capture) and +24.3 ps (shift) | eighteenth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 28.8 ps at SS and 16.9 ps at FF, all 8 instances | seventeenth_pass, `scripts/lane_skew.tcl` (the lane skew report in runs) |
-| rx_clk insertion, late derate | at most 350 ps | at most 329.3 ps at SS | seventeenth_pass, `scripts/lane_skew.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 28.7 ps at SS and 16.9 ps at FF, all 8 instances | eighteenth_pass, `scripts/lane_skew.tcl` (the lane skew report in runs) |
+| rx_clk insertion, late derate | at most 350 ps | at most 329.5 ps at SS | eighteenth_pass, `scripts/lane_skew.tcl` |
 | core_clk insertion, flat, derated | 495 to 595 ps | miss: 456.3 to 581.2 ps; top registers 491.7 to 553.5 ps nominal against the plan's 524 to 564 (SRAM pins are estimates) | eighteenth_pass, `scripts/clock_insertion.tcl` |
 | core_clk skew after CPPR, flat | at most 100 ps | miss: 119.4 ps; the partition alone spreads 23.2 ps nominal against the plan's 25, and every partition pin lands at 539.0 to 542.9 ps with its Lp | eighteenth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the current RTL (`537f6df`), `scripts/latency_probe.py` |
@@ -63,8 +63,8 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighteenth_pass, `scripts/reset_release.py` |
 | scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | eighteenth_pass, `scripts/scan_shift.py` |
 | partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,668 um2); die 10,774 um2 against the 10,800 um2 limit | seventeenth_pass, `scripts/floorplan_figures.tcl` |
-| channels between partitions | at most 12 um | 11.9 um | seventeenth_pass, `scripts/floorplan_figures.tcl` |
-| SLVT share | at most 28% | 10.5% partition, 9.3% top | seventeenth_pass |
+| channels between partitions | at most 12 um | 11.9 um | eighteenth_pass, `scripts/floorplan_figures.tcl` |
+| SLVT share | at most 28% | 10.5% partition, 9.2% top | seventeenth_pass (partition), eighteenth_pass (top) |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.24%; top 1.24% (estimate on the locked SRAM powers) | seventeenth_pass (partition), eighteenth_pass (top) |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
@@ -109,7 +109,7 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone of `f4d6339` passed it in 23 minutes. Its twelve
+`make ci`; a clean clone of `fc150bb` passed it in 16 minutes. Its twelve
 bench runs took 83 s in all in the partition's sign-off of run seventeenth_pass, on a machine that was routing the
 top beside it (51 s before the two latest tests), over the 40 s that sign-off recommends, which lengthens the mutant
 and gate-level checks.
