@@ -101,6 +101,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/final.tcl
 # the Vt swaps after it slow some hold paths.
 export SLEW_ECO_AIM = 300
 export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
+# Clock pins are judged at TT in the same repair (flow/lib/clock_slew.tcl), 5 ps under the 60 ps
+# limit, and a leaf over it gets a buffer of the ring tree's kind.
+export CLOCK_SLEW_AIM = 55
+export CLOCK_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export VT_ECO_SETUP_MARGIN = 20
 export VT_ECO_HOLD_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/currant_cmp/report.tcl

@@ -49,6 +49,81 @@ proc slew_eco_misses { aim } {
   return $misses
 }
 
+# clock pins over the aim at TT, by net, from a session of their own (clock_slew.tcl) on the
+# database on disk and the wire last extracted
+proc clock_slew_misses { database } {
+  set list $::env(RESULTS_DIR)/clock_slew.list
+  exec env CLOCK_SLEW_DATABASE=$database CLOCK_SLEW_SDC=$::env(RESULTS_DIR)/6_1_fill.sdc \
+    CLOCK_SLEW_SPEF=$::final_spef CLOCK_SLEW_LIST=$list \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/lib/clock_slew.tcl \
+    >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set misses [dict create]
+  set file [open $list]
+  foreach line [split [read -nonewline $file] "\n"] {
+    lassign $line name pin slew
+    set iterm [[$block findInst $name] findITerm $pin]
+    dict lappend misses [$iterm getNet] $iterm
+  }
+  close $file
+  return $misses
+}
+
+# A register leaf that hangs on a long trunk net sees the slew at the trunk's far end: 16 ring
+# node registers on the ring root's copy, 20 to 25 um from it beside the buffers that it feeds,
+# read up to 62.5 ps at TT (run eighteenth_pass). The registers of such a net that lie within a
+# leaf's reach of its misses move to a buffer of their own at their centre.
+proc clock_slew_split { misses } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 15.0]
+  set moved 0
+  dict for {net iterms} $misses {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set centre_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set centre_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV|ICG|HB)} [$master getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $centre_x) + abs($y - $centre_y) <= $reach } {
+        lappend loads $iterm
+      }
+    }
+
+    set name clock_slew_buffer_[$net getId]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)] $name]
+    $inst setLocation [expr { $centre_x - [[$inst getMaster] getWidth] / 2 }] $centre_y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 972 "Clock slew ECO: $name drives [llength $loads] register pins of [$net getName]."
+    incr moved [llength $loads]
+
+    # the trunk keeps no wire to the pins that it lost
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $moved
+}
+
 proc slew_eco_timing_clean { } {
   return [expr { [sta::worst_slack_cmd min] >= 0.0 && [sta::worst_slack_cmd max] >= 0.0 }]
 }
@@ -63,8 +138,9 @@ set block [ord::get_db_block]
 slew_eco_extract
 set misses [slew_eco_misses $::env(SLEW_ECO_AIM)]
 slew_eco_report before
+set clock_misses [clock_slew_misses $::env(RESULTS_DIR)/6_1_fill.odb]
 
-if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
+if { [dict size $misses] > 0 || [dict size $clock_misses] > 0 || ![slew_eco_timing_clean] } {
   set before [cell_masters]
 
   # the finish stage is not given the platform's filler list, so the fill is put back with the
@@ -79,6 +155,8 @@ if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
   # the global router's layers and adjustments of the route stage
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+
+  set clock_moved [clock_slew_split $clock_misses]
 
   # split nets
   set count 0
@@ -158,5 +236,6 @@ if { [dict size $misses] > 0 || ![slew_eco_timing_clean] } {
 
   slew_eco_extract
   slew_eco_misses $::env(SLEW_ECO_AIM)
-  slew_eco_report "after, $count nets split"
+  slew_eco_report "after, $count nets split and $clock_moved clock pins moved"
+  clock_slew_misses $::env(RESULTS_DIR)/6_1_fill_slew.odb
 }
