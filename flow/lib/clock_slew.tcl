@@ -3,7 +3,7 @@
 # wire. The pins over CLOCK_SLEW_AIM go to CLOCK_SLEW_LIST as Tcl lists of instance, pin and slew
 # in ps, one a line.
 read_db $::env(CLOCK_SLEW_DATABASE)
-foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(TC_NLDM_DFF_LIB_FILE)] {
+foreach lib $::env(TC_NLDM_LIB_FILES) {
   read_liberty $lib
 }
 foreach lib $::env(ADDITIONAL_LIBS) {
