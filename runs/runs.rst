@@ -65,11 +65,12 @@ seventeenth_pass            cmp_channel  GDS, sign-off run (PASS)  +20.6      0 
 seventeenth_pass, round 1   currant_cmp  routed repair, stopped    -67.2      n/a          -2.9   0        n/a   see record
 seventeenth_pass            currant_cmp  GDS, sign-off run (FAIL)  +6.9       0            +9.7   0        0     5,235
 eighteenth_pass             currant_cmp  GDS, sign-off run (FAIL)  +17.6      0            +10.2  0        0     5,299
+nineteenth_pass             currant_cmp  GDS, sign-off run (PASS)  +16.7      0            +8.7   0        0     5,299
 =========================== ============ ========================= ========== ============ ====== ======== ===== ==========
 
 The records are ``aligner_trial.rst``, ``merge_width_trial.rst``, ``cmp_channel_place.rst`` and
 ``currant_cmp_place.rst``, then ``trial_netlist.rst``, ``first_pass.rst``, ``second_pass.rst``, ``overlapped_drain.rst`` (the testbench on the
-changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``, ``fourteenth_pass.rst``, ``fifteenth_pass.rst``, ``sixteenth_pass.rst``, ``seventeenth_pass.rst`` and ``eighteenth_pass.rst``. From first_pass
+changed RTL), ``third_pass.rst``, ``fourth_pass.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``seventh_pass.rst``, ``eighth_pass.rst``, ``ninth_pass.rst``, ``tenth_pass.rst``, ``eleventh_pass.rst``, ``twelfth_pass.rst``, ``thirteenth_pass.rst``, ``fourteenth_pass.rst``, ``fifteenth_pass.rst``, ``sixteenth_pass.rst``, ``seventeenth_pass.rst``, ``eighteenth_pass.rst`` and ``nineteenth_pass.rst``. From first_pass
 on, timing is after routing with extracted parasitics, hold is the worst at FF and DRC counts the router's
 markers, except for the fifth_pass repair trial, whose figure is sign-off's DRC markers in its sampled windows
 (the router reported none), for sixth_pass variant b, whose figures are the flow's own after its second

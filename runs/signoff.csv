@@ -24,16 +24,16 @@ currant_cmp,bench_drain_px_per_cycle,7.91
 currant_cmp,bench_drain_to_ns,5493
 currant_cmp,bench_merge_px_per_cycle,1.53
 currant_cmp,bench_peer_px_per_cycle,0.44
-currant_cmp,cell_area_um2,5298.58
+currant_cmp,cell_area_um2,5298.93
 currant_cmp,core_area_um2,197983
 currant_cmp,die_area_um2,200104
 currant_cmp,excepted_endpoints,224
 currant_cmp,exceptions,18
-currant_cmp,hold_slack_ns,0.010154
+currant_cmp,hold_slack_ns,0.008709
 currant_cmp,max_delays_ns,11
 currant_cmp,period_ns,1
-currant_cmp,power_mw,166.248
-currant_cmp,setup_slack_ns,0.017615
+currant_cmp,power_mw,166.247
+currant_cmp,setup_slack_ns,0.016696
 currant_cmp,synth_cells,18846
 currant_cmp,timed_endpoints,26295
-currant_cmp,wire_length_um,946664
+currant_cmp,wire_length_um,946639

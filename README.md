@@ -7,7 +7,7 @@ the farther one, and writes the finished tile to the die fabric over AXI4. It is
 hierarchical block: the top `currant_cmp` holds the shared logic and all 16 SRAMs, and the partition `cmp_channel` is
 hardened once and placed eight times along the south edge.
 
-![Routed top with its eight partitions, run eighteenth_pass](runs/currant_cmp_routed.png)
+![Routed top with its eight partitions, run nineteenth_pass](runs/currant_cmp_routed.png)
 
 The merge width is set to 2, the lowest accepted width and the only one at which the bank packer elaborates. The
 committed RTL synthesizes to 29,416 cells in the partition and 18,870 at the top (run seventeenth_pass); the
@@ -17,13 +17,12 @@ buffer are flip-flops.
 The design is not signed off. It is signed off only when one `make signoff` run gives SIGNOFF PASS at every level
 and the project's own checks pass. On the current RTL the partition `cmp_channel` (74.034 x 145.53 um, with a
 `core_clk` tree built by script) gives SIGNOFF PASS on 27 checks (run seventeenth_pass): setup +20.6 ps at SS, hold
-+8.0 ps at FF, 55.5% utilization as sign-off counts it, 0.24% static IR drop. The top of the current RTL, laid out
-again from placement in run eighteenth_pass on that partition, fails sign-off on one check: 10 of its 4,319 clock pins
-are over the 60 ps slew limit at TT, worst 62.5 ps on a ring node register (`clocks`). Its other 28 checks pass,
-among them crossings, the slew limit at the partition's input pins, setup (+17.6 ps at SS), hold (+10.2 ps at FF),
-DRC, LVS and IR (1.24%). The project's own checks on that top miss flat hold at FF in shift and capture (-3.2 ps, on
-held `rx_data` inputs), flat setup at SS (-1.2 ps, from `axi_bvalid`), the flat `core_clk` window (456.3 to 581.2 ps
-with 119.4 ps after CPPR, against 495 to 595 ps and 100 ps) and the capture to aligner latency. These runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
++8.0 ps at FF, 55.5% utilization as sign-off counts it, 0.24% static IR drop. The top of the current RTL on that partition gives
+SIGNOFF PASS on 29 checks (run nineteenth_pass, whose finish stage moved 16 ring registers off a long clock trunk):
+setup +16.7 ps at SS, hold +8.7 ps at FF, clock-pin slew at most 47.6 ps at TT, DRC, LVS and IR (1.24%). The
+project's own checks on that top miss flat hold at FF in shift and capture (-3.4 ps, on held `rx_data` inputs), flat
+setup at SS (-1.1 ps, from `axi_bvalid`), the flat `core_clk` window (456.4 to 580.8 ps with 118.6 ps after CPPR,
+against 495 to 595 ps and 100 ps) and the capture to aligner latency. These runs were made stage by stage in one build folder. No whole `make -k -j2 signoff` call from a clean checkout has
 run to its end: run eleventh_pass's (`a441a8d`) passed at the partition before the repairs and was stopped at the
 top, and run fourteenth_pass's stopped in the partition's repair.
 
@@ -33,8 +32,8 @@ stale words or credits, the peer's restart after a link reset is matched to the 
 tied to the credits, local tiles are routed by their headers, `STATUS` never reads 0 at a frame's end, a frame-first
 tile that waits for its peer keeps waiting through a link reset, and `core_rst_n` holds `axi_awvalid` and
 `axi_wvalid` low at the pins (specification, RTL status). Runs up to fourteenth_pass laid out the RTL before these
-changes, runs fifteenth_pass and sixteenth_pass the RTL with the first five, and runs seventeenth_pass and
-eighteenth_pass the current RTL.
+changes, runs fifteenth_pass and sixteenth_pass the RTL with the first five, and runs seventeenth_pass to
+nineteenth_pass the current RTL.
 
 ## Targets and results
 
@@ -47,32 +46,32 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | partition setup, func, SS | WNS >= 0 | +20.6 ps, routed | seventeenth_pass |
 | partition hold, func and shift | WNS >= 0 | +8.0 ps at FF and +11.4 ps at SS in both modes | seventeenth_pass |
 | placed timing, SS, ideal core clock | within 50 ps of the period | top +2.0 ps (ninth_pass), partition +43.1 ps (tenth_pass), TNS 0 at both | ninth_pass, tenth_pass |
-| top setup, func, SS | WNS >= 0 | +17.6 ps (paths through the SRAMs are estimates) | eighteenth_pass |
-| top hold, func and shift | WNS >= 0 | +10.2 ps at FF in both modes | eighteenth_pass |
-| slew, capacitance | Liberty and SDC limits, with the cell limit on the partition's input pins | met at both levels; top worst 301.8 ps at SS against 320, the partition's input pins included | seventeenth_pass (partition), eighteenth_pass (top) |
-| clock-pin slew, TT | at most 60 ps | partition 49.5 ps; top miss: 62.5 ps at `u_top_regs.u_ring_node.packet[1][14]`, 10 of 4,319 pins over | seventeenth_pass (partition), eighteenth_pass (top) |
-| port skew, core_clk | at most 50 ps | top 28.9 ps at SS and 25.0 ps at FF, of 605 port registers | eighteenth_pass |
-| DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), eighteenth_pass (top) |
-| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -3.2 ps at FF in shift and capture, from the held input `rx_data_5[0]` into `u_chan5`'s capture flop (26 endpoints); func setup -1.2 ps at SS, from `axi_bvalid` into `u_output_writer.outstanding[4]`; func hold +2.0 ps at FF (an estimate); hold at SS +11.4 ps (func, capture) and +24.3 ps (shift) | eighteenth_pass, `scripts/flat_timing.tcl` |
-| per-lane skew, eight placed instances | at most 50 ps | at most 28.7 ps at SS and 16.9 ps at FF, all 8 instances | eighteenth_pass, `scripts/lane_skew.tcl` (the lane skew report in runs) |
-| rx_clk insertion, late derate | at most 350 ps | at most 329.5 ps at SS | eighteenth_pass, `scripts/lane_skew.tcl` |
-| core_clk insertion, flat, derated | 495 to 595 ps | miss: 456.3 to 581.2 ps; top registers 491.7 to 553.5 ps nominal against the plan's 524 to 564 (SRAM pins are estimates) | eighteenth_pass, `scripts/clock_insertion.tcl` |
-| core_clk skew after CPPR, flat | at most 100 ps | miss: 119.4 ps; the partition alone spreads 23.2 ps nominal against the plan's 25, and every partition pin lands at 539.0 to 542.9 ps with its Lp | eighteenth_pass, `scripts/clock_insertion.tcl` |
+| top setup, func, SS | WNS >= 0 | +16.7 ps (paths through the SRAMs are estimates) | nineteenth_pass |
+| top hold, func and shift | WNS >= 0 | +8.7 ps at FF in both modes | nineteenth_pass |
+| slew, capacitance | Liberty and SDC limits, with the cell limit on the partition's input pins | met at both levels; top worst 297.9 ps at SS against 320, the partition's input pins included | seventeenth_pass (partition), nineteenth_pass (top) |
+| clock-pin slew, TT | at most 60 ps | partition 49.5 ps; top 47.6 ps over 4,319 register clock pins | seventeenth_pass (partition), nineteenth_pass (top) |
+| port skew, core_clk | at most 50 ps | top 29.3 ps at SS and 25.3 ps at FF, of 605 port registers | nineteenth_pass |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | seventeenth_pass (partition), nineteenth_pass (top) |
+| flat timing, both modes and the scan capture cycle, SS and FF | WNS >= 0 | miss: hold -3.4 ps at FF in shift and capture, from the held inputs `rx_data_N` into the partitions' capture flops; func setup -1.1 ps at SS, from `axi_bvalid` into `u_output_writer.outstanding[4]`; func hold +0.3 ps at FF (an estimate); hold at SS +11.4 ps (func, capture) and +24.3 ps (shift) | nineteenth_pass, `scripts/flat_timing.tcl` |
+| per-lane skew, eight placed instances | at most 50 ps | at most 28.7 ps at SS and 16.9 ps at FF, all 8 instances | nineteenth_pass, `scripts/lane_skew.tcl` (the lane skew report in runs) |
+| rx_clk insertion, late derate | at most 350 ps | at most 329.5 ps at SS | nineteenth_pass, `scripts/lane_skew.tcl` |
+| core_clk insertion, flat, derated | 495 to 595 ps | miss: 456.4 to 580.8 ps; top registers 491.9 to 553.2 ps nominal against the plan's 524 to 564 (SRAM pins are estimates) | nineteenth_pass, `scripts/clock_insertion.tcl` |
+| core_clk skew after CPPR, flat | at most 100 ps | miss: 118.6 ps; the partition alone spreads 23.2 ps nominal against the plan's 25, and every partition pin lands at 537.2 to 542.3 ps with its Lp | nineteenth_pass, `scripts/clock_insertion.tcl` |
 | capture to aligner latency | at most 12 core cycles | miss: 273 worst, for box rows released by a tile end on a back-to-back link; 25 for 16 two-row boxes released by one covered pixel; 17 on a full link with the peer clock 0.1% fast; 9 with no box row pending and the buffer empty | `make latency-check` on the current RTL (`537f6df`), `scripts/latency_probe.py` |
 | control outputs after reset, four-state | none unknown | 0 of 99 (top), 0 of 10 (partition) | the current RTL (`537f6df`), `scripts/reset_xprop.py` |
-| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | eighteenth_pass, `scripts/reset_release.py` |
-| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | eighteenth_pass, `scripts/scan_shift.py` |
+| core reset release | the same edge at the top and in every partition | 2 register stages after the synchronizer in all 9 parts | nineteenth_pass, `scripts/reset_release.py` |
+| scan shift through every chain | all chains | 4 of 4 in the partition, 8 of 8 at the top, final netlists | nineteenth_pass, `scripts/scan_shift.py` |
 | partition utilization | 58% | 55.5% routed, cells and taps over the core (sign-off's cell area 5,668 um2); die 10,774 um2 against the 10,800 um2 limit | seventeenth_pass, `scripts/floorplan_figures.tcl` |
-| channels between partitions | at most 12 um | 11.9 um | eighteenth_pass, `scripts/floorplan_figures.tcl` |
-| SLVT share | at most 28% | 10.5% partition, 9.2% top | seventeenth_pass (partition), eighteenth_pass (top) |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.24%; top 1.24% (estimate on the locked SRAM powers) | seventeenth_pass (partition), eighteenth_pass (top) |
+| channels between partitions | at most 12 um | 11.9 um | nineteenth_pass, `scripts/floorplan_figures.tcl` |
+| SLVT share | at most 28% | 10.5% partition, 9.2% top | seventeenth_pass (partition), nineteenth_pass (top) |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.24%; top 1.24% (estimate on the locked SRAM powers) | seventeenth_pass (partition), nineteenth_pass (top) |
 | drained pixels per cycle, workload | at least 7.6 | 7.91 | overlapped_drain (bench workload) |
 | merge rate on local covered tiles whose words are in the local bank before the merge starts | above 1 pixel per cycle | 1.53. A tile whose words stream in while it merges is bound by the single-port local bank to about 0.88, derived for 16 full covered rows in 146 words and not measured | second_pass (bench covered_local) |
 | covered peer spans per channel | about 0.5 pixel per cycle, 90% of the link bound | 0.440 to 0.483 against a bound of 0.483 | overlapped_drain (bench covered_link) |
 | credits for a full buffer drained back to back | exactly 32 | 32 on consecutive cycles | trial_netlist (bench credits) |
 | partition cells at synthesis | the specification's corrected size, 29,416 (24,000 planned) | 29,416 at MERGE_WIDTH 2 | seventeenth_pass |
 | top cells at synthesis | the specification's corrected size, 18,870 (14,000 planned) | 18,870, with 16 SRAMs and 8 partitions besides | seventeenth_pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the sign-off runs of runs seventeenth_pass (partition) and eighteenth_pass (top) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100% at both levels; mutants 29 of 30 and 19 of 20 in the partition, 30 of 30 and 20 of 20 at the top | the sign-off runs of runs seventeenth_pass (partition) and nineteenth_pass (top) |
 
 ## Using the repository
 
@@ -81,7 +80,7 @@ derates and 30 ps of setup uncertainty; routed figures use extracted parasitics.
 | `make ci` | the test command, which `.ci/run` calls as `make -k -j6 --output-sync=target ci`: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels beside the partition's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check with its self-test |
 | `make channel-place`, `make top-place` | synthesis, scan replacement, floorplan, grid and placement of one level, into `build/<level>/` |
 | `make channel-final` | the partition to routed GDS, into `build/cmp_channel/` |
-| `make top-final` | the top to routed GDS on the partition's views, with the clock trim around detailed routing, the repair after it in the router's session and the routed slew repair of the finish stage, into `build/currant_cmp/` |
+| `make top-final` | the top to routed GDS on the partition's views, with the clock trim around detailed routing, the repair after it in the router's session and the routed slew repair of the finish stage, which also moves register clock pins over 55 ps at TT onto a leaf buffer, into `build/currant_cmp/` |
 | `make channel-views` | the routed partition's LEF abstract and one Liberty view per corner, each corner in a session of its own |
 | `make -k -j2 signoff` | both levels to GDS, `signoff run` on each, then every check of the project's own below; `-k` carries on past a failing verdict, and `-j2` runs the partition's sign-off beside the top's flow (each flow step runs alone) |
 | `make latency-check xprop-check scan-check reset-check` | the project's netlist and simulation checks: capture-to-aligner latency, four-state reset, scan shift through every chain, core reset release on one edge |
@@ -133,22 +132,21 @@ and gate-level checks.
 
 The misses of sign-off and of the project's own checks stand in `signoff/pending` with their figures. In short:
 
-- The top of run eighteenth_pass fails sign-off on `clocks`: 10 of 4,319 clock pins read over 60 ps of slew at TT,
-  worst 62.5 ps at `u_top_regs.u_ring_node.packet[1][14]` on `ring_clk` (run seventeenth_pass's top read 58.5 ps).
-  Its cause was not read, and no ECO was tried. That top was laid out again from placement with the scan stitch of
-  `d7a8fc7` and the ring input buffers of `2dbc4b5`, and passes the `crossings` and `electrical` checks that
-  failed run seventeenth_pass's top.
-- The flat `core_clk` window misses its earliest sink and its spread after six attempts: 456.3 to 581.2 ps with
-  119.4 ps after CPPR in run eighteenth_pass, against 495 to 595 ps and 100 ps. Every partition pin lands at 539.0 to
-  542.9 ps with its Lp, but the routed trim quickened one register branch (`core_clk_register_7758`) by 44 ps, and
-  the top registers spread from 491.7 to 553.5 ps nominal, under the plan's 524. Earlier attempts read 482.3 to
+- The flat `core_clk` window misses its earliest sink and its spread after six attempts: 456.4 to 580.8 ps with
+  118.6 ps after CPPR in run nineteenth_pass (the layout of run eighteenth_pass), against 495 to 595 ps and 100 ps.
+  Every partition pin lands at 537.2 to 542.3 ps with its Lp, but the routed trim quickened one register branch
+  (`core_clk_register_7758`) by 44 ps, and the top registers spread from 491.9 to 553.2 ps nominal, under the plan's
+  524. Earlier attempts read 482.3 to
   681.1 ps (tenth_pass), 489.1 to 656.5 ps (twelfth_pass), 492.7 to 596.9 ps and 98.4 ps (thirteenth_pass, never
   finished), 481.6 to 626.0 ps (sixteenth_pass) and 479.7 to 588.0 ps with 97.2 ps (seventeenth_pass).
-- Flat hold at FF misses by 3.2 ps in `shift` and in the scan capture cycle, from the held inputs `rx_data_N` into
-  the partitions' capture flops through their lane pads (26 endpoints, run eighteenth_pass). The tester holds those
-  pins while it shifts. Flat func setup at SS misses by 1.2 ps from `axi_bvalid` into
+- Flat hold at FF misses by 3.4 ps in `shift` and in the scan capture cycle, from the held inputs `rx_data_N` into
+  the partitions' capture flops through their lane pads (run nineteenth_pass). The tester holds those
+  pins while it shifts. Flat func setup at SS misses by 1.1 ps from `axi_bvalid` into
   `u_output_writer.outstanding[4]`, whose clock comes through the quickened register branch. Sign-off, which times
   the top on the partition's views, passes both.
+- Sign-off holds the register clock pins to 60 ps of slew at TT and does not judge the SRAMs' clock pins. The
+  finish stage's TT session reads those at up to 63.0 ps (run nineteenth_pass, an estimate on the typical-only SRAM
+  views). They hang on the register tree by design, and no step moves them.
 - The partition's views give every input pin the cell libraries' limit of 320 ps (`flow/lib/views.tcl`), so the
   top's repair and sign-off judge the nets into the partition. The limit assumes that the first cell behind each
   input sits at its pin, as the partition's input buffers do, and the wire inside the partition is not added.
