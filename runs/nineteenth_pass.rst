@@ -133,9 +133,18 @@ Its recorded figures are those of run seventeenth_pass, unchanged. The two
 mutant survivors are the known ones (``select_near[52]`` in ``merge_lane`` and
 bit 14 of ``TILES_MERGED``).
 
+Hand-off views
+--------------
+
+``make -o channel-views handoff HANDOFF_RUN=nineteenth_pass`` at ``05a32a1``
+wrote the views of both levels from the two routed databases in 14 minutes on
+2 threads, and read each of the 12 constraint files in sta. Its manifest is
+kept as ``runs/handoff_manifest.rst``.
+
 Not run
 -------
 
-No whole ``make -k -j2 signoff`` call ran. The route stage and everything
+No whole ``make -k -j2 signoff`` call ran, and ``signoff run --release`` was
+not run, since three rows stand in ``signoff/pending``. The route stage and everything
 before it were not run again, so the core_clk window and the flat timing
 misses stand as they were.

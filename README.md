@@ -108,7 +108,7 @@ with its sha256, the run and the commit. The target takes about 12 minutes on 2 
 Required tools: `signoff` (the project's sign-off command, installed on the machine; only its SIGNOFF PASS counts as
 signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Python 3.11 and GNU make. `.ci/run` installs make, Python and Tcl from Debian's packages and then runs
-`make ci`; a clean clone of `fc150bb` passed it in 16 minutes. Its twelve
+`make ci`; a clean clone of `05a32a1` passed it in 16 minutes. Its twelve
 bench runs took 83 s in all in the partition's sign-off of run seventeenth_pass, on a machine that was routing the
 top beside it (51 s before the two latest tests), over the 40 s that sign-off recommends, which lengthens the mutant
 and gate-level checks.
@@ -154,7 +154,8 @@ The misses of sign-off and of the project's own checks stand in `signoff/pending
   seventeenth_pass), so the top now repairs in one round and its finish stage repairs setup and hold beside the
   slew splits. That stage put in 409 hold buffers and took 76 minutes.
 - No whole `make -k -j2 signoff` call from a clean checkout has run to its end, and the release (1.0) has not been
-  made. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
+  made, since the release bars admit no open item. The hand-off views of run nineteenth_pass were written by
+  `make handoff` in 14 minutes, and their manifest is kept as `runs/handoff_manifest.rst`. Run eleventh_pass's call (`a441a8d`) passed at the partition and was stopped at the top, and run
   fourteenth_pass's (`6da9c26`) stopped in the partition's routed repair on two faults of the flow, mended in
   `5efe835` and `9ac2ec2`.
 - Capture-to-aligner latency misses the requirement's 12 cycles where box rows are pending or the receive buffer
